@@ -1,0 +1,483 @@
+Brachiumo-BF interface
+======================
+
+Brachiumo-BF is a two-stage receive beamformer. Stage one turns 32 ADC
+channels into one fixed-focus line per emission. Stage two treats the focus
+of each stored line as a virtual source and forms image points from the
+latest emissions, one point per core cycle. This document states what you
+see at the ports and registers of the top level ``bf_top`` and of the
+partition ``bf_part``, with the arithmetic in enough detail to build a
+bit-exact model.
+
+``S`` below is ``SLOTS_PER_PART`` (4 in this build) and ``T = 4 S`` is the
+number of slots (16).
+
+Top-level ports
+---------------
+
+=================== ===== ========= ==========================================
+Port                Dir   Clock     Function
+=================== ===== ========= ==========================================
+``clk``             in    --        core clock, 155 MHz
+``rst_n``           in    async     core reset, active low
+``adc_clk``         in    --        sample clock, 20 MHz
+``adc_rst_n``       in    async     sample-domain reset, active low
+``adc_valid``       in    adc_clk   sample word valid
+``adc_data[383:0]`` in    adc_clk   channel ``c`` in bits ``12c+11:12c``,
+                                    two's complement
+``m_axis_tdata``    out   clk       16-bit result, two's complement
+``m_axis_tvalid``   out   clk       AXI4-Stream valid
+``m_axis_tready``   in    clk       AXI4-Stream ready
+``m_axis_tlast``    out   clk       last beat of a line
+``ring_clk``        in    --        register ring clock, at most 10 MHz
+``ring_rst_n``      in    async     ring reset, active low
+``ring_in``         in    ring_clk  serial frame input
+``ring_update``     in    ring_clk  ends a frame
+``ring_out``        out   ring_clk  serial frame output
+``sa_pgood``        in    async     VDD_SA power good from the power IC
+``test_mode``       in    static    scan test mode
+``scan_en``         in    static    scan shift enable
+``scan_in[N-1:0]``  in    shift     scan chain inputs
+``scan_out[N-1:0]`` out   shift     scan chain outputs
+=================== ===== ========= ==========================================
+
+``N`` is ``SCAN_W`` of ``bf_pkg``. Inputs are sampled and outputs change on
+the rising edge of their clock. Hold ``test_mode`` and ``scan_en`` low in
+functional operation.
+
+Stage one
+---------
+
+Sample capture
+~~~~~~~~~~~~~~
+
+On each rising edge of ``adc_clk`` with ``adc_valid`` high the 384-bit word
+is captured. An emission starts with the first valid word after
+``adc_valid`` was low (or after ``adc_rst_n`` or ``rst_n`` was released).
+Within an emission, valid words are numbered ``t = 0, 1, 2, ...``; gaps
+(``adc_valid`` low for a cycle) end the emission, so an emission is one
+unbroken run of valid words.
+
+The line length ``len`` (1 to 1,024) is ``S1_CFG.LINE_LEN_M1 + 1``, taken
+at the emission start. Words with ``t >= len`` are ignored.
+
+Line samples
+~~~~~~~~~~~~
+
+For each word ``t < len`` of the emission, stage one forms the line sample
+
+.. code-block:: text
+
+   acc[t] = sum over c = 0..31 of  (t >= off[c] ? x[c][t - off[c]] : 0) * a[c]
+   y[t]   = sat16((acc[t] + round(s1)) >>> s1)
+
+``x[c][u]`` is the 12-bit signed sample of channel ``c`` in word ``u`` of the
+same emission, ``off[c]`` (0 to 255) and ``a[c]`` (0 to 255, unsigned) are
+the channel's offset and apodization, ``s1`` is ``S1_CFG.S1_SHIFT`` (0 to
+15), ``round(0) = 0`` and ``round(s) = 2^(s-1)``. ``>>>`` is an arithmetic
+shift and ``sat16`` clips to -32,768 to 32,767. ``acc`` needs 25 bits.
+
+Sample ``len - 1`` is the line's last sample. If the emission ends early
+(``adc_valid`` falls, or ``adc_rst_n`` is asserted, before word
+``len - 1``), stage one appends one sample of value 0 flagged last, sets
+``STATUS.SHORT_LINE``, and, in stage-two mode, leaves the slot unwritten.
+
+Each emission is sent either to the output (stage-one mode) or to a slot
+(stage-two mode), by ``CTRL.S2_EN`` at its start.
+
+Stage-one output
+~~~~~~~~~~~~~~~~
+
+In stage-one mode each line sample becomes one AXI4-Stream beat
+(``m_axis_tdata = y[t]``), with ``m_axis_tlast`` on the line's last sample.
+The output FIFO holds 32 beats. A sample that is not last is written only
+while two or more entries are free, and once a sample of a line is dropped
+the rest of that line is dropped too, except its last sample, which always
+has an entry. A drop sets ``STATUS.FIFO_OVF``. The emitted line therefore
+has fewer beats but always ends with a TLAST beat.
+
+Stage two
+---------
+
+Slots and emissions
+~~~~~~~~~~~~~~~~~~~
+
+Emissions in stage-two mode are numbered ``e = 0, 1, 2, ...`` from the last
+clear, and emission ``e`` is written to slot ``g = e mod T``. Slot ``g``
+lives in partition ``g mod 4`` as local slot ``g div 4``. A slot word holds
+four line samples, sample ``4k + j`` of the line in bits ``16j+15:16j`` of
+word ``k``.
+
+A clear (core reset, partition reset, a write that sets ``CTRL.S2_EN`` from
+0 to 1, and a BIST start) empties every slot and resets the emission number
+to 0. A slot is *written* once a whole line (``len`` samples, not ended
+early) has been stored in it since the clear. Its written flag falls at the
+first write of the next emission into it.
+
+Schedules
+~~~~~~~~~
+
+A schedule starts at an emission start in stage-two mode when no schedule
+is running. ``S2_CFG`` and ``FOCUS`` are taken at that moment, together
+with the *active set*: every slot that is written, except the slot that the
+new emission ``e`` writes. A slot can leave the active set during the
+schedule (see Overrun) but never joins it.
+
+An emission that starts while a schedule runs gets no schedule. It adds 1
+to ``SKIP_COUNT`` and sets ``STATUS.OVERRUN``, and the slot that it writes
+leaves the active set at its first write.
+
+A schedule forms ``L`` image lines (``L`` is 1, 2 or 4) of ``N`` points
+(``N`` is 64 to 1,024), line after line. The points of image line ``l``
+have depths ``z = 0 .. N-1`` (in samples). The output carries them in that
+order, ``m_axis_tlast`` on each line's last point. With ``m_axis_tready``
+held high, the points of a schedule leave at one per core cycle, with no
+gap between lines.
+
+Geometry
+~~~~~~~~
+
+Slot ``g`` holds emission ``e - k`` with ``k = (e - g) mod T``, 1 to
+``T - 1``. Image line ``l`` of the schedule started by emission ``e`` lies
+between emissions ``e - T/2`` and ``e - T/2 + 1``; its offset to the
+virtual source of slot ``g``, in quarter pitches, is
+
+.. code-block:: text
+
+   i = | 4k - 2T + l * (4 / L) |
+
+which is 0 to ``2T - 1`` (0 to 31). Entry ``i`` of the per-offset table
+gives that slot's start state, weight and band for the line:
+
+====== ======== ===================================================
+Field  Bits     Meaning
+====== ======== ===================================================
+PATH   11       ``n0``, integer path length at ``z = 0``
+REM    12       ``r0``, remainder, ``0 <= r0 <= 2 n0``
+WEIGHT 8        ``w``, unsigned weight
+BAND   10       ``b``, depth band half-width, at least 3
+====== ======== ===================================================
+
+With ``F = FOCUS`` (0 to 1,023) the squared lateral offset that the entry
+stands for is ``q2 = n0^2 + r0 - F^2`` (the host computes the entry from its
+geometry; the hardware never forms ``q2``).
+
+Delay generator
+~~~~~~~~~~~~~~~
+
+For the point at depth ``z`` let ``h = |z - F|``. The squared path length is
+``D2 = q2 + h^2``; the hardware tracks ``n = floor(sqrt(D2))`` and
+``r = D2 - n^2`` by one step per point, exactly, from ``(n0, r0)``:
+
+.. code-block:: text
+
+   above the focus (z < F, h falls to h-1):   r' = r - (2h - 1)
+                                              if r' < 0:  n' = n - 1,  r' = r' + 2n - 1
+   at or below (z >= F, h rises to h+1):     r' = r + (2h + 1)
+                                              if r' >= 2n + 1:  n' = n + 1,  r' = r' - (2n + 1)
+
+The fraction of the path length, in sixteenths, is
+
+.. code-block:: text
+
+   q = round(16 (sqrt(n^2 + r) - n))      for n < 4, from the table below
+   q = floor((32 r + 2n + 1) / (4n + 2))   for n >= 4
+
+=== ============================================
+n   q for r = 0, 1, 2, ...
+=== ============================================
+0   0
+1   0, 7, 12
+2   0, 4, 7, 10, 13
+3   0, 3, 5, 7, 10, 12, 14
+=== ============================================
+
+The path length is ``dq = 16 n + q`` sixteenths of a sample, and the point's
+index into the slot's line, in sixteenths, is
+
+.. code-block:: text
+
+   x16 = 16 F - dq    (z < F)
+   x16 = 16 F + dq    (z >= F)
+
+so the index rises with depth on both sides and jumps at ``z = F``. Its
+integer part is ``m = floor(x16 / 16)`` and its fraction ``p = x16 mod 16``.
+The error of ``dq / 16`` against ``sqrt(D2)`` is at most 1/16 sample for
+every table entry and depth; the model measures it.
+
+Contribution
+~~~~~~~~~~~~
+
+A slot contributes to the point only when all of these hold: the slot is in
+the active set, ``h >= b``, and ``0 <= m <= len_g - 2``, where ``len_g`` is
+the length of the line stored in the slot. Otherwise its contribution is
+exactly 0, whatever its memory holds. A contribution is
+
+.. code-block:: text
+
+   v = s[m] * (16 - p) + s[m+1] * p          (20-bit signed)
+   c = v * w                                 (28-bit signed)
+
+with ``s[j]`` the stored 16-bit samples. The partition adds the
+contributions of its slots into ``psum`` (32 bits), and the top forms
+
+.. code-block:: text
+
+   total = psum0 + psum1 + psum2 + psum3     (34 bits)
+   out   = sat16((total + round(s2)) >>> s2)
+
+with ``s2 = S2_CFG.S2_SHIFT`` (0 to 31).
+
+The band must be at least 3. The index jumps at the focus, and the slot's
+sample window refills there over the first three points at or below the
+focus, which the band covers. With a band under 3 those points are not
+specified.
+
+First images after a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a clear, the schedule of emission ``e`` sums only the slots written
+since, so emission 0 forms an image of zeros, emission 1 one from emission
+0 alone, and from emission ``T - 1`` on every schedule sums ``T - 1``
+slots. Short lines leave their slot unwritten and out of every later
+schedule until it is written again.
+
+Timing rule for L x N
+~~~~~~~~~~~~~~~~~~~~~
+
+A schedule takes ``L N + 80`` core cycles with ``m_axis_tready`` high. It
+must end before the next emission starts, so with an emission interval of
+``P`` ADC samples
+
+.. code-block:: text
+
+   L N + 80 <= 7.75 P
+
+At ``P = 1,024`` that allows ``L N`` up to 7,856, so ``L = 4`` with
+``N = 1,024`` fits. If the host stalls the output past the next emission
+start, the rules under Overrun apply.
+
+Overrun and aborts
+~~~~~~~~~~~~~~~~~~
+
+The sequencer issues a point only while the output FIFO has an entry for
+it and for every point in flight, so no point is ever lost to
+back-pressure. When an emission starts during a schedule (Schedules above),
+the schedule continues, and points issued from about ``PSUM_LATENCY``
+cycles before the first write into the leaving slot until that write may
+contain either emission's data in that slot. Later points do not contain
+it.
+
+A schedule is aborted when the partitions go into reset, when the clamps
+close, or when ``CTRL.S2_EN`` is cleared. The sequencer stops issuing
+points, the points already issued are delivered (their values are not
+specified), and if the current image line has had at least one point
+delivered without its last point, one beat of value 0 with TLAST closes it.
+``STATUS.ABORT`` is set, and the sequencer is idle for the next emission.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+The ring is a 41-bit shift register per device, clocked by ``ring_clk``.
+``ring_in`` enters at bit 0, every bit moves up one place on each rising
+edge, and ``ring_out`` is bit 40, so devices can be daisy-chained. A frame
+is shifted in most significant bit first:
+
+====== ===========================================
+Bits   Field
+====== ===========================================
+40     ``WRITE`` (1) or read (0)
+39:32  ``ADDR``
+31:0   ``DATA`` (ignored in a read)
+====== ===========================================
+
+A one-cycle ``ring_update`` pulse ends the frame. On that edge the device
+takes the frame as a request, and in the same edge its shift register is
+loaded with the response to the previous request, which shifts out during
+the next frame:
+
+====== ===========================================
+Bits   Field
+====== ===========================================
+40     ``VALID``, 1 if that request completed
+39:32  its ``ADDR``
+31:0   the register's value after the request
+====== ===========================================
+
+A write and then a read of the same address are carried by one request.
+The request crosses to the core domain and back within 12 core cycles plus
+4 ring cycles, so consecutive updates must be at least 41 ring cycles
+apart. A request sent while the core is in reset, or that is cut off by a
+ring or core reset, is dropped and its response has ``VALID = 0``. A write
+takes effect in the core domain about 6 core cycles after the update edge.
+Writes to undefined or read-only addresses are ignored, and reads of
+undefined addresses return 0.
+
+Register map
+~~~~~~~~~~~~
+
+Every register is 32 bits; fields not listed read 0.
+
+======== ============ ====== ======= ================================================
+Address  Register     Bits   Reset   Function
+======== ============ ====== ======= ================================================
+0x00     ID           31:0   --      0x42460100 + ``SLOTS_PER_PART``, read only
+0x01     CTRL         0      0       ``S2_EN``: stage-two mode
+\                     1      1       ``CLAMP``: partition outputs clamped
+\                     2      0       ``PART_RST``: hold the partitions in reset
+0x02     S1_CFG       9:0    1023    ``LINE_LEN_M1``, line length minus 1
+\                     19:16  0       ``S1_SHIFT``
+0x03     S2_CFG       1:0    0       ``LINES``: 0, 1, 2 give L = 1, 2, 4; 3 gives 4
+\                     17:8   63      ``POINTS_M1``, N minus 1; under 63 reads as 63
+\                     28:24  0       ``S2_SHIFT``
+0x04     FOCUS        9:0    0       ``F``, focal depth in samples
+0x05     STATUS       0      0       ``OVERRUN``, sticky, write 1 to clear
+\                     1      0       ``FIFO_OVF``, sticky, write 1 to clear
+\                     2      0       ``SHORT_LINE``, sticky, write 1 to clear
+\                     3      0       ``ABORT``, sticky, write 1 to clear
+\                     4      0       ``PSUM_ERR``, sticky, write 1 to clear: a
+                                     running partition's ``psum_valid`` or
+                                     ``psum_last`` was out of step
+\                     8      0       ``S2_BUSY``, a schedule runs, read only
+\                     9      0       ``PGOOD``, synchronized ``sa_pgood``, read only
+\                     10     1       ``PART_IN_RESET``, read only
+0x06     SKIP_COUNT   15:0   0       emissions without a schedule; saturates;
+                                     any write clears it
+0x07     BIST_CTRL    0      0       write 1: start BIST; reads 1 while the top's
+                                     engine runs
+\                     1      0       ``TOP_DONE``
+\                     5:2    0       ``PART_DONE``, one bit per partition
+0x08     BIST_FAIL    7:0    0       top macro ``k`` (lane ``k``) failed
+\                     8+pS+s 0       partition ``p``, local slot ``s`` failed
+0x09     EMISSION     15:0   0       stage-two emission number ``e`` of the latest
+                                     emission, read only
+0x10+q   OFFSET       8i+7:8i 0      ``off[4q+i]``, q = 0..7
+0x18+q   APOD         8i+7:8i 0      ``a[4q+i]``, q = 0..7
+0x40+2i  TABLE_A      10:0   0       entry ``i`` PATH
+\                     27:16  0       entry ``i`` REM
+0x41+2i  TABLE_B      7:0    0       entry ``i`` WEIGHT
+\                     25:16  0       entry ``i`` BAND
+======== ============ ====== ======= ================================================
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ =================================================
+Register                     Takes effect
+============================ =================================================
+``S1_CFG.LINE_LEN_M1``       at the next emission start
+``S1_SHIFT``, OFFSET, APOD   on the next sample; a write during a line changes
+                             that line from a sample that is not specified
+``CTRL.S2_EN``               at the next emission start; setting it clears the
+                             slots at once, clearing it aborts a schedule
+``CLAMP``, ``PART_RST``      at once
+``S2_CFG``, ``FOCUS``        at the next schedule start
+TABLE                        at the setup of each image line, which reads the
+                             entries a little before the line; write the table
+                             only while ``S2_BUSY`` is 0
+``BIST_CTRL``                at once, see Memory BIST
+============================ =================================================
+
+Memory BIST
+-----------
+
+Writing 1 to ``BIST_CTRL`` bit 0 starts a March C- test on all eight macros
+of the top and on every macro of each partition that is out of reset,
+through the macros' own BIST ports at the core clock. The test writes and
+reads every word with all-zero and all-one data (about 2,600 cycles), then
+sets ``TOP_DONE`` and each ``PART_DONE``, and reports each failing macro in
+``BIST_FAIL``. The test overwrites the memories, so start it with no
+emission in progress and ``S2_EN`` clear; it clears the slots. A start
+while a test runs is ignored.
+
+Power control and clamps
+------------------------
+
+``sa_pgood`` is synchronized to ``clk``. The partitions' reset is held
+while ``rst_n`` is asserted, while the synchronized power good is low, for
+32 core cycles after it rises, and while ``CTRL.PART_RST`` is 1. The
+clamps close when ``CTRL.CLAMP`` is 1 or the synchronized power good is
+low, and are open in ``test_mode``. A closed clamp drives every partition
+output to 0 inside the top.
+
+``CLAMP`` resets to 1, so after every core reset you open the clamps by
+writing ``CTRL``. The power sequence is:
+
+1. Wait until ``S2_BUSY`` is 0, then clear ``S2_EN``.
+2. Write ``CTRL`` with ``CLAMP = 1`` and ``PART_RST = 1``.
+3. The power IC removes VDD_SA and lowers ``sa_pgood``. Stage one keeps
+   working in stage-one mode.
+4. VDD_SA returns and ``sa_pgood`` rises. After 32 core cycles the
+   partition reset follows ``PART_RST``.
+5. Write ``CTRL`` with ``CLAMP = 0``, ``PART_RST = 0``, then set ``S2_EN``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its
+own domain. Hold it for at least 4 cycles of its own clock. A reset of one
+domain alone has these effects:
+
+=============== ==============================================================
+Reset           Effect
+=============== ==============================================================
+``rst_n``       All core-domain state, registers included, returns to its
+                reset value and the partitions go into reset. The output
+                FIFO empties and ``m_axis_tvalid`` is low. Samples are
+                ignored until the next emission start. A ring request in
+                flight is dropped.
+``adc_rst_n``   Capture stops. A line in progress ends as an early end
+                (Line samples above). No sample is invented.
+``ring_rst_n``  The shift register clears and ``ring_out`` is 0. A request
+                in flight is dropped. Registers keep their values.
+=============== ==============================================================
+
+No transfer crosses between domains while either side is in reset, and a
+reset on either side never creates one: a transfer is delivered whole or
+not at all. While ``rst_n`` is asserted ``m_axis_tready`` is ignored, and
+while ``adc_rst_n`` or ``ring_rst_n`` is asserted its domain's inputs are
+ignored.
+
+In ``test_mode`` every reset comes straight from its pin.
+
+Partition ports
+---------------
+
+Every partition port is on its north edge. Data inputs are registered
+beside their pins, and outputs come from registers.
+
+======================== ===== ==================================================
+Port                     Dir   Function
+======================== ===== ==================================================
+``clk``, ``rst_n``       in    core clock, partition reset (not registered)
+``test_mode``, ``scan_en`` in  scan controls (not registered)
+``scan_in``/``scan_out`` in/out ``PART_CHAINS`` chains
+``wr_en``                in    write one word
+``wr_slot[2:0]``         in    local slot
+``wr_addr[7:0]``         in    word address
+``wr_data[63:0]``        in    four samples
+``wr_mask[3:0]``         in    sample ``j`` is written when bit ``j`` is 1
+``wr_last``              in    the line's last word: the slot's line length
+                               becomes ``4 wr_addr + (ones in wr_mask)``
+``setup_valid``          in    load one slot's start state for its next line
+``setup_slot[2:0]``      in    local slot
+``setup_data[51:0]``     in    ``{active, BAND, WEIGHT, REM, PATH, F}``
+``pt_valid``             in    one point
+``pt_line_start``        in    the first point of a line (depth 0)
+``pt_line_end``          in    the last point of a line
+``psum_valid``           out   ``PSUM_LATENCY`` cycles after ``pt_valid``
+``psum_last``            out   with the point of ``pt_line_end``
+``psum_data[31:0]``      out   sum of the slots' contributions
+``bist_start``           in    one-cycle pulse
+``bist_done``            out   low while the test runs
+``bist_fail[S-1:0]``     out   one bit per slot
+======================== ===== ==================================================
+
+A write to a slot removes it from the current and the next line at once.
+A setup for a slot must arrive after the ``pt_line_start`` of the line
+before the one it serves and at least 40 cycles before the
+``pt_line_start`` of its own line. Points run back to back, lines of at
+least 64 points.

@@ -1,0 +1,18 @@
+// Output clamp
+module bf_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic             enable,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    sg13g2_and2_1 u_and (
+      .A(d[i]),
+      .B(enable),
+      .X(q[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,425 @@
+Brachiumo-BF design specification
+=================================
+
+Brachiumo-BF is the receive beamformer macro of a wireless handheld
+ultrasound probe, built in IHP SG13G2 for a 155 MHz core clock. Stage one,
+in the top level ``bf_top``, delays, weights and sums 32 ADC channels into
+one fixed-focus line per emission. Stage two runs in four identical
+hardened partitions ``bf_part`` (instances ``u_part0`` to ``u_part3``, west
+to east) on the switched supply VDD_SA. It treats the focus of each stored
+line as a virtual source and forms image points from the latest 15
+emissions, one point per core cycle. With stage two off, or with VDD_SA
+removed in wireless mode, the stage-one lines go straight to the output and
+the host finishes the image.
+
+The ports, registers and arithmetic are specified in the Brachiumo-BF
+interface, and you need that document to build a bit-exact model. The
+sections below explain how the design meets it and derive the sizes and
+margins that the floorplan, constraints and tests depend on.
+
+Units and data flow
+-------------------
+
+============================ ========= ===================================================
+Unit                         Level     Function
+============================ ========= ===================================================
+ADC capture                  top       captures the 384-bit word on ``adc_clk`` and hands
+                                       it to the core domain as a held word
+``bf_s1_lane`` (8)           top       four channels each, one ``bf_sram_256x48`` as a
+                                       256-sample delay ring, one 12x8 multiplier
+``bf_s1_sum``                top       adds the eight lane sums, shifts, rounds and
+                                       saturates to a 16-bit line sample
+``bf_s1_pack``               top       packs four line samples into a 64-bit slot word
+``bf_s2_seq``                top       starts schedules, reads the per-offset table,
+                                       sends line setups and issues points
+partial-sum tree and FIFO    top       clamps, adds the four partial sums, shifts,
+                                       saturates, 32-beat output FIFO, AXI4-Stream
+``bf_ring``                  top       register ring on ``ring_clk`` and the register file
+``bf_bist``                  top       March C- on the eight top macros
+``bf_power_ctl``             top       synchronizes ``sa_pgood``, drives the partition
+                                       reset and the clamp enable
+``bf_part``                  partition ``SLOTS_PER_PART`` slots, the slot sum, the partition
+                                       BIST engine
+``bf_delay_gen``             partition one per slot, tracks the path length one depth step
+                                       per cycle
+============================ ========= ===================================================
+
+Stage one
+~~~~~~~~~
+
+A valid sample word is captured in the ``adc_clk`` domain and crosses into
+the core domain as a held word with a synchronized toggle. Each lane writes
+its 48 bits into its SRAM at the write pointer and then reads one word per
+channel at the write pointer minus that channel's offset. Each read gives
+one 12-bit sample, which is multiplied by the channel's apodization weight
+and accumulated. While the line's sample count is below a channel's offset,
+that product is forced to zero, because the word belongs to the previous
+emission or was never written.
+
+Every line sample carries the slot number of its emission and a last-sample
+flag through the pipeline. A sample that is still in flight when the next
+emission starts therefore goes to its own slot, and an early end (see Line
+samples in the Brachiumo-BF interface) appends its zero last sample in the
+same way.
+
+In stage-one mode each line sample is written into the output FIFO. In
+stage-two mode ``bf_s1_pack`` collects four samples into a word and writes
+it into the sample's slot over the slot write bus (``wr_*``). The pack
+register is cleared at each line start. The last word is written even when
+it is partial, and ``wr_mask`` keeps the unused samples out of the macro
+through its bit mask.
+
+Stage two
+~~~~~~~~~
+
+The 16 slots are spread over the partitions so that consecutive emissions
+fall in different partitions (slot ``g`` is local slot ``g div 4`` of
+partition ``g mod 4``). One slot is written while the others are read.
+Each slot has a written flag, and the active set of a schedule is taken at
+its start, as stated under Schedules in the Brachiumo-BF interface.
+
+Before each image line the sequencer looks up, for every slot, the
+per-offset table entry of its absolute offset in quarter pitches, and sends
+the entry with the focus and the active flag over ``setup_*``. The slot
+keeps it in a shadow register and, in idle read cycles of the current line,
+prefetches the first two words of the next line into a shadow word pair.
+At ``pt_line_start`` the shadow state and words replace the running ones,
+so lines follow each other without a gap.
+
+The sequencer issues a point with ``pt_valid`` only while the output FIFO
+has an entry for that point and for every point in flight. No stall ever
+reaches the partitions, and the partition pipeline has no stall logic.
+
+The delay generator advances one depth step per cycle. It keeps the integer
+path length ``n`` and the remainder ``r`` exactly, with one add, one compare
+and one subtract per step in either direction, as given under Delay
+generator in the Brachiumo-BF interface. This loop cannot be pipelined and
+must close in one core cycle. The 4-bit fraction
+is formed outside the loop by a pipelined divide beside the SRAM read, with
+a small table for ``n`` under 4. A read is issued only when the window must
+advance, about one point in four.
+
+A slot's product is forced to zero, and no read is issued, when the slot is
+not active, when the point lies in the depth band, or when the index lies
+outside 0 to ``len - 2``. A zero weight would not be enough, because an
+unwritten word is unknown in simulation and X times 0 is X.
+
+Per-slot pipeline
+~~~~~~~~~~~~~~~~~
+
+The edges are counted from the one on which the SRAM samples its address.
+Edge 8 is the architectural limit of 8 cycles from the slot read to the
+partial-sum port.
+
+==== ================================================================
+Edge Step
+==== ================================================================
+0    the SRAM samples the word address from the delay generator
+1    ``A_DOUT`` is captured in registers beside the macro pins, with no
+     logic between
+2    the window of the current and next word is formed (swapped with the
+     shadow word pair at a line start), and samples ``m`` and ``m + 1``
+     are selected
+3, 4 linear interpolation with the 4-bit fraction
+5, 6 multiplication by the 8-bit weight
+7    sum of the partition's slots
+8    ``psum_data`` output register
+==== ================================================================
+
+``PSUM_LATENCY`` (14 cycles from ``pt_valid`` to ``psum_valid`` at the
+partition pins) includes these 8 cycles. The other 6 lie ahead of edge 0,
+between the point-issue pin registers and the SRAM address.
+
+The macro's ``A_DOUT`` pins are spread along its whole long edge
+(``A_DOUT[0]`` at 10.6 um and ``A_DOUT[63]`` at 773.6 um from its end), so
+the capture registers stand in a column of the same length. The path from
+edge 1 to edge 2 must collect the word from that column, which is why edge
+2 does nothing but the word select.
+
+Partial sums and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition output passes a ``bf_clamp`` AND gate at that partition's
+north edge. The first adds of the tree sit between partitions 0 and 1 and
+between partitions 2 and 3, and the final add, shift, rounding and
+saturation sit near the centre. TLAST is set on each image line's last
+point. The output FIFO holds 32 beats. Its behaviour when full, in both
+modes, is given under Stage-one output and Overrun and aborts in the
+Brachiumo-BF interface.
+
+With the partitions at x = 25, 805, 1,585 and 2,365 um, the first adds
+stand in the channels at about x = 785 and 2,345 um. No partial sum then
+runs more than about 760 um to its first adder, and each first sum runs
+about 780 um to the final add at the die's centre (x = 1,565 um).
+
+Ring, BIST and power control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bf_ring`` is entirely in the top on VDD, so the registers keep their
+values while VDD_SA is off. A request crosses into the core domain as a
+held word with a synchronized toggle, and the response comes back the same
+way. BIST uses each macro's own BIST port at the core clock. ``A_BIST_CLK``
+and ``A_CLK`` share the clock net, and ``A_DLY`` is tied high.
+
+``bf_power_ctl`` synchronizes ``sa_pgood`` and holds the partition reset as
+listed under Power control and clamps in the Brachiumo-BF interface. It
+closes the clamps when ``CTRL.CLAMP`` is 1 or the synchronized power good
+is low, except in ``test_mode``.
+
+Clocking
+--------
+
+The three clocks are asynchronous to each other. Every crossing is between
+the core clock and one of the two slow clocks, and none passes through a
+partition.
+
+============ ======== ========== ===================================================
+Clock        Period   Shift      Domain
+============ ======== ========== ===================================================
+``clk``      6.45 ns  40 ns      stage one after capture, stage two, FIFO, BIST,
+                                 power control, register file, partitions
+``adc_clk``  50 ns    40 ns      sample capture and the held sample word
+``ring_clk`` 100 ns   40 ns      ring shift register and frame decoding
+============ ======== ========== ===================================================
+
+============================ ============= ==============================================
+Crossing                     Direction     Scheme
+============================ ============= ==============================================
+sample word                  adc to core   held word, toggle through a two-flop
+                                           ``bf_sync``
+ring request                 ring to core  held word, toggle through a two-flop ``bf_sync``
+ring response                core to ring  held word, toggle through a two-flop ``bf_sync``
+``sa_pgood``                 pin to core   two-flop ``bf_sync``, level
+each domain's reset          to the others ``bf_reset_sync``, asserted asynchronously
+============================ ============= ==============================================
+
+The held-word crossings are qualified crossings. The data bits are not
+synchronized, and their timing is bounded as derived under Sizes and
+margins. Constrain them with a maximum delay instead of a false path.
+
+In the ``shift`` mode the tester drives all three clock ports at 25 MHz
+(40 ns). The shift constraints set their own port delays, because the
+ring's 50 ns budget does not fit a 40 ns period.
+
+Every unit with an idle state is clock-gated through ``bf_clock_gate``
+(``sg13g2_slgcp_1``).
+
+Resets
+------
+
+Each domain has its own reset (``rst_n``, ``adc_rst_n``, ``ring_rst_n``),
+asserted asynchronously and released through ``bf_reset_sync`` in its own
+domain. The minimum length and the effect of each reset alone are given
+under Resets in the Brachiumo-BF interface.
+
+A receiver never sees a transfer created by a reset. It keeps reloading its
+toggle reference from the synchronized toggle while its own reset lasts,
+for the 3 cycles its synchronizer takes to refill after that, and while the
+sender's reset, synchronized into the receiver's domain, is asserted. That
+synchronizer asserts asynchronously, so the sender's reset is seen at once.
+
+The partition reset is driven by ``bf_power_ctl`` from the core reset, the
+synchronized power good, a 32-cycle count after power good rises, and
+``CTRL.PART_RST``. A partition reset, a closing clamp, or clearing
+``CTRL.S2_EN`` aborts a running schedule.
+
+In ``test_mode`` every reset comes straight from its pin and bypasses the
+reset synchronizers, the pin registers and the partition reset logic. Every
+IHP scan flop has an asynchronous reset, so a reset taken from a flop on a
+chain would fire in the middle of a shift. For the same reason the
+partition does not register ``rst_n``, ``test_mode``, ``scan_en`` or
+``scan_in``.
+
+Power domains
+-------------
+
+======== ========================= =========================================
+Supply   Feeds                     State
+======== ========================= =========================================
+VDD      ``bf_top``, clamps, ring  always on
+VDD_SA   the four partitions       removed by the power IC in wireless mode
+VSS      both                      shared ground
+======== ========================= =========================================
+
+The UPF has one switched domain on VDD_SA holding the four partition
+instances. Its outputs are isolated at the parent with clamp value 0, and
+the isolation is the RTL's ``bf_clamp`` gates, so no isolation cell is
+inserted. Both supplies have the same voltage and no level shifter is
+needed. The modes are ``func`` (both rails on), ``sa_off`` (VDD_SA off,
+partitions clamped) and ``shift``. The partition has ``func`` and
+``shift``.
+
+Scan chains stay within one clock domain and one power domain, about 500
+flops each, and no chain ends on the first stage of a synchronizer. The top
+has ``TOP_CHAINS`` chains and each partition ``PART_CHAINS``. The
+partitions' chains reach ``scan_out`` through the clamps, which
+``test_mode`` opens.
+
+Floorplan
+---------
+
+The top outline is 3,130 x 2,236 um. The four partitions, each 740 x
+1,480 um, stand in a row along the south edge with 40 um channels between
+them. Every partition pin is on the partition's north edge.
+
+Each partition holds its ``SLOTS_PER_PART`` 256x64 macros rotated into
+vertical strips 118.78 um wide and 784.48 um tall in its south part. They
+form two facing pairs, and each pair's pins face a shared logic column of
+about 110 um, where the ``A_DOUT`` capture registers and the ``A_DIN``
+drivers sit. The rest of each slot, the slot sum and the pin registers fill
+the north 650 um, towards the pins. East-west wiring runs in that north
+region, because Metal5 over the strips carries the landing pads of the
+macro supply vias. The partition routes on Metal1 to TopMetal1.
+
+The top's north band holds the eight 256x48 macros unrotated in two rows of
+four. The upper row has its pins down, the lower row its pins up, and both
+face a central channel of about 180 um with the ADC capture, the lanes and
+``bf_s1_sum``. The sample bus pins are grouped on the north edge over the
+gaps between the upper macros, and the bus runs down through those gaps.
+Below the band, a strip above the partitions holds the sequencer, the
+per-offset table, the ring and register file, and the output FIFO near the
+east edge. Along the partitions' north edges the strip holds the clamps,
+the partial-sum adders and the registered copies of the write and setup
+buses, one copy per partition. The AXI4-Stream, ring, clock, reset, power
+good and test pins are on the east edge. The top routes through TopMetal2.
+
+Power grid
+----------
+
+Each partition has its own grid of Metal1 rails, Metal5 straps and
+TopMetal1 straps. Its VDD_SA and VSS pins are the TopMetal1 strap ends along
+its south edge. The rotated macros have their Metal4 supply stripes running
+east-west, parallel to Metal5, so a few TopMetal1 straps over each macro
+reach them by stacked vias, with Metal5 landing pads only at those
+crossings.
+
+The top has a TopMetal2 bus along its south edge, over the partitions'
+south ends, fed by the five VDD_SA taps and three VSS taps of the south
+edge. A TopMetal2 and TopMetal1 mesh over the north band and the strip is
+fed by the five VDD taps and three VSS taps of the north edge. Metal5
+straps cross the Metal4 supply stripes of the unrotated top macros.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The outline may take 7 mm2 at about 1.4:1. Its height is therefore at most
+sqrt(7,000,000 / 1.4) = 2,236 um and its width 1.4 x 2,236 = 3,130 um.
+Four partitions and three 40 um channels leave (3,130 - 3 x 40) / 4 = 752
+um per partition. The partitions are made 740 um wide, which keeps 25 um
+between the outer partitions and the die's west and east edges, and 1,480
+um tall for 1:2.
+
+Partition area
+~~~~~~~~~~~~~~
+
+A 256x64 macro covers 784.48 x 118.78 = 93,180 um2. At 66 % utilization a
+740 x 1,480 um partition (1,095,200 um2) has
+
+.. code-block:: text
+
+   0.66 x 1,095,200 - 4 x 93,180 = 722,832 - 372,720 = 350,112 um2
+
+for standard cells, which is 350,112 / 22,000 = 16 um2 a cell at the
+planned 22,000 cells. Across the width, the two facing pairs take 2 x
+(2 x 118.78 + 110) = 695 um of the 740 um width, and the strips take 784
+of the 1,480 um height.
+
+With ``SLOTS_PER_PART`` = 5 the fifth macro alone brings the cell area
+down to 722,832 - 5 x 93,180 = 256,932 um2, 11.7 um2 a cell before the
+fifth slot's own logic is counted. Five strips and two logic columns also
+need 5 x 118.78 + 2 x 110 = 814 um, wider than 740 um. A fifth slot
+therefore needs a larger partition, which the outline does not leave room
+for. The build uses 4.
+
+Each partition has 200 pins on its 740 um north edge, 3.7 um of edge a pin.
+
+Top vertical budget
+~~~~~~~~~~~~~~~~~~~
+
+Above the partitions the top has 2,236 - 1,480 = 756 um. The north band
+needs two macro rows and the channel, 2 x 118.78 + 180 = 418 um, and with
+the halos and the north edge's pin and tap space it takes about 480 um.
+That leaves about 270 um for the strip. The strip covers 3,130 x 270 =
+845,100 um2, and even all 28,000 top cells at 16 um2 (448,000 um2) would
+fill only 53 % of it, so the strip is sized by its wiring to the
+partition pins and not by cell area.
+
+Each row of four 256x48 macros (596.48 um each) is 2,386 um long, which
+leaves 744 um of the 3,130 um width for gaps. Spread over five gaps of
+about 149 um, the 387 sample-bus pins come to about 78 pins a gap.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The slow-corner Liberty of the 256x64 macro gives 5.15 to 5.26 ns from
+``A_CLK`` to ``A_DOUT`` over the loads it will see. With 5 % OCV that is
+5.26 x 1.05 = 5.5 ns, against 6.45 - 0.2 = 6.25 ns of period less setup
+uncertainty. The remaining 0.75 ns covers only the wire and the setup of a
+register, so ``A_DOUT`` is captured beside the pins with no logic between
+(edge 1). The capture registers may take a later clock than the macro if
+the tree allows it.
+
+IR drop
+~~~~~~~
+
+The limit is 2 % static drop at 1.25 times full-imaging power. Static drop
+scales with current, so at full-imaging power the limit is 2 / 1.25 = 1.6
+%. Because the drops of the two levels add, it is split into 0.8 % for the
+top (taps to partition pins) and 0.8 % inside each partition (pins to
+cells). Both levels are checked at full-imaging power, with the activity of
+the sustained workload run.
+
+Stage-one access budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ADC sample lasts 50 / 6.45 = 7.75 core cycles, so a sample gets 7 or 8
+cycles. A lane needs five SRAM accesses a sample, one write and four
+channel reads, which leaves at least 2 spare cycles.
+
+ADC held word
+~~~~~~~~~~~~~
+
+The captured word stays unchanged for one ``adc_clk`` period, 50 ns. The
+toggle reaches the core through the two-flop synchronizer, and the core
+loads the word within 4 core cycles, 4 x 6.45 = 25.8 ns. The data bits
+are read with a margin of 50 - 25.8 = 24.2 ns before they change. The core
+can load the word as early as two core cycles (12.9 ns) after the toggle
+changes, so the data bits must settle at the core register within 12.9 ns,
+and a maximum delay of one core period on them keeps a wide margin.
+
+Throughput
+~~~~~~~~~~
+
+A schedule delivers one point per core cycle with ``m_axis_tready`` high,
+and its lines follow each other without a gap. The workload run measures it
+as ``FIGURE points_per_kcycle``, from the first to the last point of a
+schedule, and the goal is at least 999.
+
+Two things must be hidden inside a line of ``N`` points for that. The
+setups of the next line must arrive after the current line's
+``pt_line_start`` and at least 40 cycles before the next one, a window of
+``N - 40`` cycles. At ``N`` = 64 that is 24 cycles, more than the 16
+setups of all slots sent one after another. The prefetch needs two reads a
+slot, and a slot reads at most about one cycle in four, so the 40 cycles
+after the setup have about 30 idle read cycles. Both are therefore hidden
+for every ``N`` of at least 64, the smallest that ``S2_CFG`` allows.
+
+The credit rule keeps the issue rate at one a cycle only if the loop from
+point issue to the FIFO write stays within the FIFO's 32 entries. Of those
+cycles, ``PSUM_LATENCY`` takes 14, and the bus copies, the clamps, the
+adder tree and the output stage must fit in the other 18.
+
+Schedule length
+~~~~~~~~~~~~~~~
+
+A schedule must end before the next emission starts. The rule for ``L x N``
+against the emission interval, and its value at 1,024-sample intervals, is
+given under Timing rule for L x N in the Brachiumo-BF interface.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.

@@ -1,0 +1,185 @@
+Brachiumo-BF design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part
+in it. They worked concrete cases through it (area and pins against the
+floorplan, timing budgets, clocks and power, and the design's own hazards)
+and reported only faults that they could show. Findings R1 to R11 come from
+that review, and a second review of the specification found cases C1 to
+C6. Each row gives the failing case, its severity, the fix as it now stands
+in the Brachiumo-BF interface or the Brachiumo-BF design specification, and
+the test or run that covers it. In the table, "interface" stands for the
+Brachiumo-BF interface and "specification" for the Brachiumo-BF design
+specification, each cited by section. A covering test that is not written
+yet is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Focus at 256 samples, slot 20 samples to the side. The index is
+       235.98 at depth 255 and 276.02 at depth 257, a jump of 40 samples
+       (10 words) in one step, which a two-word window cannot follow.
+     - high
+     - The index is the focal depth minus the path length above the focus
+       and plus it below. Each per-offset entry has a depth band of at
+       least 3 in which the slot contributes nothing and its window
+       refills (interface, Contribution).
+     - bench run s2_l4 (focus crossing with a small and a large offset)
+   * - R2
+     - A line starting at index 203 needs words 50 and 51 in its first
+       cycle. With 15 slots, 1 - 0.75^15 = 98.7 % of line starts need a
+       bubble, which gives 985 points per kcycle at 64-point lines.
+     - medium
+     - Each slot prefetches its next line's first two words into a shadow
+       word pair in idle read cycles (specification, Throughput).
+     - bench run workload (points_per_kcycle), runs s2_l1, s2_l2 and s2_l4
+   * - R3
+     - With L image lines per emission the signed offsets take 15 L
+       values, 60 at L = 4, against 32 table entries.
+     - high
+     - The table is indexed by the absolute offset in quarter pitches, and
+       its 32 entries serve L = 1, 2 and 4, the only values of
+       ``S2_CFG.LINES`` (interface, Geometry).
+     - runs s2_l1, s2_l2 and s2_l4
+   * - R4
+     - A 1,023-sample line leaves samples 1,020 to 1,022 in the pack
+       register, and its last sample leaves stage one about 12 cycles after
+       the next emission has started. The tail is lost or written into the
+       next slot.
+     - medium
+     - Every sample carries its slot number and a last flag. The pack
+       register is cleared at each line start, and the partial last word
+       is written with ``wr_mask`` (interface, Partition ports).
+     - run r4_lengths
+   * - R5
+     - After reset a channel with offset 255 reads 255 unwritten words,
+       and the first schedule reads 15 unwritten slots. A zero weight still
+       gives X x 0 = X at the output.
+     - high
+     - Products are forced to zero below each channel's offset, for slots
+       that are not written, in the band and outside the line. The first
+       images after a clear are specified (interface, First images after a
+       clear).
+     - run s2_l1, and the four-state simulation (not yet written)
+   * - R6
+     - After an odd number of samples the ADC toggle is 1. ``adc_rst_n``
+       alone clears it while the core's reference is 1, and the core loads
+       a phantom sample that shifts every later line by one.
+       ``ring_rst_n`` does the same to a register write.
+     - high
+     - The receiver reloads its reference while either side's reset is
+       seen and while its synchronizer refills, as amended by C4
+       (specification, Resets).
+     - runs resets and reset_all
+   * - R7
+     - Every IHP scan flop has an asynchronous reset. Registered partition
+       controls, the reset synchronizers and the power-good counter sit on
+       chains, so a shifted 0 resets a domain in the middle of a shift. The
+       ring's 50 ns port delays do not fit a 40 ns shift period.
+     - high
+     - In ``test_mode`` every reset comes straight from its pin, the
+       partition does not register ``rst_n``, ``test_mode``, ``scan_en`` or
+       ``scan_in``, and the shift constraints have their own port delays
+       (specification, Resets).
+     - scan shift simulation (not yet written), and timing in the
+       ``shift`` mode
+   * - R8
+     - At L = 4, N = 1,024 and 1,024-sample emissions a schedule takes
+       4,176 of 7,936 cycles. A TREADY stall of over 3,760 cycles lets the
+       next emission overwrite a slot in use, and two schedules could share
+       the issue port. In stage-one mode a full FIFO could drop a TLAST.
+     - medium
+     - A schedule starts only when the sequencer is idle, and skips,
+       overruns and FIFO drops have defined outcomes (interface, Overrun
+       and aborts, and Stage-one output).
+     - run backpressure
+   * - R9
+     - Above the partitions the top has 2,236 - 1,480 = 756 um. A 730 um
+       macro band left 26 um for the clamps, the adders, the bus copies and
+       about 800 partition pins.
+     - medium
+     - The band is about 480 um and the strip about 270 um
+       (specification, Top vertical budget).
+     - the top's placement run (record under runs/)
+   * - R10
+     - After rotation, the roughly 200 Metal4 supply stripes of a 256x64
+       macro run east-west like Metal5, so Metal5 over the strips is not
+       free for wiring.
+     - medium
+     - TopMetal1 straps reach the stripes by stacked vias, and east-west
+       signals run in the partition's north region (specification, Power
+       grid).
+     - the partition's grid check and global-route congestion (routing
+       not yet run)
+   * - R11
+     - Taking the fraction as the remainder over (2n + 1) misses 1/16
+       sample near the virtual source. At n = 1, r = 1 it gives 5/16
+       against 0.414 sample, 0.10 sample off, and at n = 2 it is 0.074
+       off.
+     - medium
+     - The fraction for n under 4 comes from a table (interface, Delay
+       generator).
+     - the model's delay-error sweep, and run s2_l4
+   * - C1
+     - A partition reset or a closing clamp in the middle of a schedule
+       swallows the points in flight. Their credits never return, and
+       stage two hangs until a core reset.
+     - high
+     - A partition reset, a closing clamp or clearing ``S2_EN`` aborts the
+       schedule. Points in flight are delivered, an open image line is
+       closed with a zero TLAST beat, and ``STATUS.ABORT`` is set
+       (interface, Overrun and aborts).
+     - bench run resets (partition reset during a schedule)
+   * - C2
+     - ``adc_valid`` falls after 600 of 1,024 words. No TLAST is sent in
+       stage-one mode, and in stage-two mode the slot keeps its written
+       flag with 150 new words and the rest from the older emission.
+     - high
+     - The written flag falls at the first write. An early end appends a
+       zero last sample, sets ``SHORT_LINE`` and leaves the slot unwritten
+       (interface, Line samples).
+     - bench run s1_lines (stage-one early ends), and the stage-two
+       short-line case
+   * - C3
+     - Schedule e runs while emission e is written. With L N near its
+       limit, the line of emission e is complete before the schedule ends,
+       and with live flags its slot joins the last image lines with k = 0,
+       an offset of 32 quarter pitches that has no table entry.
+     - medium
+     - The active set is taken at schedule start and can only shrink
+       (interface, Schedules).
+     - bench run backpressure
+   * - C4
+     - With the R6 rule, the receiver stops ignoring the toggle when the
+       sender's synchronized reset falls, while its own synchronizer still
+       holds the level from before the reset. The difference is taken as a
+       transfer.
+     - high
+     - The receiver reloads its reference while its own reset, its
+       synchronizer refill (3 cycles) and the sender's synchronized reset
+       last. That synchronizer asserts asynchronously, so the sender's
+       reset is seen at once (specification, Resets).
+     - runs resets and reset_all
+   * - C5
+     - VDD_SA is off with the clamps closed, and a core reset clears
+       ``CLAMP``. The clamps open and unknowns from the unpowered
+       partitions reach the adder tree.
+     - high
+     - ``CLAMP`` resets to 1, and the clamps close whenever the
+       synchronized power good is low, except in ``test_mode``
+       (interface, Power control and clamps).
+     - bench run power
+   * - C6
+     - Interpolation at ``m = len - 1`` reads ``s[len]``, beyond the line,
+       from a masked sample or an unwritten word.
+     - medium
+     - A slot contributes only for ``0 <= m <= len - 2`` (interface,
+       Contribution).
+     - run s2_l4

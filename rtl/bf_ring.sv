@@ -1,0 +1,201 @@
+// Register ring node
+module bf_ring (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        ring_rst_n_pin,
+  input  logic        ring_in,
+  input  logic        ring_update,
+  output logic        ring_out,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_n_pin,
+  input  logic        test_mode,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [7:0]  req_addr,
+  output logic [31:0] req_wdata,
+  input  logic [31:0] resp_rdata
+);
+
+  localparam int FRAME_W = 41;
+  localparam logic [1:0] REFILL_CYCLES = 2'd3;
+
+  // ring domain
+  logic [FRAME_W-1:0] frame;
+  logic [FRAME_W-1:0] request;
+  logic [FRAME_W-1:0] response;
+  logic               request_toggle;
+  logic               pending;
+  logic               answered;
+  logic [31:0]        answer_data;
+  logic               core_rst_ring_n;
+  logic               answer_toggle_sync;
+  logic               answer_toggle_ref;
+  logic [1:0]         ring_guard;
+  logic               answer_take;
+
+  // core domain
+  logic               ring_rst_core_n;
+  logic               request_toggle_sync;
+  logic               request_toggle_ref;
+  logic [1:0]         core_guard;
+  logic               request_take;
+  logic               answer_load;
+  logic               answer_toggle;
+  logic [31:0]        answer_hold;
+
+  // shift the frame, load the response on update
+  assign response = answered ? {1'b1, request[39:32], answer_data} : '0;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      frame <= '0;
+    end else if (ring_update) begin
+      frame <= response;
+    end else begin
+      frame <= {frame[FRAME_W-2:0], ring_in};
+    end
+  end
+
+  assign ring_out = frame[FRAME_W-1];
+
+  // The request word has no reset, so that a ring reset can never change it
+  // while the core side is loading it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_update) begin
+      request <= frame;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (ring_update) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  // see the core reset in the ring domain
+  bf_reset_sync u_core_rst_ring (
+    .clk      (ring_clk),
+    .rst_n_in (rst_n_pin),
+    .test_mode(test_mode),
+    .rst_n_out(core_rst_ring_n)
+  );
+
+  // synchronize the answer toggle
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_answer_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (answer_toggle),
+    .q    (answer_toggle_sync)
+  );
+
+  // hold off answers during and after either reset
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_guard <= REFILL_CYCLES;
+      answer_toggle_ref <= 1'b0;
+    end else begin
+      answer_toggle_ref <= answer_toggle_sync;
+      if (!core_rst_ring_n) begin
+        ring_guard <= REFILL_CYCLES;
+      end else if (ring_guard != 2'd0) begin
+        ring_guard <= ring_guard - 2'd1;
+      end
+    end
+  end
+
+  assign answer_take = (answer_toggle_sync != answer_toggle_ref) & (ring_guard == 2'd0);
+
+  // An update in the same edge as an answer starts a new request, so the
+  // late answer is dropped and the old request reports VALID = 0.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      pending <= 1'b0;
+      answered <= 1'b0;
+      answer_data <= '0;
+    end else if (ring_update) begin
+      pending <= 1'b1;
+      answered <= 1'b0;
+    end else if (answer_take && pending) begin
+      pending <= 1'b0;
+      answered <= 1'b1;
+      answer_data <= answer_hold;
+    end
+  end
+
+  // see the ring reset in the core domain
+  bf_reset_sync u_ring_rst_core (
+    .clk      (clk),
+    .rst_n_in (ring_rst_n_pin),
+    .test_mode(test_mode),
+    .rst_n_out(ring_rst_core_n)
+  );
+
+  // synchronize the request toggle
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request_toggle),
+    .q    (request_toggle_sync)
+  );
+
+  // hold off requests during and after either reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_guard <= REFILL_CYCLES;
+      request_toggle_ref <= 1'b0;
+    end else begin
+      request_toggle_ref <= request_toggle_sync;
+      if (!ring_rst_core_n) begin
+        core_guard <= REFILL_CYCLES;
+      end else if (core_guard != 2'd0) begin
+        core_guard <= core_guard - 2'd1;
+      end
+    end
+  end
+
+  assign request_take = (request_toggle_sync != request_toggle_ref) & (core_guard == 2'd0);
+
+  // load the request into the core domain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_addr <= '0;
+      req_wdata <= '0;
+      answer_load <= 1'b0;
+    end else begin
+      req_valid <= request_take;
+      answer_load <= req_valid;
+      if (request_take) begin
+        req_write <= request[40];
+        req_addr <= request[39:32];
+        req_wdata <= request[31:0];
+      end
+    end
+  end
+
+  // return the answer, word without reset for the same reason as the request
+  always_ff @(posedge clk) begin
+    if (answer_load) begin
+      answer_hold <= resp_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_toggle <= 1'b0;
+    end else if (answer_load) begin
+      answer_toggle <= ~answer_toggle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,690 @@
+#!/usr/bin/env python3
+# Test-vector generator
+
+import argparse
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+import numpy as np
+
+import bf_model as bf
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+CORE_PERIOD = 6.45
+ADC_PERIOD = 50.0
+RING_PERIOD = 100.0
+CYCLES_PER_SAMPLE = ADC_PERIOD / CORE_PERIOD
+SCHEDULE_OVERHEAD = 80
+MARGIN = 100
+FRAME_CYCLES = 42 * RING_PERIOD / CORE_PERIOD
+SETTLE_CYCLES = 64
+
+# Command kinds
+WRITE = 0
+READ = 1
+SET_PGOOD = 2
+WAIT = 3
+WAIT_BEATS = 4
+PLAY = 5
+TREADY = 6
+WINDOW = 7
+END = 8
+
+# TREADY modes
+HIGH = 0
+RANDOM = 1
+LOW = 2
+
+
+class Rng:
+    """Seeded source that stays the same across Python and NumPy versions."""
+
+    def __init__(self, seed):
+        self.source = random.Random(seed)
+
+    def bits(self, count):
+        return self.source.getrandbits(count)
+
+    def below(self, limit):
+        width = max(1, (limit - 1).bit_length())
+        while True:
+            value = self.bits(width)
+            if value < limit:
+                return value
+
+    def samples(self, count, scale=0):
+        raw = self.bits(count * 384).to_bytes(count * 48, "little") if count else b""
+        data = np.frombuffer(raw, dtype=np.uint8).astype(np.int64).reshape(count, 16, 3)
+        even = data[:, :, 0] | (data[:, :, 1] & 0xF) << 8
+        odd = data[:, :, 1] >> 4 | data[:, :, 2] << 4
+        words = np.stack([even, odd], axis=2).reshape(count, bf.CHANNELS)
+        words = np.where(words >= 2048, words - 4096, words)
+        return words >> scale
+
+
+def encode_word(samples, valid, reset):
+    fields = np.asarray(samples, dtype=np.int64) & 0xFFF
+    pairs = fields.reshape(16, 2)
+    data = np.zeros((16, 3), dtype=np.uint8)
+    data[:, 0] = pairs[:, 0] & 0xFF
+    data[:, 1] = (pairs[:, 0] >> 8) | (pairs[:, 1] & 0xF) << 4
+    data[:, 2] = pairs[:, 1] >> 4
+    value = int.from_bytes(data.tobytes(), "little")
+    return value | valid << 384 | reset << 385
+
+
+def pack_bytes(values):
+    return sum((value & 0xFF) << (8 * i) for i, value in enumerate(values))
+
+
+def used_entries(lines, slot_count=bf.PARTITIONS * bf.SLOTS_PER_PART):
+    return sorted({abs(4 * k - 2 * slot_count + line * (4 // lines))
+                   for k in range(1, slot_count) for line in range(lines)})
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.seed = seed
+        self.summary = summary
+        self.rng = Rng(seed)
+        self.model = bf.Model()
+        self.commands = []
+        self.adc = []
+        self.pending_lines = 0
+        self.items = []
+        self.required = 0
+        self.waited = 0
+        self.tready_mode = HIGH
+        self.settle = False
+        self.frames = 0
+        self.waits = 0
+        self.tables = []
+        self.checks = []
+        self.last_schedule = None
+        self.emission_starts = 0
+
+    # Commands
+    def command(self, kind, data=0, address=0, mask=0, write=False):
+        word = kind << 76 | (mask & 0xFFFFFFFF) << 44 | int(write) << 40 | address << 32 | (data & 0xFFFFFFFF)
+        self.commands.append(word)
+
+    def flush(self):
+        if not self.pending_lines:
+            return
+        if self.settle:
+            self.command(WAIT, SETTLE_CYCLES)
+            self.waits += SETTLE_CYCLES
+            self.settle = False
+        self.command(PLAY, self.pending_lines)
+        self.pending_lines = 0
+
+    def wait_output(self):
+        self.flush()
+        if self.required > self.waited:
+            if self.tready_mode == LOW:
+                raise ValueError(f"{self.name}: waiting for output with TREADY low")
+            self.command(WAIT_BEATS, self.required)
+            self.waited = self.required
+            return True
+        return False
+
+    def write(self, address, data):
+        self.flush()
+        if self.tready_mode != LOW:
+            self.wait_output()
+        self.command(WRITE, data, address, write=True)
+        self.model.write(address, data)
+        self.frames += 1
+        self.settle = True
+
+    def read(self, address, mask=None):
+        self.flush()
+        if self.tready_mode != LOW and self.wait_output():
+            self.wait(50)
+        value, known = self.model.read(address)
+        mask = known if mask is None else mask & known
+        self.command(READ, value, address, mask)
+        self.frames += 2
+
+    def pgood(self, value):
+        self.flush()
+        self.command(SET_PGOOD, value)
+        self.model.set_pgood(value)
+        self.settle = True
+
+    def wait(self, cycles):
+        self.flush()
+        self.command(WAIT, cycles)
+        self.waits += cycles
+
+    def tready(self, mode):
+        self.flush()
+        if mode == LOW:
+            self.wait_output()
+        self.command(TREADY, mode)
+        self.tready_mode = mode
+
+    def window(self, beats):
+        self.wait_output()
+        self.command(WINDOW, beats)
+
+    def end(self):
+        self.wait_output()
+        self.wait(200)
+        self.read(bf.STATUS)
+        self.command(END)
+
+    # Sample bus
+    def line(self, samples, valid=1, reset=0):
+        self.adc.append(encode_word(samples, valid, reset))
+        self.pending_lines += 1
+
+    def idle(self, count, noise=False):
+        quiet = np.zeros(bf.CHANNELS, dtype=np.int64)
+        for words in (self.rng.samples(count) if noise else [quiet] * count):
+            self.line(words, valid=0)
+
+    def emission(self, count, gap, end="valid", during_schedule=False, fifo_free=None,
+                 reset_cycles=6, noise=False, scale=0, follow=False):
+        """Play one emission of count valid words, then gap idle cycles.
+
+        follow keeps the emission in the same play as the one before it.
+        """
+        stage_two = bool(self.model.ctrl & bf.S2_EN)
+        if stage_two and not during_schedule:
+            if not follow:
+                self.wait_output()
+            self.check_interval()
+        start = len(self.adc)
+        words = self.rng.samples(count, scale)
+        for samples in words:
+            self.line(samples)
+        if end == "adc_reset":
+            for samples in self.rng.samples(reset_cycles):
+                self.line(samples, valid=1, reset=1)
+        self.idle(gap, noise)
+
+        item = self.model.emission(words, end, during_schedule, fifo_free)
+        if item is not None:
+            self.items.append(item)
+            self.required += item.required
+        if isinstance(item, bf.Schedule):
+            rate = 3 if self.tready_mode == RANDOM else 1
+            self.last_schedule = (start, rate * item.count)
+        self.emission_starts += 1
+        return item
+
+    def check_interval(self):
+        if self.last_schedule is None:
+            return
+        start, points = self.last_schedule
+        interval = (len(self.adc) - start) * CYCLES_PER_SAMPLE
+        if points + SCHEDULE_OVERHEAD + MARGIN > interval:
+            raise ValueError(f"{self.name}: emission interval of {interval:.0f} cycles is short for {points} points")
+        self.last_schedule = None
+
+    def expect(self, condition, message):
+        self.checks.append((condition, message))
+
+    # Configuration
+    def open_up(self):
+        self.idle(4)
+        self.pgood(1)
+        self.wait(64)
+        self.write(bf.CTRL, 0)
+        self.read(bf.STATUS)
+
+    def stage_one(self, offsets, apodization, length, shift):
+        for q in range(8):
+            self.write(bf.OFFSET + q, pack_bytes(offsets[4 * q:4 * q + 4]))
+        for q in range(8):
+            self.write(bf.APOD + q, pack_bytes(apodization[4 * q:4 * q + 4]))
+        self.line_config(length, shift)
+
+    def line_config(self, length, shift):
+        self.write(bf.S1_CFG, (length - 1) | shift << 16)
+
+    def stage_two(self, entries, lines, points, shift, focus):
+        for i in used_entries(lines):
+            path, band = entries[i].words()
+            self.write(bf.TABLE + 2 * i, path)
+            self.write(bf.TABLE + 2 * i + 1, band)
+        self.write(bf.S2_CFG, {1: 0, 2: 1, 4: 2}[lines] | (points - 1) << 8 | shift << 24)
+        self.write(bf.FOCUS, focus)
+        self.tables.append((f"{self.name} focus {focus}", entries, focus))
+
+    # Output
+    def beats(self):
+        return [beat for item in self.items for beat in item.beats()]
+
+    def gap_for(self, length, lines, points, rate=1):
+        needed = math.ceil((rate * lines * points + SCHEDULE_OVERHEAD + MARGIN) / CYCLES_PER_SAMPLE)
+        return max(16, needed - length)
+
+    def write_files(self, folder):
+        beats = self.beats()
+        failed = [message for condition, message in self.checks if not condition()]
+        if failed:
+            raise AssertionError(f"{self.name}: " + "; ".join(failed))
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        with open(os.path.join(path, "meta.hex"), "w") as meta:
+            for value in (len(self.commands), len(self.adc), len(beats), self.seed):
+                meta.write(f"{value:08x}\n")
+        with open(os.path.join(path, "cmd.hex"), "w") as commands:
+            commands.writelines(f"{word:020x}\n" for word in self.commands)
+        with open(os.path.join(path, "adc.hex"), "w") as adc:
+            adc.writelines(f"{word:097x}\n" for word in self.adc)
+        with open(os.path.join(path, "out.hex"), "w") as out:
+            out.writelines(f"{beat.word():05x}\n" for beat in beats)
+        with open(os.path.join(path, "NOTE.txt"), "w") as note:
+            note.write(f"Generated by model/gen_cases.py (make cases). Do not edit.\n\n{self.summary}\n\n")
+            note.write(self.sizes(beats) + "\n")
+        return self.sizes(beats)
+
+    def sizes(self, beats):
+        cycles = len(self.adc) * CYCLES_PER_SAMPLE + self.frames * FRAME_CYCLES + self.waits
+        unspecified = sum(beat.unspecified for beat in beats)
+        droppable = sum(beat.droppable for beat in beats)
+        return (f"{len(self.commands)} commands, {len(self.adc)} adc cycles, {len(beats)} beats "
+                f"({droppable} droppable, {unspecified} unspecified), {self.frames} ring frames, "
+                f"about {cycles / 1000:.0f} kcycles of the core clock")
+
+
+def random_offsets(rng, fixed=()):
+    offsets = [rng.below(64) if channel % 2 else rng.below(256) for channel in range(bf.CHANNELS)]
+    for channel, value in fixed:
+        offsets[channel] = value
+    return offsets
+
+
+def random_apodization(rng):
+    apodization = [rng.below(256) for _ in range(bf.CHANNELS)]
+    apodization[0] = 255
+    apodization[1] = 0
+    return apodization
+
+
+def saturated(item):
+    return sum(beat.data in (0x7FFF, 0x8000) for beat in item.beats())
+
+
+# Cases
+def s1_lines():
+    case = Case("s1_lines", 101, "Stage-one lines with lengths 1, 2, 3, 64, 100, 150 and 300, words past the "
+                "line length, offsets of 0, 255 and random, random apodization, S1_SHIFT of 0 (saturating), "
+                "4, 7, 8 and 15, random TREADY, one line ended early by adc_valid falling and one by "
+                "adc_rst_n, and ring reads of STATUS.SHORT_LINE and its clearing.")
+    rng = case.rng
+    offsets = random_offsets(rng, [(0, 0), (1, 0), (2, 255), (3, 255), (4, 0)])
+    apodization = random_apodization(rng)
+    case.open_up()
+    case.stage_one(offsets, apodization, 64, 8)
+    case.read(bf.OFFSET)
+    case.read(bf.APOD + 7)
+
+    # Short and ordinary lines
+    case.emission(64, 8, noise=True)
+    case.line_config(1, 8)
+    case.emission(1, 8, noise=True)
+    case.emission(1, 8, noise=True)
+    case.line_config(2, 8)
+    case.emission(2, 8, noise=True)
+    case.line_config(3, 4)
+    case.emission(7, 8, noise=True)
+    case.line_config(300, 8)
+    long_line = case.emission(300, 8, noise=True)
+    case.line_config(100, 0)
+    loud = case.emission(100, 8, noise=True)
+    case.tready(RANDOM)
+    case.line_config(100, 15)
+    case.emission(100, 8, noise=True)
+    case.line_config(150, 7)
+    case.emission(150, 8, noise=True)
+
+    # Early end by adc_valid
+    case.emission(77, 8, noise=True)
+    case.read(bf.STATUS)
+    case.write(bf.STATUS, bf.SHORT_LINE)
+    case.read(bf.STATUS)
+
+    # Early end by the sample-domain reset
+    case.emission(90, 8, end="adc_reset", noise=True)
+    case.read(bf.STATUS)
+    case.write(bf.STATUS, bf.SHORT_LINE)
+    case.read(bf.STATUS)
+    case.emission(150, 8, noise=True)
+    case.tready(HIGH)
+
+    # New offsets, and unlisted S1_CFG bits
+    case.stage_one(random_offsets(rng, [(5, 255), (6, 0)]), random_apodization(rng), 120, 7)
+    case.emission(120, 8, noise=True)
+    case.write(bf.S1_CFG, 0xFFF0FC00 | 63 | 5 << 16)
+    case.read(bf.S1_CFG)
+    case.emission(64, 8, noise=True)
+    case.end()
+
+    case.expect(lambda: saturated(loud) > 10, "the S1_SHIFT 0 line does not saturate")
+    tail = lambda: np.array([beat.data for beat in long_line.beats()[255:]])
+    case.expect(lambda: tail().any(), "the 300-sample line is empty")
+    return case
+
+
+def traffic():
+    case = Case("traffic", 107, "Short stage-one configuration and four 64-sample lines. The testbench replays "
+                "this case after each reset.")
+    rng = case.rng
+    case.open_up()
+    case.write(bf.OFFSET, pack_bytes([0, 3, 17, 40]))
+    case.write(bf.OFFSET + 1, pack_bytes([1, 9, 2, 63]))
+    case.write(bf.APOD, pack_bytes([rng.below(256) for _ in range(4)]))
+    case.write(bf.APOD + 1, pack_bytes([rng.below(256) for _ in range(4)]))
+    case.line_config(64, 6)
+    for _ in range(4):
+        case.emission(64, 8)
+    case.end()
+    return case
+
+
+def imaging(case, length, lines, points, focus, entries, shift, s1_shift=7):
+    rng = case.rng
+    case.open_up()
+    case.stage_one(random_offsets(rng), random_apodization(rng), length, s1_shift)
+    case.stage_two(entries, lines, points, shift, focus)
+    case.write(bf.CTRL, bf.S2_EN)
+    return entries
+
+
+def first_image_zero(case, schedule):
+    case.expect(lambda: not any(beat.data for beat in schedule.beats()), "the first image after a clear is not zero")
+
+
+def s2_l1():
+    case = Case("s2_l1", 201, "Stage-two imaging at L = 1 from a clear through 18 emissions of 128 samples, "
+                "N = 160, focus 64, pitch 16 samples, random weights, S2_SHIFT 13 and then 10 (saturating).")
+    length, lines, points = 128, 1, 160
+    imaging(case, length, lines, points, 64, bf.geometry_table(16, 64, 1.5, bf.window("random", case.rng)), 13)
+    gap = case.gap_for(length, lines, points)
+    schedules = [case.emission(length, gap) for _ in range(10)]
+    case.write(bf.S2_CFG, (points - 1) << 8 | 10 << 24)
+    schedules += [case.emission(length, gap) for _ in range(8)]
+    case.read(bf.EMISSION)
+    case.end()
+    first_image_zero(case, schedules[0])
+    case.expect(lambda: saturated(schedules[-1]) > 0, "S2_SHIFT 10 does not saturate")
+    return case
+
+
+def s2_l2():
+    case = Case("s2_l2", 202, "Stage-two imaging at L = 2 from a clear through 24 emissions of 100 samples, "
+                "N = 128, focus 40, pitch 8 samples, Hann weights. Emission 5 ends early, so its slot stays out "
+                "of the schedules until emission 21 writes it again. POINTS_M1 under 63 reads as 63.")
+    length, lines, points = 100, 2, 128
+    imaging(case, length, lines, points, 40, bf.geometry_table(8, 40, 1.0, bf.window("hann")), 12)
+    case.write(bf.S2_CFG, 1 | 20 << 8 | 12 << 24)
+    case.read(bf.S2_CFG)
+    case.write(bf.S2_CFG, 1 | (points - 1) << 8 | 12 << 24)
+    gap = case.gap_for(length, lines, points)
+    schedules = []
+    for emission in range(24):
+        if emission == 5:
+            schedules.append(case.emission(60, gap + length - 60))
+            case.read(bf.STATUS)
+            case.write(bf.STATUS, bf.SHORT_LINE)
+        else:
+            schedules.append(case.emission(length, gap))
+    case.read(bf.EMISSION)
+    case.end()
+    first_image_zero(case, schedules[0])
+    case.expect(lambda: 5 not in schedules[20].slots and 5 in schedules[22].slots, "the short line's slot is not skipped")
+    return case
+
+
+def s2_l4():
+    case = Case("s2_l4", 204, "Stage-two imaging at L = 4 from a clear through 18 emissions of 160 samples, "
+                "N = 200, focus 100, pitch 4 samples (offsets 0 to 31 samples), Hann weights. It covers the "
+                "focus crossing with small and large offsets, points at path lengths under four samples, and "
+                "indices at len - 2 (interpolated) and len - 1 (not contributing).")
+    length, lines, points = 160, 4, 200
+    imaging(case, length, lines, points, 100, bf.geometry_table(4, 100, 1.0, bf.window("hann")), 12)
+    gap = case.gap_for(length, lines, points)
+    schedules = [case.emission(length, gap) for _ in range(18)]
+    case.end()
+    first_image_zero(case, schedules[0])
+    return case
+
+
+def workload():
+    lines, length = 4, 200
+    gap = 16
+    interval = (length + gap) * CYCLES_PER_SAMPLE
+    points = int((interval - SCHEDULE_OVERHEAD - MARGIN) // lines)
+    case = Case("workload", 300, f"Sustained imaging at L = 4 with N = {points}, the largest that an emission "
+                f"interval of {length + gap} ADC samples allows, through 18 emissions of {length} samples. "
+                "Every schedule from emission 15 on sums 15 slots. TREADY stays high, and a throughput "
+                "window covers the whole schedule of emission 17.")
+    imaging(case, length, lines, points, 100, bf.geometry_table(8, 100, 1.5, bf.window("hann")), 13)
+    schedules = []
+    for emission in range(18):
+        if emission == 17:
+            case.window(lines * points)
+        schedules.append(case.emission(length, gap))
+    case.end()
+    first_image_zero(case, schedules[0])
+    case.expect(lambda: all(len(schedule.slots) == 15 for schedule in schedules[15:]), "late schedules miss slots")
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 400, "Stage-one lines with TREADY held low across a 120-sample line, so the "
+                "FIFO overflows and the line keeps its first 31 samples and its last, then stage-two imaging at "
+                "L = 2 with random TREADY, then TREADY held low across the next emission start (an overrun), "
+                "and exact images again.")
+    rng = case.rng
+    case.open_up()
+    case.stage_one(random_offsets(rng), random_apodization(rng), 120, 7)
+
+    # Stage-one overflow
+    case.emission(120, 8)
+    case.tready(LOW)
+    overflow = case.emission(120, 16, fifo_free=bf.FIFO_DEPTH)
+    case.tready(HIGH)
+    case.read(bf.STATUS)
+    case.write(bf.STATUS, bf.FIFO_OVF)
+    case.read(bf.STATUS)
+    case.tready(RANDOM)
+    case.emission(120, 8)
+
+    # Stage-two imaging with random TREADY
+    length, lines, points = 64, 2, 64
+    entries = bf.geometry_table(4, 20, 2.0, bf.window("hann"))
+    case.line_config(length, 7)
+    case.stage_two(entries, lines, points, 12, 20)
+    case.write(bf.CTRL, bf.S2_EN)
+    gap = case.gap_for(length, lines, points, rate=3)
+    for _ in range(18):
+        case.emission(length, gap)
+
+    # Overrun
+    case.tready(HIGH)
+    case.wait_output()
+    case.tready(LOW)
+    stalled = case.emission(length, gap)
+    case.emission(length, gap, during_schedule=True)
+    case.tready(HIGH)
+    case.read(bf.STATUS)
+    case.read(bf.SKIP_COUNT)
+    case.read(bf.EMISSION)
+    case.write(bf.STATUS, bf.OVERRUN)
+    case.write(bf.SKIP_COUNT, 0)
+    case.read(bf.STATUS)
+    case.read(bf.SKIP_COUNT)
+
+    # Exact images again
+    case.tready(RANDOM)
+    after = [case.emission(length, gap) for _ in range(3)]
+    case.tready(HIGH)
+    case.end()
+
+    case.expect(lambda: sum(beat.droppable for beat in overflow.beats()) == 120 - 32, "overflow marks the wrong beats")
+    case.expect(lambda: stalled.leaving is not None, "the overrun does not hit a slot in use")
+    case.expect(lambda: len(after[0].slots) == 15, "the schedule after the overrun misses slots")
+    return case
+
+
+def r4_lengths():
+    case = Case("r4_lengths", 500, "Stage-two lines of 1,024, 1,023, 1,022 and 1,021 samples, each length as a "
+                "pair of emissions back to back (one idle ADC cycle between), then lines of 1 sample with "
+                "words past the line length. L = 1 and N = 1,024 read every stored sample, the tails included.")
+    lines, points, focus = 1, 1024, 512
+    entries = bf.geometry_table(16, focus, 2.0, bf.window("hann"))
+
+    # Keep the previous emission out of every image, because a schedule can start before the tail of a
+    # line sent back to back has been stored.
+    neighbour = used_entries(lines)[-1]
+    entries[neighbour].band = 1023
+    imaging(case, 1024, lines, points, focus, entries, 12)
+
+    for length in (1024, 1023, 1022, 1021):
+        case.line_config(length, 7)
+        case.emission(length, 1)
+        case.emission(length, 16, follow=True)
+    case.line_config(1, 7)
+    gap = case.gap_for(40, lines, points)
+    schedules = [case.emission(40, gap) for _ in range(3)]
+    case.read(bf.EMISSION)
+    case.end()
+    for length in (1024, 1023, 1022, 1021):
+        case.expect(lambda length=length: case.model.coverage.get(f"index_last_{length}", 0) > 0, f"no index at {length} - 2")
+        case.expect(lambda length=length: case.model.coverage.get(f"index_past_{length}", 0) > 0, f"no index at {length} - 1")
+    case.expect(lambda: len(schedules[-1].slots) == 10, "the last schedule misses slots")
+    return case
+
+
+def power():
+    case = Case("power", 600, "Stage-two images, the power-down sequence (wait for S2_BUSY = 0, clear S2_EN, "
+                "close the clamps and hold the partitions in reset, sa_pgood low), stage-one lines while "
+                "VDD_SA is off, sa_pgood high, the clamps opened and the reset released, and exact images "
+                "again from the clear.")
+    length, lines, points = 80, 2, 64
+    imaging(case, length, lines, points, 30, bf.geometry_table(8, 30, 1.5, bf.window("hann")), 12)
+    gap = case.gap_for(length, lines, points)
+    before = [case.emission(length, gap) for _ in range(5)]
+
+    # Power down
+    case.wait_output()
+    case.wait(100)
+    case.read(bf.STATUS)
+    case.write(bf.CTRL, 0)
+    case.write(bf.CTRL, bf.CLAMP | bf.PART_RST)
+    case.pgood(0)
+    case.wait(100)
+    case.read(bf.STATUS)
+    case.read(bf.CTRL)
+    for _ in range(3):
+        case.emission(length, 8)
+
+    # Power up
+    case.pgood(1)
+    case.wait(100)
+    case.read(bf.STATUS)
+    case.write(bf.CTRL, 0)
+    case.wait(64)
+    case.read(bf.STATUS)
+    case.write(bf.CTRL, bf.S2_EN)
+    after = [case.emission(length, gap) for _ in range(5)]
+    case.read(bf.EMISSION)
+    case.end()
+    first_image_zero(case, before[0])
+    first_image_zero(case, after[0])
+    case.expect(lambda: len(after[-1].slots) == 4, "images after power-up miss slots")
+    return case
+
+
+CASES = {
+    "s1_lines": s1_lines,
+    "s2_l1": s2_l1,
+    "s2_l2": s2_l2,
+    "s2_l4": s2_l4,
+    "workload": workload,
+    "backpressure": backpressure,
+    "r4_lengths": r4_lengths,
+    "power": power,
+    "traffic": traffic,
+}
+
+COVERAGE = {
+    "s2_l4": ("near_source", "near_source_remainder", "focus_crossing_small", "focus_crossing_large",
+              "index_last", "index_past", "index_low", "band_excluded"),
+    "workload": tuple(f"refill_phase_{phase}" for phase in range(4)) + tuple(f"fraction_{p}" for p in range(16)),
+    "backpressure": ("leaving_after",),
+}
+
+
+def tables():
+    for name, build in CASES.items():
+        yield from build().tables
+
+
+def generate(folder, names):
+    for name in names:
+        print(f"{name}: building", flush=True)
+        case = CASES[name]()
+        sizes = case.write_files(folder)
+        for goal in COVERAGE.get(name, ()):
+            if not case.model.coverage.get(goal, 0):
+                raise AssertionError(f"{name}: nothing covers {goal}")
+        print(f"{name}: {sizes}", flush=True)
+
+
+def compare(expected, actual, names):
+    differences = []
+    for name in names:
+        wanted = sorted(os.listdir(os.path.join(expected, name)))
+        present = sorted(os.listdir(os.path.join(actual, name))) if os.path.isdir(os.path.join(actual, name)) else []
+        if wanted != present:
+            differences.append(f"{name}: files {present} instead of {wanted}")
+            continue
+        for file in wanted:
+            with open(os.path.join(expected, name, file), "rb") as left, \
+                    open(os.path.join(actual, name, file), "rb") as right:
+                if left.read() != right.read():
+                    differences.append(f"{name}/{file} differs")
+    return differences
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--out", default=CASES_DIR, help="output folder")
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    arguments = parser.parse_args(argv)
+    names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown cases {unknown}")
+
+    if not arguments.check:
+        for name in names:
+            shutil.rmtree(os.path.join(arguments.out, name), ignore_errors=True)
+        generate(arguments.out, names)
+        return 0
+
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder, names)
+        differences = compare(folder, arguments.out, names)
+    for line in differences:
+        print(line)
+    print("FAIL: cases differ from their generator" if differences else "PASS: cases match their generator")
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

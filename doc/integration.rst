@@ -1,0 +1,189 @@
+Brachiumo-BF integration notes
+==============================
+
+``bf_top`` is delivered as a hard macro of 3,130 x 2,236 um that routes up
+to TopMetal2. It contains the four partitions ``u_part0`` to ``u_part3`` on
+the switched supply VDD_SA, and the rest of the block on VDD. The sample
+bus and the VDD taps are on the north edge, the VDD_SA taps on the south
+edge, and every other port on the east edge. The ports and registers are
+specified in the Brachiumo-BF interface, and the floorplan in the
+Brachiumo-BF design specification.
+
+Supplies
+--------
+
+======== ============================ ====== ============================
+Supply   Taps                         Edge   Feeds
+======== ============================ ====== ============================
+VDD      5 on TopMetal2               north  ``bf_top`` logic and macros
+VSS      3 on TopMetal2               north  shared ground
+VDD_SA   5 on TopMetal2               south  the four partitions
+VSS      3 on TopMetal2               south  shared ground
+======== ============================ ====== ============================
+
+Connect every tap. The two VSS groups are joined inside the block, but each
+carries its own side's current. The block's static IR limit is measured
+from its taps, so the chip grid's own drop up to the taps comes on top of
+it. Full imaging, with stage one and every slot active, draws the most on
+both supplies.
+
+Clocks
+------
+
+============ ================= ============== ====================================
+Port         Functional        Scan shift     Note
+============ ================= ============== ====================================
+``clk``      155 MHz (6.45 ns) 25 MHz (40 ns) core clock
+``adc_clk``  20 MHz (50 ns)    25 MHz (40 ns) ADC sample clock
+``ring_clk`` 10 MHz (100 ns)   25 MHz (40 ns) register ring clock, at most 10 MHz
+============ ================= ============== ====================================
+
+The three clocks are asynchronous to each other, and the block needs no
+phase relation between them. Every clock is timed with 0.2 ns setup and 50
+ps hold uncertainty, which must cover the jitter of the clock that you
+deliver.
+
+Port timing
+-----------
+
+The block is timed at the slow corner (1.08 V, 125 C) for setup, and also
+at the fast corner for hold, with these external delays. Every port is
+timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+
+===================================================== ============ ====== ======
+Ports                                                 Clock        Input  Output
+===================================================== ============ ====== ======
+``adc_data[383:0]``, ``adc_valid``                    ``adc_clk``  20 ns
+``m_axis_tready``                                     ``clk``      2.9 ns
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` ``clk``             2.9 ns
+``ring_in``, ``ring_update``                          ``ring_clk`` 50 ns
+``ring_out``                                          ``ring_clk``        50 ns
+===================================================== ============ ====== ======
+
+``sa_pgood`` and the three resets are asynchronous and are synchronized
+inside the block. ``test_mode`` and ``scan_en`` are static in functional
+operation and must be held low.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. Hold it with its clock running for at least 4 cycles of that clock.
+
+============== =============== ====================
+Reset          Minimum length  At the nominal clock
+============== =============== ====================
+``rst_n``      4 ``clk``       25.8 ns
+``adc_rst_n``  4 ``adc_clk``   200 ns
+``ring_rst_n`` 4 ``ring_clk``  400 ns
+============== =============== ====================
+
+You can assert the resets alone or together, in any order. What a reset of
+one domain alone does is given under Resets in the Brachiumo-BF interface.
+After every core reset the clamps are closed and ``CTRL.S2_EN`` is clear,
+so the block works in stage-one mode until you open the clamps and set
+``S2_EN``.
+
+Power sequence
+--------------
+
+VDD stays on whenever the block is used. VDD_SA is switched by the power IC,
+which reports it on ``sa_pgood``. Drive ``sa_pgood`` high only while VDD_SA
+is within its operating range, keep it free of glitches, and hold each level
+for at least 4 core cycles (25.8 ns) so that the block sees it.
+
+To remove VDD_SA:
+
+1. Read ``STATUS`` until ``S2_BUSY`` is 0, then write ``CTRL`` with
+   ``S2_EN = 0``.
+2. Write ``CTRL`` with ``CLAMP = 1`` and ``PART_RST = 1``. The write takes
+   effect about 6 core cycles after its ``ring_update``. Read ``STATUS`` in
+   the following frames until ``PART_IN_RESET`` is 1.
+3. Let the power IC lower ``sa_pgood`` and remove VDD_SA. Stage one keeps
+   working in stage-one mode, and the block is timed for this state in the
+   ``sa_off`` mode.
+
+To restore VDD_SA:
+
+4. Let the power IC restore VDD_SA and then raise ``sa_pgood``. The block
+   synchronizes it in at most 3 core cycles and holds the partition reset
+   for 32 more, so the partitions can leave reset about 35 core cycles
+   (226 ns) after ``sa_pgood`` rises.
+5. Read ``STATUS`` until ``PGOOD`` is 1. Then write ``CTRL`` with
+   ``CLAMP = 0`` and ``PART_RST = 0``, and in a further write set
+   ``S2_EN``. Ring updates are at least 41 ring cycles (4.1 us at 10 MHz)
+   apart, so the 32-cycle hold is always over by the time the first of
+   these writes arrives.
+
+Setting ``S2_EN`` clears the slots. The first 15 schedules after it sum
+fewer slots, as given under First images after a clear in the Brachiumo-BF
+interface.
+
+If VDD_SA is lost without steps 1 and 2, the falling ``sa_pgood`` closes
+the clamps within 4 core cycles (25.8 ns), puts the partitions into reset
+and aborts a running schedule with ``STATUS.ABORT``. To keep unknowns away
+from the top in that case, ``sa_pgood`` must fall at least 25.8 ns before
+VDD_SA leaves its operating range.
+
+UPF
+---
+
+The UPF has the supplies VDD, VDD_SA and VSS. ``bf_top`` is on VDD and
+VSS, and one power domain on VDD_SA and VSS holds the four partition
+instances. It has two power states, both supplies on and VDD_SA off.
+
+Every output of the VDD_SA domain is isolated at the parent with clamp
+value 0. The isolation cells are the ``bf_clamp`` AND gates of the RTL,
+placed at each partition's north edge, and their control is the clamp
+enable from ``bf_power_ctl``, so no isolation cell is inserted. Both
+supplies have the same voltage, and the UPF has no level shifter, no
+retention and no power switch, because VDD_SA is switched outside the
+block.
+
+Scan
+----
+
+================= ========================= ==============================
+Chains            Count                     Domain
+================= ========================= ==============================
+top               ``TOP_CHAINS`` = 12       VDD, one clock domain each
+each partition    ``PART_CHAINS`` = 8       VDD_SA, ``clk``
+================= ========================= ==============================
+
+``scan_in`` and ``scan_out`` are ``SCAN_W`` = 44 bits wide, one bit a chain,
+and each chain has about 500 flops. Hold ``test_mode`` high for the whole
+test. It takes every reset straight from its pin, so hold ``rst_n``,
+``adc_rst_n`` and ``ring_rst_n`` high while you shift, and it opens the
+clamps, so VDD_SA must be on. Raise ``scan_en`` to shift and drive
+``clk``, ``adc_clk`` and ``ring_clk`` together at 25 MHz. Timing in this
+state is checked in the ``shift`` mode, with its own port delays.
+
+Hand-off views
+--------------
+
+``make handoff``, which is to be added to the Makefile, will build every view
+below from a clean checkout.
+
+=========== ========================================================= ============
+View        Content                                                   Copies
+=========== ========================================================= ============
+GDS         ``bf_top`` with the four partitions merged                1
+LEF         outline, pins, supply taps and obstructions to TopMetal2  1
+Liberty     timing model of ``bf_top``                                per corner
+                                                                      and mode
+Netlist     routed Verilog of ``bf_top`` and ``bf_part``              1
+SPEF        parasitics of ``bf_top`` and ``bf_part``                  per corner
+SDC         constraints of ``bf_top``                                 per mode
+UPF         supplies, the VDD_SA domain and its isolation             1
+=========== ========================================================= ============
+
+The corners are slow (1.08 V, 125 C) and fast. The PDK's fast views of the
+standard cells are at 1.32 V, -40 C and those of the SRAMs at 1.32 V, -55
+C, and the fast corner pairs these two. The modes are ``func``,
+``sa_off`` and ``shift``, so there are six Liberty views.
+
+Sign-off status
+---------------
+
+The block is not signed off yet. Its sign-off status, with every open item,
+is kept in the README.

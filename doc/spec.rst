@@ -12,10 +12,9 @@ emissions, one point per core cycle. With stage two off, or with VDD_SA
 removed in wireless mode, the stage-one lines go straight to the output and
 the host finishes the image.
 
-The ports, registers and arithmetic are specified in the Brachiumo-BF
-interface, and you need that document to build a bit-exact model. The
-sections below explain how the design meets it and derive the sizes and
-margins that the floorplan, constraints and tests depend on.
+The ports, registers and arithmetic, which you need to build a bit-exact
+model, are specified in the Brachiumo-BF interface and are not repeated
+here.
 
 Units and data flow
 -------------------
@@ -23,8 +22,10 @@ Units and data flow
 ============================ ========= ===================================================
 Unit                         Level     Function
 ============================ ========= ===================================================
-ADC capture                  top       captures the 384-bit word on ``adc_clk`` and hands
+``bf_adc_capture``           top       captures the 384-bit word on ``adc_clk`` and hands
                                        it to the core domain as a held word
+``bf_s1_ctrl``               top       finds emission starts and ends, counts the line,
+                                       tags each sample with its slot and last flag
 ``bf_s1_lane`` (8)           top       four channels each, one ``bf_sram_256x48`` as a
                                        256-sample delay ring, one 12x8 multiplier
 ``bf_s1_sum``                top       adds the eight lane sums, shifts, rounds and
@@ -32,9 +33,12 @@ ADC capture                  top       captures the 384-bit word on ``adc_clk`` 
 ``bf_s1_pack``               top       packs four line samples into a 64-bit slot word
 ``bf_s2_seq``                top       starts schedules, reads the per-offset table,
                                        sends line setups and issues points
-partial-sum tree and FIFO    top       clamps, adds the four partial sums, shifts,
-                                       saturates, 32-beat output FIFO, AXI4-Stream
-``bf_ring``                  top       register ring on ``ring_clk`` and the register file
+``bf_s2_sum``                top       adds the four clamped partial sums, shifts,
+                                       rounds and saturates
+``bf_out``                   top       32-beat output FIFO and AXI4-Stream master
+``bf_ring``                  top       register ring on ``ring_clk``
+``bf_regs``                  top       register file and per-offset table in the core
+                                       domain
 ``bf_bist``                  top       March C- on the eight top macros
 ``bf_power_ctl``             top       synchronizes ``sa_pgood``, drives the partition
                                        reset and the clamp enable
@@ -94,9 +98,9 @@ The delay generator advances one depth step per cycle. It keeps the integer
 path length ``n`` and the remainder ``r`` exactly, with one add, one compare
 and one subtract per step in either direction, as given under Delay
 generator in the Brachiumo-BF interface. This loop cannot be pipelined and
-must close in one core cycle. The 4-bit fraction
-is formed outside the loop by a pipelined divide beside the SRAM read, with
-a small table for ``n`` under 4. A read is issued only when the window must
+must close in one core cycle. The 4-bit fraction is formed outside the
+loop by a pipelined divide beside the SRAM read, with a small table for
+``n`` under 4. A read is issued only when the window must
 advance, about one point in four.
 
 A slot's product is forced to zero, and no read is issued, when the slot is

@@ -95,7 +95,7 @@ for at least 4 core cycles (25.8 ns) so that the block sees it.
 To remove VDD_SA:
 
 1. Read ``STATUS`` until ``S2_BUSY`` is 0, then write ``CTRL`` with
-   ``S2_EN = 0``.
+   ``S2_EN = 0`` and its other fields unchanged.
 2. Write ``CTRL`` with ``CLAMP = 1`` and ``PART_RST = 1``. The write takes
    effect about 6 core cycles after its ``ring_update``. Read ``STATUS`` in
    the following frames until ``PART_IN_RESET`` is 1.
@@ -133,9 +133,9 @@ VSS, and one power domain on VDD_SA and VSS holds the four partition
 instances. It has two power states, both supplies on and VDD_SA off.
 
 Every output of the VDD_SA domain is isolated at the parent with clamp
-value 0. The isolation cells are the ``bf_clamp`` AND gates of the RTL,
-placed at each partition's north edge, and their control is the clamp
-enable from ``bf_power_ctl``, so no isolation cell is inserted. Both
+value 0. The isolation is done by the ``bf_clamp`` AND gates of the RTL,
+placed at each partition's north edge and controlled by the clamp enable
+from ``bf_power_ctl``, so no further isolation cell is inserted. Both
 supplies have the same voltage, and the UPF has no level shifter, no
 retention and no power switch, because VDD_SA is switched outside the
 block.

@@ -117,11 +117,14 @@ first write of the next emission into it.
 Schedules
 ~~~~~~~~~
 
-A schedule starts at an emission start in stage-two mode when no schedule
-is running. ``S2_CFG`` and ``FOCUS`` are taken at that moment, together
-with the *active set*: every slot that is written, except the slot that the
-new emission ``e`` writes. A slot can leave the active set during the
-schedule (see Overrun) but never joins it.
+A schedule starts at the start of an emission in stage-two mode when no
+schedule is running. The start counts from the moment the emission's first
+line sample is written into its slot, which is after the previous
+emission's last word, so the previous line is already written. ``S2_CFG``
+and ``FOCUS`` are taken at that moment, together with the *active set*:
+every slot that is written, except the slot that the new emission ``e``
+writes. A slot can leave the active set during the schedule (see Overrun)
+but never joins it.
 
 An emission that starts while a schedule runs gets no schedule. It adds 1
 to ``SKIP_COUNT`` and sets ``STATUS.OVERRUN``, and the slot that it writes

@@ -41,7 +41,9 @@ Port                Dir   Clock     Function
 ``scan_out[N-1:0]`` out   shift     scan chain outputs
 =================== ===== ========= ==========================================
 
-``N`` is ``SCAN_W`` of ``bf_pkg``. Inputs are sampled and outputs change on
+``N`` is ``SCAN_W`` of ``bf_pkg``. Bits 0 to ``TOP_CHAINS - 1`` carry the top's
+own chains, and bits ``TOP_CHAINS + p PART_CHAINS`` onwards the
+``PART_CHAINS`` chains of partition ``p``. Inputs are sampled and outputs change on
 the rising edge of their clock. Hold ``test_mode`` and ``scan_en`` low in
 functional operation.
 

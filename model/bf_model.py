@@ -58,10 +58,6 @@ class NotModelled(Exception):
     pass
 
 
-def sat16(value):
-    return max(-32768, min(32767, value))
-
-
 def shift_round(values, shift):
     values = np.asarray(values, dtype=np.int64)
     if shift:
@@ -132,6 +128,8 @@ def geometry_table(pitch, focus, tan, weights):
         total = offset * offset + focus * focus
         path = math.isqrt(total)
         band = max(3, math.ceil(offset / tan - 1e-9))
+        if path > 0x7FF:
+            raise ValueError(f"path length {path} does not fit the PATH field")
         entries.append(Entry(path, total - path * path, weights[i], min(band, 1023)))
     return entries
 

@@ -58,14 +58,14 @@ class Rng:
             if value < limit:
                 return value
 
-    def samples(self, count, scale=0):
+    def samples(self, count):
         raw = self.bits(count * 384).to_bytes(count * 48, "little") if count else b""
         data = np.frombuffer(raw, dtype=np.uint8).astype(np.int64).reshape(count, 16, 3)
         even = data[:, :, 0] | (data[:, :, 1] & 0xF) << 8
         odd = data[:, :, 1] >> 4 | data[:, :, 2] << 4
         words = np.stack([even, odd], axis=2).reshape(count, bf.CHANNELS)
         words = np.where(words >= 2048, words - 4096, words)
-        return words >> scale
+        return words
 
 
 def encode_word(samples, valid, reset):
@@ -108,7 +108,6 @@ class Case:
         self.tables = []
         self.checks = []
         self.last_schedule = None
-        self.emission_starts = 0
 
     # Commands
     def command(self, kind, data=0, address=0, mask=0, write=False):
@@ -192,7 +191,7 @@ class Case:
             self.line(words, valid=0)
 
     def emission(self, count, gap, end="valid", during_schedule=False, fifo_free=None,
-                 reset_cycles=6, noise=False, scale=0, follow=False):
+                 reset_cycles=6, noise=False, follow=False):
         """Play one emission of count valid words, then gap idle cycles.
 
         follow keeps the emission in the same play as the one before it.
@@ -203,7 +202,7 @@ class Case:
                 self.wait_output()
             self.check_interval()
         start = len(self.adc)
-        words = self.rng.samples(count, scale)
+        words = self.rng.samples(count)
         for samples in words:
             self.line(samples)
         if end == "adc_reset":
@@ -218,7 +217,6 @@ class Case:
         if isinstance(item, bf.Schedule):
             rate = 3 if self.tready_mode == RANDOM else 1
             self.last_schedule = (start, rate * item.count)
-        self.emission_starts += 1
         return item
 
     def check_interval(self):
@@ -372,8 +370,7 @@ def s1_lines():
     case.end()
 
     case.expect(lambda: saturated(loud) > 10, "the S1_SHIFT 0 line does not saturate")
-    tail = lambda: np.array([beat.data for beat in long_line.beats()[255:]])
-    case.expect(lambda: tail().any(), "the 300-sample line is empty")
+    case.expect(lambda: any(beat.data for beat in long_line.beats()[255:]), "the 300-sample line ends empty")
     return case
 
 

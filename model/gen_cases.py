@@ -539,20 +539,16 @@ def backpressure():
 def r4_lengths():
     case = Case("r4_lengths", 500, "Stage-two lines of 1,024, 1,023, 1,022 and 1,021 samples, each length as a "
                 "pair of emissions back to back (one idle ADC cycle between), then lines of 1 sample with "
-                "words past the line length. L = 1 and N = 1,024 read every stored sample, the tails included.")
+                "words past the line length. L = 1 and N = 1,024 read every stored sample, the tails included, and each "
+                "schedule reads the line sent just before its own emission.")
     lines, points, focus = 1, 1024, 512
-    entries = bf.geometry_table(16, focus, 2.0, bf.window("hann"))
+    imaging(case, 1024, lines, points, focus, bf.geometry_table(16, focus, 2.0, bf.window("hann")), 12)
 
-    # Keep the previous emission out of every image, because a schedule can start before the tail of a
-    # line sent back to back has been stored.
-    neighbour = used_entries(lines)[-1]
-    entries[neighbour].band = 1023
-    imaging(case, 1024, lines, points, focus, entries, 12)
-
+    pairs = []
     for length in (1024, 1023, 1022, 1021):
         case.line_config(length, 7)
-        case.emission(length, 1)
-        case.emission(length, 16, follow=True)
+        first = case.emission(length, 1)
+        pairs.append((first, case.emission(length, 16, follow=True)))
     case.line_config(1, 7)
     gap = case.gap_for(40, lines, points)
     schedules = [case.emission(40, gap) for _ in range(3)]
@@ -562,6 +558,9 @@ def r4_lengths():
         case.expect(lambda length=length: case.model.coverage.get(f"index_last_{length}", 0) > 0, f"no index at {length} - 2")
         case.expect(lambda length=length: case.model.coverage.get(f"index_past_{length}", 0) > 0, f"no index at {length} - 1")
     case.expect(lambda: len(schedules[-1].slots) == 10, "the last schedule misses slots")
+    for first, second in pairs:
+        case.expect(lambda first=first, second=second: first.emission % 16 in second.slots,
+                    "a line sent back to back is missing from the next schedule")
     return case
 
 

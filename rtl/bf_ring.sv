@@ -109,7 +109,7 @@ module bf_ring (
     end
   end
 
-  assign answer_take = (answer_toggle_sync != answer_toggle_ref) & (ring_guard == 2'd0);
+  assign answer_take = (answer_toggle_sync != answer_toggle_ref) & (ring_guard == 2'd0) & core_rst_ring_n;
 
   // An update in the same edge as an answer starts a new request, so the
   // late answer is dropped and the old request reports VALID = 0.
@@ -162,7 +162,7 @@ module bf_ring (
     end
   end
 
-  assign request_take = (request_toggle_sync != request_toggle_ref) & (core_guard == 2'd0);
+  assign request_take = (request_toggle_sync != request_toggle_ref) & (core_guard == 2'd0) & ring_rst_core_n;
 
   // load the request into the core domain
   always_ff @(posedge clk or negedge rst_n) begin

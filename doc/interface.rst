@@ -94,9 +94,11 @@ In stage-one mode each line sample becomes one AXI4-Stream beat
 (``m_axis_tdata = y[t]``), with ``m_axis_tlast`` on the line's last sample.
 The output FIFO holds 32 beats. A sample that is not last is written only
 while two or more entries are free, and once a sample of a line is dropped
-the rest of that line is dropped too, except its last sample, which always
-has an entry. A drop sets ``STATUS.FIFO_OVF``. The emitted line therefore
-has fewer beats but always ends with a TLAST beat.
+the rest of that line is dropped too, except its last sample. A last sample
+is written while one or more entries are free; otherwise it is dropped with
+the rest of its line, so a line of which no beat fits is not sent. Each drop
+sets ``STATUS.FIFO_OVF``. A line that is sent therefore has fewer beats but
+always ends with a TLAST beat.
 
 Stage two
 ---------
@@ -127,6 +129,10 @@ and ``FOCUS`` are taken at that moment, together with the *active set*:
 every slot that is written, except the slot that the new emission ``e``
 writes. A slot can leave the active set during the schedule (see Overrun)
 but never joins it.
+
+An emission in stage-two mode that starts while the partitions are in
+reset or the clamps are closed gets no schedule and is no overrun, and
+while the partitions are in reset the slots stay clear.
 
 An emission that starts while a schedule runs gets no schedule. It adds 1
 to ``SKIP_COUNT`` and sets ``STATUS.OVERRUN``, and the slot that it writes
@@ -165,7 +171,9 @@ BAND   10       ``b``, depth band half-width, at least 3
 
 With ``F = FOCUS`` (0 to 1,023) the squared lateral offset that the entry
 stands for is ``q2 = n0^2 + r0 - F^2`` (the host computes the entry from its
-geometry; the hardware never forms ``q2``).
+geometry; the hardware never forms ``q2``). Each entry must satisfy
+``0 <= r0 <= 2 n0`` and ``q2 >= 0``; points that use another entry are not
+specified.
 
 Delay generator
 ~~~~~~~~~~~~~~~
@@ -266,8 +274,8 @@ Overrun and aborts
 ~~~~~~~~~~~~~~~~~~
 
 The sequencer issues a point only while the output FIFO has an entry for
-it and for every point in flight, so no point is ever lost to
-back-pressure. When an emission starts during a schedule (Schedules above),
+it and for every point in flight, and it keeps one further entry free for a
+closing beat, so no point is ever lost to back-pressure. When an emission starts during a schedule (Schedules above),
 the schedule continues, and points issued from about ``PSUM_LATENCY``
 cycles before the first write into the leaving slot until that write may
 contain either emission's data in that slot. Later points do not contain
@@ -358,7 +366,7 @@ Address  Register     Bits   Reset   Function
 0x08     BIST_FAIL    7:0    0       top macro ``k`` (lane ``k``) failed
 \                     8+pS+s 0       partition ``p``, local slot ``s`` failed
 0x09     EMISSION     15:0   0       stage-two emission number ``e`` of the latest
-                                     emission, read only
+                                     emission, 0 after a clear, read only
 0x10+q   OFFSET       8i+7:8i 0      ``off[4q+i]``, q = 0..7
 0x18+q   APOD         8i+7:8i 0      ``a[4q+i]``, q = 0..7
 0x40+2i  TABLE_A      10:0   0       entry ``i`` PATH
@@ -435,7 +443,9 @@ Reset           Effect
                 ignored until the next emission start. A ring request in
                 flight is dropped.
 ``adc_rst_n``   Capture stops. A line in progress ends as an early end
-                (Line samples above). No sample is invented.
+                (Line samples above). A word captured on the last
+                ``adc_clk`` edge before the reset may be lost; every
+                earlier word is delivered. No sample is invented.
 ``ring_rst_n``  The shift register clears and ``ring_out`` is 0. A request
                 in flight is dropped. Registers keep their values.
 =============== ==============================================================

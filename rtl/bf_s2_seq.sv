@@ -204,7 +204,9 @@ module bf_s2_seq
   // point issue
   assign at_line_start = (point == '0);
   assign at_line_end = (point == last_point);
-  assign lead_ok = setups_ready & (setup_age >= AGE_W'(SETUP_LEAD));
+  // The age is taken one cycle before the line start leaves the register, so
+  // SETUP_LEAD - 1 gives exactly SETUP_LEAD cycles at the partition pins.
+  assign lead_ok = setups_ready & (setup_age >= AGE_W'(SETUP_LEAD - 1));
   assign issue = (state == RUN) & ~abort_now & credit_point & (~at_line_start | lead_ok);
   assign close_issue = (state == CLOSE) & credit_close;
   assign schedule_done = issue & at_line_end & (issue_line == last_line);

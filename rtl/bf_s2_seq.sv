@@ -48,7 +48,7 @@ module bf_s2_seq
 
   typedef enum logic [1:0] {
     IDLE,
-    GATHER,
+    PENDING,
     RUN,
     CLOSE
   } state_t;
@@ -59,6 +59,7 @@ module bf_s2_seq
   logic [GSLOT_W-1:0]        next_slot;
   logic [GSLOT_W-1:0]        slot_now;
   logic [15:0]               count_now;
+  logic                      emission_take;
   logic                      start;
   logic [T-1:0]              start_mask;
   logic [T-1:0]              first_write_mask;
@@ -76,7 +77,7 @@ module bf_s2_seq
   logic [LINE_W-1:0]         point;
   logic                      line_open;
   logic                      abort_now;
-  logic                      gather_end;
+  logic                      cancel;
   logic                      at_line_start;
   logic                      at_line_end;
   logic                      lead_ok;
@@ -157,23 +158,21 @@ module bf_s2_seq
   end
 
   // schedule state
-  assign start = (state == IDLE) & emit_start;
-  assign start_mask = T'(1) << slot_now;
-  assign abort_now = ((state == GATHER) | (state == RUN)) & (~part_running | ~s2_en);
+  assign emission_take = emit_start & part_running;
+  assign start_mask = T'(1) << schedule_slot;
+  assign start = (state == PENDING) & ~cancel & slot_first_write & (first_write_slot == schedule_slot);
+  assign cancel = (state == PENDING) & (~part_running | ~s2_en);
+  assign abort_now = (state == RUN) & (~part_running | ~s2_en);
 
-  // Wait for the line still being written at the emission start, so that the
-  // previous emission joins this schedule unless its line ended early.
-  assign gather_end = (state == GATHER) & ~abort_now & ~|(filling & active);
-
+  // The active set is taken at the first write of the new emission, which
+  // follows the last write of the previous line.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
     end else if (clear) begin
       active <= '0;
     end else if (start) begin
-      active <= ~start_mask & ~first_write_mask;
-    end else if (gather_end) begin
-      active <= active & written & ~first_write_mask;
+      active <= written & ~start_mask;
     end else begin
       active <= active & ~first_write_mask;
     end
@@ -187,8 +186,9 @@ module bf_s2_seq
       last_line <= '0;
       last_point <= '0;
       schedule_focus <= '0;
-    end else if (start) begin
+    end else if (state == IDLE && emission_take) begin
       schedule_slot <= slot_now;
+    end else if (start) begin
       schedule_lines <= lines_code;
       last_line <= (lines_code == 2'd0) ? 2'd0 : (lines_code == 2'd1) ? 2'd1 : 2'd3;
       last_point <= points_m1;
@@ -220,17 +220,17 @@ module bf_s2_seq
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
-            state <= GATHER;
+          if (emission_take) begin
+            state <= PENDING;
           end
           issue_line <= '0;
           point <= '0;
           line_open <= 1'b0;
         end
-        GATHER: begin
-          if (abort_now) begin
+        PENDING: begin
+          if (cancel) begin
             state <= IDLE;
-          end else if (gather_end) begin
+          end else if (start) begin
             state <= RUN;
           end
         end
@@ -260,7 +260,8 @@ module bf_s2_seq
     end
   end
 
-  assign s2_busy = (state != IDLE);
+  // A pending schedule has taken no settings yet, so S2_SHIFT may still change.
+  assign s2_busy = (state == RUN) | (state == CLOSE);
 
   // points in flight, counted down a cycle late to cover the FIFO count
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,16 +289,16 @@ module bf_s2_seq
       pt_line_start <= issue & at_line_start;
       pt_line_end <= issue & at_line_end;
       close_beat <= close_issue;
-      overrun_set <= emit_start & (state != IDLE);
-      skip_inc <= emit_start & (state != IDLE);
+      overrun_set <= emission_take & (state != IDLE);
+      skip_inc <= emission_take & (state != IDLE);
       abort_set <= abort_now;
     end
   end
 
   // Set up the next line right after the current one starts, which the
-  // partitions require, and the first line once the gather ends.
-  assign setup_start = gather_end | (issue & at_line_start & (issue_line != last_line));
-  assign setup_line_next = gather_end ? 2'd0 : issue_line + 2'd1;
+  // partitions require, and the first line at the schedule start.
+  assign setup_start = start | (issue & at_line_start & (issue_line != last_line));
+  assign setup_line_next = start ? 2'd0 : issue_line + 2'd1;
 
   // the lead of the last setup before a line start
   always_ff @(posedge clk or negedge rst_n) begin

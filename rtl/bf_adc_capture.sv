@@ -1,0 +1,128 @@
+// Sample bus capture
+module bf_adc_capture (
+  input  logic         adc_clk,
+  input  logic         adc_rst_n,
+  input  logic         adc_rst_n_pin,
+  input  logic         adc_valid,
+  input  logic [383:0] adc_data,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  output logic         word_valid,
+  output logic         word_first,
+  output logic         word_end,
+  output logic [383:0] word_data,
+  output logic         sender_in_reset
+);
+
+  localparam logic [1:0] REFILL_CYCLES = 2'd3;
+
+  logic         valid_prev;
+  logic         toggle;
+  logic [383:0] held_data;
+  logic         held_first;
+  logic         held_end;
+
+  // track runs of valid words
+  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      valid_prev <= 1'b0;
+      toggle <= 1'b0;
+    end else begin
+      valid_prev <= adc_valid;
+      if (adc_valid || valid_prev) begin
+        toggle <= !toggle;
+      end
+    end
+  end
+
+  // Leave the held word and its flags without a reset, so that a sender reset
+  // never changes a transfer that the core may be loading. The word takes an
+  // enable rather than a clock gate, so that a change of adc_data at the clock
+  // edge in simulation cannot reach it through the gate.
+  always_ff @(posedge adc_clk) begin
+    if (adc_valid) begin
+      held_data <= adc_data;
+    end
+  end
+
+  always_ff @(posedge adc_clk) begin
+    if (adc_valid || valid_prev) begin
+      held_first <= adc_valid && !valid_prev;
+      held_end <= !adc_valid;
+    end
+  end
+
+  // bring the toggle and the sender reset into the core domain
+  logic toggle_sync;
+  logic adc_rst_n_core;
+
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_toggle_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (toggle),
+    .q    (toggle_sync)
+  );
+
+  bf_reset_sync u_sender_reset (
+    .clk      (clk),
+    .rst_n_in (adc_rst_n_pin),
+    .test_mode(test_mode),
+    .rst_n_out(adc_rst_n_core)
+  );
+
+  assign sender_in_reset = !adc_rst_n_core;
+
+  // Accept nothing until the synchronizer has refilled after a core reset,
+  // and nothing while the sender is in reset, so that no reset makes a transfer.
+  logic [1:0] refill;
+  logic       toggle_ref;
+  logic       blocked;
+  logic       accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill <= REFILL_CYCLES;
+    end else if (refill != 2'd0) begin
+      refill <= refill - 2'd1;
+    end
+  end
+
+  assign blocked = (refill != 2'd0) || !adc_rst_n_core;
+  assign accept = !blocked && (toggle_sync != toggle_ref);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_ref <= 1'b0;
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_end <= 1'b0;
+    end else begin
+      toggle_ref <= toggle_sync;
+      word_valid <= accept;
+      if (accept) begin
+        word_first <= held_first;
+        word_end <= held_end;
+      end
+    end
+  end
+
+  // load the held word into the core register
+  logic word_gclk;
+
+  bf_clock_gate u_word_gate (
+    .clk    (clk),
+    .enable (accept),
+    .test_en(scan_en),
+    .gclk   (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk) begin
+    word_data <= held_data;
+  end
+
+endmodule

@@ -10,3 +10,4 @@ all: test
 -include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tests/tests.mk

@@ -58,3 +58,13 @@ xcheck:
 	$(call need_files,xcheck,$(DESIGN_FILES) $(KIT_MODELS) tests/xcheck/bf_xcheck_tb.sv)
 	$(call file_list,$(XCHECK_DIR),$(DESIGN_FILES) tests/xcheck/bf_xcheck_tb.sv)
 	$(call run_bench,xcheck,$(XCHECK_DIR),bf_xcheck_tb,$(DESIGN_OPTIONS),"xcheck:.bench.PASS")
+
+# Power cycle: the testbench plays the model's power case while the partition outputs are forced unknown
+POWER_DIR := $(TEST_BUILD)/power-cycle-$(DESIGN_LABEL)
+POWER_BENCH := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv tests/power_cycle/bf_power_cycle.sv
+POWER_CASE := $(addprefix tests/cases/power/,meta.hex cmd.hex adc.hex out.hex)
+
+power-cycle:
+	$(call need_files,power-cycle,$(DESIGN_FILES) $(KIT_MODELS) $(POWER_BENCH) $(POWER_CASE))
+	$(call file_list,$(POWER_DIR),$(DESIGN_FILES) $(POWER_BENCH))
+	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power,"BENCH.PASS" "power-cycle:.bench.PASS")

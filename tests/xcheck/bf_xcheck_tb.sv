@@ -97,7 +97,7 @@ module bf_xcheck_tb;
   task automatic report(input string what);
     errors++;
     if (errors <= 20)
-      $display("xcheck: unknown %s at %0t ns", what, $time);
+      $display("xcheck: unknown %s at %0.1f ns", what, $realtime);
   endtask
 
   // Sample away from the rising edges, where the outputs settle.

@@ -54,3 +54,6 @@ $(BUILD)/%/eqcheck/job.yaml: $(BUILD)/%/synth.v tools/eqcheck_%.yaml
 eqcheck-part eqcheck-top: eqcheck-%: $(BUILD)/bf_%/eqcheck/job.yaml
 	@echo "eqcheck: bf_$* synthesized netlist against its RTL"
 	set -o pipefail; cd $$(realpath $(BUILD))/bf_$*/eqcheck && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+
+# Netlist simulation with the kit's cell models: run without their specify blocks
+SIM_GATE_OPTS ?= -nospecify

@@ -1,0 +1,44 @@
+# Brachiumo-BF top-level sign-off
+include = "signoff/bf_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bf_top/synth.v"
+def = "build/bf_top/final.def"
+gds = "build/bf_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "bf_part"
+lef = "build/bf_part/views/bf_part.lef"
+gds = "build/bf_part/final.gds"
+lib = { slow = "build/bf_part/views/bf_part_slow.lib", typical = "build/bf_part/views/bf_part_typ.lib", fast = "build/bf_part/views/bf_part_fast.lib" }
+report = "build/signoff/bf_part/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_top_func.sdc"]
+
+[[mode]]
+name = "sa_off"
+sdc = ["constraints/bf_top_sa_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sa_pgood"]
+reason = "power good from the power IC, asynchronous to every clock"

@@ -258,15 +258,16 @@ schedule until it is written again.
 Timing rule for L x N
 ~~~~~~~~~~~~~~~~~~~~~
 
-A schedule takes ``L N + 80`` core cycles with ``m_axis_tready`` high. It
-must end before the next emission starts, so with an emission interval of
-``P`` ADC samples
+A schedule takes ``L N + 80`` core cycles with ``m_axis_tready`` high,
+counted from the first write of its emission, which comes up to 60 core
+cycles after the emission's first word. It must end before the next
+emission's first write, so with an emission interval of ``P`` ADC samples
 
 .. code-block:: text
 
-   L N + 80 <= 7.75 P
+   L N + 140 <= 7.75 P
 
-At ``P = 1,024`` that allows ``L N`` up to 7,856, so ``L = 4`` with
+At ``P = 1,024`` that allows ``L N`` up to 7,796, so ``L = 4`` with
 ``N = 1,024`` fits. If the host stalls the output past the next emission
 start, the rules under Overrun apply.
 
@@ -431,7 +432,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in its
-own domain. Hold it for at least 4 cycles of its own clock. A reset of one
+own domain: the domain leaves reset on the second rising edge of its own
+clock after the pin rises, and inputs sampled on those two edges are
+ignored. The first access that is accepted after a reset is therefore the
+one sampled on the third rising edge after the pin rises. Hold each reset
+for at least 4 cycles of its own clock. A reset of one
 domain alone has these effects:
 
 =============== ==============================================================

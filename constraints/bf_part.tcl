@@ -1,0 +1,88 @@
+# Brachiumo-BF partition constraints
+
+if {![info exists ::bf_mode]} {
+  set ::bf_mode func
+}
+set shift [expr {$::bf_mode eq "shift"}]
+set test_free [expr {!$shift && [info exists ::bf_test_inputs_free] && $::bf_test_inputs_free}]
+
+# Clock
+set core_period [expr {$shift ? 40.0 : 6.45}]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Test controls
+if {!$test_free} {
+  # Hold test_mode and scan_en at their mode's value: low in functional operation, high while the tester shifts.
+  set_case_analysis $shift [get_ports {test_mode scan_en}]
+}
+if {$shift} {
+  # Hold rst_n high: in shift it is the top's rst_n pin, which the tester holds high.
+  set_case_analysis 1 [get_ports rst_n]
+}
+
+# Port drive and load
+set_load 0.010 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+
+# Budgets against the top
+# Inputs come from the top's registered bus copies beside the north edge:
+# clock to output 0.55 ns, up to 400 um along the edge with one buffer
+# 0.45 ns, and 0.5 ns for the skew between the two levels' trees, about
+# 1.5 ns; 2.0 ns is given. The partition keeps 4.25 ns for its pin
+# registers. The partition reset comes from a top register through the test
+# bypass and a tree across all four partitions, so it gets 2.5 ns.
+# Outputs leave from registers, pass the top's clamps at the north edge
+# (0.2 ns), run up to 1.5 mm to the first adders of the sum (0.75 ns), are
+# gated by psum_valid and added (2.1 ns) into a register (0.2 ns setup),
+# with 0.5 ns of skew, about 3.75 ns; 3.8 ns is given. That leaves 2.45 ns
+# from a register beside the pins.
+# In shift the tester's 10 ns and up to 5 ns across the top give 15 ns on
+# every port.
+if {$shift} {
+  set input_budget 15.0
+  set output_budget 15.0
+} else {
+  set input_budget 2.0
+  set output_budget 3.8
+}
+
+# Slot write, line setup, point issue and BIST start
+set data_inputs [get_ports {wr_* setup_* pt_* bist_start scan_in[*]}]
+set_input_delay {*}$core_arrival -max $input_budget $data_inputs
+set_input_delay {*}$core_arrival -min 0.0 $data_inputs
+
+# Partition reset
+if {!$shift} {
+  set reset_budget 2.5
+  set_input_delay {*}$core_arrival -max $reset_budget [get_ports rst_n]
+  set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+}
+
+# Partial sums, BIST results and scan outputs
+set data_outputs [get_ports {psum_* bist_done bist_fail[*] scan_out[*]}]
+set_output_delay {*}$core_arrival -max $output_budget $data_outputs
+set_output_delay {*}$core_arrival -min 0.0 $data_outputs
+
+# Static test inputs
+if {$test_free} {
+  # Bound test_mode and scan_en at 15 ns, the partition's share of the top's 20 ns bound. They change
+  # only while the test clocks are stopped, and the tester waits a whole shift period before the next edge.
+  set_max_delay 15.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  # Check no hold on the static test inputs.
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+}

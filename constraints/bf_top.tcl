@@ -1,0 +1,163 @@
+# Brachiumo-BF top constraints
+
+if {![info exists ::bf_mode]} {
+  set ::bf_mode func
+}
+set shift [expr {$::bf_mode eq "shift"}]
+set test_free [expr {!$shift && [info exists ::bf_test_inputs_free] && $::bf_test_inputs_free}]
+
+# Clocks
+if {$shift} {
+  set core_period 40.0
+  set adc_period 40.0
+  set ring_period 40.0
+} else {
+  set core_period 6.45
+  set adc_period 50.0
+  set ring_period 100.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name adc_clk -period $adc_period [get_ports adc_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+if {!$test_free} {
+  # Hold test_mode and scan_en at their mode's value: low in functional operation, high while the tester shifts.
+  set_case_analysis $shift [get_ports {test_mode scan_en}]
+}
+if {$shift} {
+  # Hold the resets high, as the tester does while it shifts, because test_mode takes every reset straight from its pin.
+  set_case_analysis 1 [get_ports {rst_n adc_rst_n ring_rst_n}]
+}
+
+# Partition clamps
+if {$::bf_mode eq "sa_off"} {
+  # Hold every partition clamp closed: VDD_SA is off, so nothing that leaves a partition is valid and the clamps drive 0.
+  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_and2_1" *.u_and] -filter "direction == input && name == B"]
+}
+
+# Port drive and load
+set_load 0.010 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set adc_arrival [at_mean_arrival adc_clk]
+set ring_arrival [at_mean_arrival ring_clk]
+
+# The tester drives inputs and strobes outputs with a quarter of the 40 ns
+# shift period each way, so every functional port gets 10 ns in shift.
+if {$shift} {
+  set adc_budget 10.0
+  set axis_budget 10.0
+  set ring_budget 10.0
+} else {
+  set adc_budget 20.0
+  set axis_budget 2.9
+  set ring_budget 50.0
+}
+
+# Sample bus
+set_input_delay {*}$adc_arrival -max $adc_budget [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$adc_arrival -min 0.0 [get_ports {adc_data[*] adc_valid}]
+
+# AXI4-Stream output
+set_input_delay {*}$core_arrival -max $axis_budget [get_ports m_axis_tready]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports m_axis_tready]
+set_output_delay {*}$core_arrival -max $axis_budget [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+
+# Register ring
+set_input_delay {*}$ring_arrival -max $ring_budget [get_ports {ring_in ring_update}]
+set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in ring_update}]
+set_output_delay {*}$ring_arrival -max $ring_budget [get_ports ring_out]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
+
+# Scan chains
+# Each chain stays in one clock domain, so a scan port is timed against the
+# clock of the registers or partition that it reaches. Unstitched ports reach
+# nothing and get no delay. Functional modes give the scan pins, which carry
+# nothing there, half a core period.
+set register_clock [dict create]
+foreach clock {clk adc_clk ring_clk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set register_clock [get_full_name $cell] $clock
+  }
+}
+foreach cell [get_cells -quiet -filter "ref_name == bf_part" *] {
+  dict set register_clock [get_full_name $cell] clk
+}
+proc chain_clock {cells register_clock} {
+  set clocks {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $register_clock $name]} {
+      lappend clocks [dict get $register_clock $name]
+    }
+  }
+  return [lsort -unique $clocks]
+}
+set scan_arrival [dict create clk $core_arrival adc_clk $adc_arrival ring_clk $ring_arrival]
+set scan_budget [expr {$shift ? 10.0 : 3.2}]
+foreach port [get_ports scan_in*] {
+  set clock [chain_clock [get_fanout -from $port -endpoints_only -only_cells] $register_clock]
+  if {[llength $clock] == 1} {
+    set_input_delay {*}[dict get $scan_arrival $clock] -max $scan_budget $port
+    set_input_delay {*}[dict get $scan_arrival $clock] -min 0.0 $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  set clock [chain_clock [get_fanin -to $port -startpoints_only -only_cells] $register_clock]
+  if {[llength $clock] == 1} {
+    set_output_delay {*}[dict get $scan_arrival $clock] -max $scan_budget $port
+    set_output_delay {*}[dict get $scan_arrival $clock] -min 0.0 $port
+  }
+}
+
+# Clock domain crossings
+# The three clocks are asynchronous. Every crossing is a held word with a
+# toggle through a two-flop synchronizer, or a single synchronized bit. The
+# receiver loads a held word at least two of its own cycles after the toggle
+# changes, and the word stays put for a whole sender cycle or longer, so a
+# bound of one period of the faster clock keeps data ahead of its toggle.
+# Every pair here has clk as its faster clock.
+foreach {launch capture} {adc_clk clk ring_clk clk clk ring_clk} {
+  # Bound the crossing at one period of the faster clock.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  # Check no hold across asynchronous clocks, since their edges have no relation.
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# Asynchronous inputs
+# The resets assert at once and are released through synchronizers, and
+# sa_pgood enters a synchronizer, so only their spread across the die
+# matters. One core period keeps each within a cycle at every synchronizer,
+# well inside the 4-cycle minimum pulse. In shift the resets are held.
+if {$shift} {
+  set async_inputs {sa_pgood}
+} else {
+  set async_inputs {rst_n adc_rst_n ring_rst_n sa_pgood}
+}
+# Bound the asynchronous inputs at one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports $async_inputs]
+# Check no hold on the asynchronous inputs.
+set_false_path -hold -from [get_ports $async_inputs]
+if {$test_free} {
+  # Bound test_mode and scan_en at half a shift period (20 ns). They change only while the
+  # test clocks are stopped, and the tester waits a whole shift period before the next edge.
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  # Check no hold on the static test inputs.
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+}

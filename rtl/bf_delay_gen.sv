@@ -1,0 +1,190 @@
+// Delay generator
+module bf_delay_gen (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               step,
+  input  logic               line_start,
+  input  logic [10:0]        start_path,
+  input  logic [11:0]        start_rem,
+  input  logic [9:0]         focus,
+  input  logic [9:0]         band,
+  output logic signed [13:0] index,
+  output logic [3:0]         fraction,
+  output logic               outside_band
+);
+
+  // path state of the point in the first stage
+  logic [11:0] path;
+  logic [12:0] rem;
+  logic [10:0] distance;
+  logic        below;
+  logic [9:0]  line_focus;
+  logic [9:0]  line_band;
+
+  // next point's state
+  logic signed [14:0] rem_wide;
+  logic signed [14:0] twice_distance;
+  logic signed [14:0] twice_path;
+  // Bit 13 of the kept outcome is always 0, because the remainder stays at or below twice the path.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [14:0] rem_same;
+  logic signed [14:0] rem_moved;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               path_moves;
+
+  assign rem_wide = {2'b00, rem};
+  assign twice_distance = {3'b000, distance, 1'b0};
+  assign twice_path = {2'b00, path, 1'b0};
+
+  // Both outcomes are formed in parallel and the sign picks one, to keep the loop at one add deep.
+  assign rem_same = below ? rem_wide + twice_distance + 15'sd1 : rem_wide - twice_distance + 15'sd1;
+  assign rem_moved = below ? rem_wide + twice_distance - twice_path : rem_wide - twice_distance + twice_path;
+  assign path_moves = below ? !rem_moved[14] : rem_same[14];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path <= '0;
+      rem <= '0;
+      distance <= '0;
+      below <= 1'b0;
+      line_focus <= '0;
+      line_band <= '0;
+    end else if (step && line_start) begin
+      path <= {1'b0, start_path};
+      rem <= {1'b0, start_rem};
+      distance <= {1'b0, focus};
+      below <= (focus == 10'd0);
+      line_focus <= focus;
+      line_band <= band;
+    end else if (step) begin
+      rem <= path_moves ? rem_moved[12:0] : rem_same[12:0];
+      if (path_moves) begin
+        path <= below ? path + 12'd1 : path - 12'd1;
+      end
+      distance <= below ? distance + 11'd1 : distance - 11'd1;
+      below <= below || (distance == 11'd1);
+    end
+  end
+
+  // divide steps 4 and 3
+  logic [17:0] dividend;
+  logic [12:0] divisor;
+  logic [17:0] partial_4;
+  logic        quotient_4;
+  logic [17:0] partial_3;
+  logic        quotient_3;
+
+  assign dividend = {1'b0, rem, 4'b0000} + {6'b000000, path};
+  assign divisor = {path, 1'b1};
+  assign quotient_4 = dividend >= {1'b0, divisor, 4'b0000};
+  assign partial_4 = quotient_4 ? dividend - {1'b0, divisor, 4'b0000} : dividend;
+  assign quotient_3 = partial_4 >= {2'b00, divisor, 3'b000};
+  assign partial_3 = quotient_3 ? partial_4 - {2'b00, divisor, 3'b000} : partial_4;
+
+  // short-path fraction and index base
+  logic [3:0]         table_fraction;
+  logic signed [13:0] base;
+
+  bf_fraction_table u_table (
+    .path    (path[1:0]),
+    .rem     (rem[2:0]),
+    .fraction(table_fraction)
+  );
+
+  assign base = below ? $signed({4'b0000, line_focus}) + $signed({2'b00, path})
+                      : $signed({4'b0000, line_focus}) - $signed({2'b00, path});
+
+  // second stage: divide steps 2 and 1
+  logic [17:0]        divide_rem_b;
+  logic [12:0]        divisor_b;
+  logic [1:0]         quotient_b;
+  logic               short_b;
+  logic [3:0]         table_b;
+  logic signed [13:0] base_b;
+  logic               below_b;
+  logic               outside_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_rem_b <= '0;
+      divisor_b <= '0;
+      quotient_b <= '0;
+      short_b <= 1'b0;
+      table_b <= '0;
+      base_b <= '0;
+      below_b <= 1'b0;
+      outside_b <= 1'b0;
+    end else begin
+      divide_rem_b <= partial_3;
+      divisor_b <= divisor;
+      quotient_b <= {quotient_4, quotient_3};
+      short_b <= (path < 12'd4);
+      table_b <= table_fraction;
+      base_b <= base;
+      below_b <= below;
+      outside_b <= (distance >= {1'b0, line_band});
+    end
+  end
+
+  logic [17:0] partial_2;
+  logic        quotient_2;
+  logic [17:0] partial_1;
+  logic        quotient_1;
+
+  assign quotient_2 = divide_rem_b >= {3'b000, divisor_b, 2'b00};
+  assign partial_2 = quotient_2 ? divide_rem_b - {3'b000, divisor_b, 2'b00} : divide_rem_b;
+  assign quotient_1 = partial_2 >= {4'b0000, divisor_b, 1'b0};
+  assign partial_1 = quotient_1 ? partial_2 - {4'b0000, divisor_b, 1'b0} : partial_2;
+
+  // third stage: last divide step and sample index
+  logic [17:0]        divide_rem_c;
+  logic [12:0]        divisor_c;
+  logic [3:0]         quotient_c;
+  logic               short_c;
+  logic [3:0]         table_c;
+  logic signed [13:0] base_c;
+  logic               below_c;
+  logic               outside_c;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_rem_c <= '0;
+      divisor_c <= '0;
+      quotient_c <= '0;
+      short_c <= 1'b0;
+      table_c <= '0;
+      base_c <= '0;
+      below_c <= 1'b0;
+      outside_c <= 1'b0;
+    end else begin
+      divide_rem_c <= partial_1;
+      divisor_c <= divisor_b;
+      quotient_c <= {quotient_b, quotient_2, quotient_1};
+      short_c <= short_b;
+      table_c <= table_b;
+      base_c <= base_b;
+      below_c <= below_b;
+      outside_c <= outside_b;
+    end
+  end
+
+  logic [4:0]         quotient;
+  logic signed [17:0] index_x16;
+
+  assign quotient = short_c ? {1'b0, table_c} : {quotient_c, divide_rem_c >= {5'b00000, divisor_c}};
+  assign index_x16 = below_c ? {base_c, 4'b0000} + $signed({13'd0, quotient})
+                             : {base_c, 4'b0000} - $signed({13'd0, quotient});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= '0;
+      fraction <= '0;
+      outside_band <= 1'b0;
+    end else begin
+      index <= index_x16[17:4];
+      fraction <= index_x16[3:0];
+      outside_band <= outside_c;
+    end
+  end
+
+endmodule

@@ -1,0 +1,690 @@
+// Line slot
+module bf_slot
+  import bf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                pt_valid,
+  input  logic                pt_line_start,
+  input  logic                wr_en,
+  input  logic [7:0]          wr_addr,
+  input  logic [63:0]         wr_data,
+  input  logic [3:0]          wr_mask,
+  input  logic                wr_last,
+  input  logic                setup_en,
+  input  logic [SETUP_W-1:0]  setup_data,
+  input  logic                bist_start,
+  input  logic                bist_en,
+  input  logic                bist_men,
+  input  logic                bist_wen,
+  input  logic                bist_ren,
+  input  logic [7:0]          bist_addr,
+  input  logic [63:0]         bist_din,
+  input  logic [63:0]         bist_bm,
+  output logic [63:0]         bist_dout,
+  output logic signed [27:0]  contribution
+);
+
+  typedef enum logic [1:0] {
+    WINDOW_KEEP,
+    WINDOW_ADVANCE,
+    WINDOW_NEXT,
+    WINDOW_FIRST
+  } window_op_t;
+
+  typedef enum logic [1:0] {
+    PREFETCH_IDLE,
+    PREFETCH_DIVIDE,
+    PREFETCH_FIRST,
+    PREFETCH_SECOND
+  } prefetch_state_t;
+
+  logic gclk;
+  logic enable;
+  logic in_flight;
+  logic prefetch_busy;
+
+  // gate the slot while nothing is in flight
+  assign enable = pt_valid || setup_en || wr_en || bist_start || bist_en || in_flight || prefetch_busy;
+
+  bf_clock_gate u_gate (
+    .clk    (clk),
+    .enable (enable),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // A write or a memory test start ends the slot's current and next line at once.
+  logic kill;
+
+  assign kill = wr_en || bist_start;
+
+  // setup fields
+  logic [9:0]  setup_focus;
+  logic [10:0] setup_path;
+  logic [11:0] setup_rem;
+  logic [7:0]  setup_weight;
+  logic [9:0]  setup_band;
+  logic        setup_active;
+
+  assign setup_focus = setup_data[9:0];
+  assign setup_path = setup_data[20:10];
+  assign setup_rem = setup_data[32:21];
+  assign setup_weight = setup_data[40:33];
+  assign setup_band = setup_data[50:41];
+  assign setup_active = setup_data[51];
+
+  // shadow start state for the next line
+  logic [9:0]  shadow_focus;
+  logic [10:0] shadow_path;
+  logic [11:0] shadow_rem;
+  logic [7:0]  shadow_weight;
+  logic [9:0]  shadow_band;
+  logic        shadow_active;
+  logic        shadow_loaded;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_focus <= '0;
+      shadow_path <= '0;
+      shadow_rem <= '0;
+      shadow_weight <= '0;
+      shadow_band <= '0;
+      shadow_active <= 1'b0;
+      shadow_loaded <= 1'b0;
+    end else begin
+      if (setup_en) begin
+        shadow_focus <= setup_focus;
+        shadow_path <= setup_path;
+        shadow_rem <= setup_rem;
+        shadow_weight <= setup_weight;
+        shadow_band <= setup_band;
+      end
+      if (kill) begin
+        shadow_active <= 1'b0;
+      end else if (setup_en) begin
+        shadow_active <= setup_active;
+      end
+      shadow_loaded <= setup_en && setup_active && !kill;
+    end
+  end
+
+  // current line
+  logic       line_active;
+  logic [7:0] line_weight;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_active <= 1'b0;
+      line_weight <= '0;
+    end else begin
+      if (kill) begin
+        line_active <= 1'b0;
+      end else if (pt_valid && pt_line_start) begin
+        line_active <= shadow_active;
+      end
+      if (pt_valid && pt_line_start) begin
+        line_weight <= shadow_weight;
+      end
+    end
+  end
+
+  // line length, kept as the last index that has a following sample
+  logic [2:0]         mask_count;
+  logic [10:0]        line_length;
+  logic signed [11:0] last_index;
+
+  assign mask_count = {2'b00, wr_mask[0]} + {2'b00, wr_mask[1]} + {2'b00, wr_mask[2]} + {2'b00, wr_mask[3]};
+  assign line_length = {1'b0, wr_addr, 2'b00} + {8'd0, mask_count};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_index <= -12'sd2;
+    end else if (wr_en && wr_last) begin
+      last_index <= $signed({1'b0, line_length}) - 12'sd2;
+    end
+  end
+
+  // delay generator
+  logic signed [13:0] index;
+  logic [3:0]         fraction;
+  logic               outside_band;
+
+  bf_delay_gen u_delay (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .step        (pt_valid),
+    .line_start  (pt_line_start),
+    .start_path  (shadow_path),
+    .start_rem   (shadow_rem),
+    .focus       (shadow_focus),
+    .band        (shadow_band),
+    .index       (index),
+    .fraction    (fraction),
+    .outside_band(outside_band)
+  );
+
+  // point flags beside the delay generator
+  logic [3:0] valid_stage;
+  logic [3:0] live_stage;
+  logic [3:0] start_stage;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_stage <= '0;
+      live_stage <= '0;
+      start_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[2:0], pt_valid};
+      start_stage <= {start_stage[2:0], pt_valid && pt_line_start};
+      live_stage[0] <= pt_valid && !kill && (pt_line_start ? shadow_active : line_active);
+      live_stage[3:1] <= kill ? 3'b000 : live_stage[2:0];
+    end
+  end
+
+  // address stage
+  logic       valid_address;
+  logic       live_address;
+  logic       start_address;
+  logic       in_line;
+  logic       contribute_address;
+  logic [7:0] word;
+  logic [7:0] word_next;
+
+  assign valid_address = valid_stage[3];
+  assign live_address = live_stage[3];
+  assign start_address = start_stage[3];
+  assign in_line = !index[13] && (index <= $signed({{2{last_index[11]}}, last_index}));
+  assign contribute_address = live_address && outside_band && in_line;
+  assign word = index[9:2];
+  assign word_next = word + 8'd1;
+
+  // window tags once the reads in flight land
+  logic [7:0] track_tag0;
+  logic [7:0] track_tag1;
+  logic       track_valid0;
+  logic       track_valid1;
+  logic [7:0] shadow_tag0;
+  logic [7:0] shadow_tag1;
+  logic       shadow_valid0;
+  logic       shadow_valid1;
+
+  logic [7:0] base_tag0;
+  logic [7:0] base_tag1;
+  logic       base_valid0;
+  logic       base_valid1;
+
+  assign base_tag0 = start_address ? shadow_tag0 : track_tag0;
+  assign base_tag1 = start_address ? shadow_tag1 : track_tag1;
+  assign base_valid0 = start_address ? shadow_valid0 : track_valid0;
+  assign base_valid1 = start_address ? shadow_valid1 : track_valid1;
+
+  // choose the read that keeps words m/4 and m/4 + 1 in the window
+  window_op_t window_op;
+  logic       read_main;
+  logic [7:0] read_word;
+
+  always_comb begin
+    if (base_valid0 && base_tag0 == word && base_valid1 && base_tag1 == word_next) begin
+      window_op = WINDOW_KEEP;
+    end else if (base_valid1 && base_tag1 == word) begin
+      window_op = WINDOW_ADVANCE;
+    end else if (base_valid0 && base_tag0 == word) begin
+      window_op = WINDOW_NEXT;
+    end else begin
+      window_op = WINDOW_FIRST;
+    end
+  end
+
+  assign read_main = live_address && !kill && (window_op != WINDOW_KEEP);
+  assign read_word = (window_op == WINDOW_FIRST) ? word : word_next;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_tag0 <= '0;
+      track_tag1 <= '0;
+      track_valid0 <= 1'b0;
+      track_valid1 <= 1'b0;
+    end else if (kill) begin
+      track_valid0 <= 1'b0;
+      track_valid1 <= 1'b0;
+    end else begin
+      track_tag0 <= base_tag0;
+      track_tag1 <= base_tag1;
+      track_valid0 <= base_valid0;
+      track_valid1 <= base_valid1;
+      if (read_main) begin
+        case (window_op)
+          WINDOW_ADVANCE: begin
+            track_tag0 <= word;
+            track_tag1 <= word_next;
+            track_valid1 <= 1'b1;
+          end
+          WINDOW_NEXT: begin
+            track_tag1 <= word_next;
+            track_valid1 <= 1'b1;
+          end
+          default: begin
+            track_tag0 <= word;
+            track_valid0 <= 1'b1;
+            track_valid1 <= 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // prefetch of the next line's first two words
+  prefetch_state_t prefetch_state;
+  logic            start_ready;
+  logic [7:0]      start_word;
+  logic            interlock;
+  logic            prefetch_issue;
+  logic [7:0]      prefetch_word;
+
+  bf_start_word u_start_word (
+    .clk  (gclk),
+    .rst_n(rst_n),
+    .start(shadow_loaded),
+    .path (shadow_path),
+    .rem  (shadow_rem),
+    .focus(shadow_focus),
+    .ready(start_ready),
+    .word (start_word)
+  );
+
+  logic [1:0] prefetch_op_read;
+  logic [1:0] prefetch_op_capture;
+  logic       start_read;
+  logic       start_capture;
+
+  // Hold the prefetch from a line start until its window swap, so that the shadow pair it takes stays put.
+  assign interlock = (pt_valid && pt_line_start) || (|start_stage) || start_read || start_capture;
+  assign prefetch_issue = (prefetch_state == PREFETCH_FIRST || prefetch_state == PREFETCH_SECOND)
+                          && !read_main && !kill && !interlock && !bist_en;
+  assign prefetch_word = (prefetch_state == PREFETCH_FIRST) ? start_word : start_word + 8'd1;
+  assign prefetch_busy = shadow_loaded || (prefetch_state != PREFETCH_IDLE);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_state <= PREFETCH_IDLE;
+      shadow_tag0 <= '0;
+      shadow_tag1 <= '0;
+      shadow_valid0 <= 1'b0;
+      shadow_valid1 <= 1'b0;
+    end else if (kill) begin
+      prefetch_state <= PREFETCH_IDLE;
+      shadow_valid0 <= 1'b0;
+      shadow_valid1 <= 1'b0;
+    end else if (setup_en) begin
+      prefetch_state <= PREFETCH_IDLE;
+    end else if (shadow_loaded) begin
+      prefetch_state <= PREFETCH_DIVIDE;
+    end else begin
+      case (prefetch_state)
+        PREFETCH_DIVIDE: begin
+          if (start_ready) begin
+            prefetch_state <= PREFETCH_FIRST;
+          end
+        end
+        PREFETCH_FIRST: begin
+          if (prefetch_issue) begin
+            prefetch_state <= PREFETCH_SECOND;
+            shadow_tag0 <= prefetch_word;
+            shadow_valid0 <= 1'b1;
+            shadow_valid1 <= 1'b0;
+          end
+        end
+        PREFETCH_SECOND: begin
+          if (prefetch_issue) begin
+            prefetch_state <= PREFETCH_IDLE;
+            shadow_tag1 <= prefetch_word;
+            shadow_valid1 <= 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // memory
+  logic [63:0] write_mask;
+  logic [63:0] dout;
+
+  assign write_mask = {{16{wr_mask[3]}}, {16{wr_mask[2]}}, {16{wr_mask[1]}}, {16{wr_mask[0]}}};
+
+  bf_sram_256x64 u_sram (
+    .clk      (clk),
+    .men      (wr_en || read_main || prefetch_issue),
+    .wen      (wr_en),
+    .ren      (read_main || prefetch_issue),
+    .addr     (wr_en ? wr_addr : (read_main ? read_word : prefetch_word)),
+    .din      (wr_data),
+    .bm       (write_mask),
+    .dout     (dout),
+    .bist_en  (bist_en),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din (bist_din),
+    .bist_bm  (bist_bm)
+  );
+
+  // read stage, while the macro reads
+  window_op_t window_op_read;
+  logic [7:0] tag_read;
+  logic [7:0] word_read;
+  logic [1:0] offset_read;
+  logic [3:0] fraction_read;
+  logic       valid_read;
+  logic       contribute_read;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_op_read <= WINDOW_KEEP;
+      prefetch_op_read <= '0;
+      tag_read <= '0;
+      word_read <= '0;
+      offset_read <= '0;
+      fraction_read <= '0;
+      valid_read <= 1'b0;
+      contribute_read <= 1'b0;
+      start_read <= 1'b0;
+    end else begin
+      if (read_main) begin
+        window_op_read <= window_op;
+      end else begin
+        window_op_read <= WINDOW_KEEP;
+      end
+      prefetch_op_read <= {prefetch_issue && prefetch_state == PREFETCH_SECOND, prefetch_issue && prefetch_state == PREFETCH_FIRST};
+      tag_read <= read_main ? read_word : prefetch_word;
+      word_read <= word;
+      offset_read <= index[1:0];
+      fraction_read <= fraction;
+      valid_read <= valid_address;
+      contribute_read <= contribute_address && !kill;
+      start_read <= start_address;
+    end
+  end
+
+  // DOUT goes straight into the capture register, because clock-to-DOUT takes most of the cycle.
+  logic [63:0] capture;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= '0;
+    end else begin
+      capture <= dout;
+    end
+  end
+
+  assign bist_dout = capture;
+
+  // capture stage
+  window_op_t window_op_capture;
+  logic [7:0] tag_capture;
+  logic [7:0] word_capture;
+  logic [1:0] offset_capture;
+  logic [3:0] fraction_capture;
+  logic       valid_capture;
+  logic       contribute_capture;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_op_capture <= WINDOW_KEEP;
+      prefetch_op_capture <= '0;
+      tag_capture <= '0;
+      word_capture <= '0;
+      offset_capture <= '0;
+      fraction_capture <= '0;
+      valid_capture <= 1'b0;
+      contribute_capture <= 1'b0;
+      start_capture <= 1'b0;
+    end else begin
+      if (kill) begin
+        window_op_capture <= WINDOW_KEEP;
+      end else begin
+        window_op_capture <= window_op_read;
+      end
+      prefetch_op_capture <= kill ? 2'b00 : prefetch_op_read;
+      tag_capture <= tag_read;
+      word_capture <= word_read;
+      offset_capture <= offset_read;
+      fraction_capture <= fraction_read;
+      valid_capture <= valid_read;
+      contribute_capture <= contribute_read && !kill;
+      start_capture <= start_read;
+    end
+  end
+
+  // shadow word pair
+  logic [63:0] shadow_word0;
+  logic [63:0] shadow_word1;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_word0 <= '0;
+      shadow_word1 <= '0;
+    end else begin
+      if (prefetch_op_capture[0]) begin
+        shadow_word0 <= capture;
+      end
+      if (prefetch_op_capture[1]) begin
+        shadow_word1 <= capture;
+      end
+    end
+  end
+
+  // window of the current and next word, from the shadow pair at a line start
+  logic [63:0] window0;
+  logic [63:0] window1;
+  logic [7:0]  window_tag0;
+  logic [7:0]  window_tag1;
+  logic        window_valid0;
+  logic        window_valid1;
+
+  logic [63:0] from0;
+  logic [63:0] from1;
+  logic [7:0]  from_tag0;
+  logic [7:0]  from_tag1;
+  logic        from_valid0;
+  logic        from_valid1;
+
+  assign from0 = start_capture ? shadow_word0 : window0;
+  assign from1 = start_capture ? shadow_word1 : window1;
+  assign from_tag0 = start_capture ? shadow_tag0 : window_tag0;
+  assign from_tag1 = start_capture ? shadow_tag1 : window_tag1;
+  assign from_valid0 = start_capture ? shadow_valid0 : window_valid0;
+  assign from_valid1 = start_capture ? shadow_valid1 : window_valid1;
+
+  logic [63:0] next0;
+  logic [63:0] next1;
+  logic [7:0]  next_tag0;
+  logic [7:0]  next_tag1;
+  logic        next_valid0;
+  logic        next_valid1;
+
+  always_comb begin
+    next0 = from0;
+    next1 = from1;
+    next_tag0 = from_tag0;
+    next_tag1 = from_tag1;
+    next_valid0 = from_valid0;
+    next_valid1 = from_valid1;
+    case (window_op_capture)
+      WINDOW_ADVANCE: begin
+        next0 = from1;
+        next_tag0 = from_tag1;
+        next_valid0 = from_valid1;
+        next1 = capture;
+        next_tag1 = tag_capture;
+        next_valid1 = 1'b1;
+      end
+      WINDOW_NEXT: begin
+        next1 = capture;
+        next_tag1 = tag_capture;
+        next_valid1 = 1'b1;
+      end
+      WINDOW_FIRST: begin
+        next0 = capture;
+        next_tag0 = tag_capture;
+        next_valid0 = 1'b1;
+        next_valid1 = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      window0 <= '0;
+      window1 <= '0;
+      window_tag0 <= '0;
+      window_tag1 <= '0;
+      window_valid0 <= 1'b0;
+      window_valid1 <= 1'b0;
+    end else begin
+      window0 <= next0;
+      window1 <= next1;
+      window_tag0 <= next_tag0;
+      window_tag1 <= next_tag1;
+      window_valid0 <= next_valid0 && !kill;
+      window_valid1 <= next_valid1 && !kill;
+    end
+  end
+
+  // samples m and m+1, forced to zero unless the slot contributes
+  logic [15:0] sample_low;
+  logic [15:0] sample_high;
+  logic        window_holds;
+  logic        take;
+
+  always_comb begin
+    case (offset_capture)
+      2'd0: begin
+        sample_low = next0[15:0];
+        sample_high = next0[31:16];
+      end
+      2'd1: begin
+        sample_low = next0[31:16];
+        sample_high = next0[47:32];
+      end
+      2'd2: begin
+        sample_low = next0[47:32];
+        sample_high = next0[63:48];
+      end
+      default: begin
+        sample_low = next0[63:48];
+        sample_high = next1[15:0];
+      end
+    endcase
+  end
+
+  assign window_holds = next_valid0 && next_tag0 == word_capture
+                        && (offset_capture != 2'd3 || (next_valid1 && next_tag1 == word_capture + 8'd1));
+  assign take = contribute_capture && window_holds && !kill;
+
+  logic signed [15:0] low_window;
+  logic signed [15:0] high_window;
+  logic [3:0]         fraction_window;
+  logic               valid_window;
+  logic               start_window;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_window <= '0;
+      high_window <= '0;
+      fraction_window <= '0;
+      valid_window <= 1'b0;
+      start_window <= 1'b0;
+    end else begin
+      low_window <= take ? sample_low : 16'd0;
+      high_window <= take ? sample_high : 16'd0;
+      fraction_window <= fraction_capture;
+      valid_window <= valid_capture;
+      start_window <= start_capture;
+    end
+  end
+
+  // interpolation, s[m] (16 - p) + s[m+1] p taken as 16 s[m] + p (s[m+1] - s[m])
+  logic signed [16:0] difference;
+  logic signed [15:0] low_step;
+  logic [3:0]         fraction_step;
+  logic               valid_step;
+  logic               start_step;
+  logic signed [19:0] interpolated;
+  logic               valid_interpolated;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference <= '0;
+      low_step <= '0;
+      fraction_step <= '0;
+      valid_step <= 1'b0;
+      start_step <= 1'b0;
+    end else begin
+      difference <= 17'(high_window) - 17'(low_window);
+      low_step <= low_window;
+      fraction_step <= fraction_window;
+      valid_step <= valid_window;
+      start_step <= start_window;
+    end
+  end
+
+  logic signed [19:0] fraction_term;
+
+  assign fraction_term = difference * $signed({1'b0, fraction_step});
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      interpolated <= '0;
+      valid_interpolated <= 1'b0;
+    end else begin
+      interpolated <= {low_step, 4'b0000} + fraction_term;
+      valid_interpolated <= valid_step;
+    end
+  end
+
+  // weight multiply in two halves
+  logic [7:0]         product_weight;
+  logic signed [23:0] product_low;
+  logic signed [23:0] product_high;
+  logic               valid_product;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_weight <= '0;
+    end else if (start_step) begin
+      product_weight <= line_weight;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_low <= '0;
+      product_high <= '0;
+      valid_product <= 1'b0;
+    end else begin
+      product_low <= interpolated * $signed({1'b0, product_weight[3:0]});
+      product_high <= interpolated * $signed({1'b0, product_weight[7:4]});
+      valid_product <= valid_interpolated;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      contribution <= '0;
+    end else begin
+      contribution <= 28'(product_low) + {product_high, 4'b0000};
+    end
+  end
+
+  assign in_flight = (|valid_stage) || valid_read || valid_capture || valid_window || valid_step
+                     || valid_interpolated || valid_product
+                     || (|prefetch_op_read) || (|prefetch_op_capture);
+
+endmodule

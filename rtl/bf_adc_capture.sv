@@ -38,13 +38,11 @@ module bf_adc_capture (
   end
 
   // Leave the held word and its flags without a reset, so that a sender reset
-  // never changes a transfer that the core may be loading. The word takes an
-  // enable rather than a clock gate, so that a change of adc_data at the clock
-  // edge in simulation cannot reach it through the gate.
+  // never changes a transfer that the core may be loading. The word is taken
+  // on every edge, because the core has loaded it 25.8 ns after its toggle and
+  // the next edge comes at 50 ns, and so it needs neither an enable nor a gate.
   always_ff @(posedge adc_clk) begin
-    if (adc_valid) begin
-      held_data <= adc_data;
-    end
+    held_data <= adc_data;
   end
 
   always_ff @(posedge adc_clk) begin

@@ -17,14 +17,11 @@ module bf_out (
   output logic        m_axis_tlast
 );
 
-  // The output register is the head of the FIFO, so the array behind it
-  // holds one beat fewer than the 32 of the FIFO.
+  // The output register is the head of the FIFO, so at most 31 of the 32
+  // array entries are ever in use. The spare one keeps the pointers plain.
   localparam int DEPTH = 32;
-  localparam int ENTRIES = DEPTH - 1;
 
-  logic gclk;
-
-  logic [16:0] entries [ENTRIES];
+  logic [16:0] entries [DEPTH];
   logic [4:0]  write_ptr;
   logic [4:0]  read_ptr;
   logic [5:0]  stored;
@@ -64,30 +61,33 @@ module bf_out (
   logic        first_write;
   logic        second_write;
 
-  assign write_ptr_next = (write_ptr == 5'(ENTRIES - 1)) ? 5'd0 : write_ptr + 5'd1;
-  assign write_ptr_after = (write_ptr_next == 5'(ENTRIES - 1)) ? 5'd0 : write_ptr_next + 5'd1;
+  assign write_ptr_next = write_ptr + 5'd1;
+  assign write_ptr_after = write_ptr + 5'd2;
   assign first_write = s2_write || s1_write;
   assign second_write = s2_write && s1_write;
   assign first_beat = s2_write ? {s2_last, s2_data} : {s1_last, s1_data};
   assign second_beat = {s1_last, s1_data};
 
-  // Clock only the entries through the gate. The pointers and the output
-  // register see m_axis_tready, which must not pass a gate in simulation.
-  bf_clock_gate u_gate (
-    .clk    (clk),
-    .enable (first_write),
-    .test_en(scan_en),
-    .gclk   (gclk)
-  );
+  // Give each entry its own gate, so that it needs no enable mux.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        write_here;
+    logic        gclk;
+    logic [16:0] beat;
 
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (first_write && (write_ptr == 5'(i))) begin
-        entries[i] <= first_beat;
-      end else if (second_write && (write_ptr_next == 5'(i))) begin
-        entries[i] <= second_beat;
-      end
+    assign write_here = (first_write && (write_ptr == 5'(i))) || (second_write && (write_ptr_next == 5'(i)));
+
+    bf_clock_gate u_gate (
+      .clk    (clk),
+      .enable (write_here),
+      .test_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      beat <= (write_ptr == 5'(i)) ? first_beat : second_beat;
     end
+
+    assign entries[i] = beat;
   end
 
   // move the oldest beat into the output register
@@ -114,7 +114,7 @@ module bf_out (
       end
 
       if (load) begin
-        read_ptr <= (read_ptr == 5'(ENTRIES - 1)) ? 5'd0 : read_ptr + 5'd1;
+        read_ptr <= read_ptr + 5'd1;
         {m_axis_tlast, m_axis_tdata} <= entries[read_ptr];
         m_axis_tvalid <= 1'b1;
       end else if (pop) begin

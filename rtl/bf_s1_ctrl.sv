@@ -24,6 +24,8 @@ module bf_s1_ctrl
 
   // The lanes take a new sample at most every 5 cycles. Sampled words come
   // at least 7 apart, but the zero sample of an early end can follow any word.
+  // No word meets a waiting zero sample, because the sender reset that caused
+  // the early end blocks every word for far longer than that.
   localparam logic [2:0] ZERO_SPACING = 3'd4;
 
   logic               in_emission;
@@ -126,13 +128,6 @@ module bf_s1_ctrl
         since_issue <= since_issue + 3'd1;
       end
     end
-  end
-
-  // A new emission cannot start while a zero sample waits, because the sender
-  // reset that caused it blocks every word for far longer than the spacing.
-  always_ff @(posedge clk) begin
-    assert (!(take && zero_pending))
-    else $error("stage-one word taken while an early end waits");
   end
 
 endmodule

@@ -1,0 +1,52 @@
+# bf_part layout settings
+
+# Libraries
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_masters {}
+
+# Floorplan
+set die_width 739.2
+set die_height 1477.98
+set macro_width 118.78
+set macro_height 784.48
+set macro_halo 2.0
+set spine_gap 10.0
+set north_halo 6.0
+set min_layer Metal2
+set max_layer TopMetal1
+set pin_layer Metal4
+set pin_pitch 2.4
+
+# Pin groups, west to east
+set pin_groups {
+  scan   {scan_in* scan_out* test_mode scan_en}
+  bist   {bist_start bist_done bist_fail*}
+  setup  {setup_valid setup_slot* setup_data*}
+  clock  {clk rst_n}
+  point  {pt_valid pt_line_start pt_line_end}
+  psum   {psum_valid psum_last psum_data*}
+  write  {wr_en wr_slot* wr_addr* wr_mask* wr_last wr_data*}
+}
+
+# Grid
+set power_net VDD_SA
+set ground_net VSS
+set rail_width 0.44
+set metal5_width 2.2
+set metal5_pitch 30.24
+set top1_width 10.0
+set top1_pitch 40.0
+set top1_offset 5.0
+set supply_pin_length 10.0
+
+# Scan
+set chain_parameter PART_CHAINS
+set async_ports {}
+
+# Placement
+set place_density 0.62
+
+# Floorplan check
+set utilization_range {60.0 72.0}
+set macro_orients {R90 MXR90}
+set placed_wns_limit -0.32

@@ -1,0 +1,70 @@
+# Layout stages of bf_part and bf_top
+
+$(if $(PNR),,$(error PNR is not set: the tool layer in tools/ defines how a stage script runs))
+
+LAYOUT_THREADS ?= 8
+STAGES := 1_floorplan 2_scan 3_grid 4_global 5_stitch 6_place
+
+NETLIST_bf_part ?= $(BUILD)/bf_part/synth.v
+NETLIST_bf_top ?= $(BUILD)/bf_top/synth.v
+SDC_bf_part ?= constraints/bf_part_func.sdc
+SDC_bf_top ?= constraints/bf_top_func.sdc
+
+# The top reads the partition as a block, from the placed partition until its routed views exist.
+BLOCK_VIEWS ?= $(BUILD)/bf_part/views
+BLOCK_FILES_bf_part :=
+BLOCK_FILES_bf_top := $(BLOCK_VIEWS)/bf_part.lef $(BLOCK_VIEWS)/bf_part_slow_1p08V_125C.lib
+
+# Stage script first, then the other inputs of the stage
+INPUTS_1_floorplan = flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(NETLIST_$(1)) $(BLOCK_FILES_$(1))
+INPUTS_2_scan = flow/scan_swap.tcl
+INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
+INPUTS_4_global = flow/global_place.tcl
+INPUTS_5_stitch = flow/scan_stitch.tcl rtl/bf_pkg.sv
+INPUTS_6_place = flow/place.tcl
+
+.PHONY: layout place-part place-top part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
+
+layout: place-part place-top
+place-part: $(BUILD)/bf_part/6_place.odb
+place-top: $(BUILD)/bf_top/6_place.odb
+part-views: $(BLOCK_FILES_bf_top)
+
+# Each stage keeps a sum of its inputs and of the sum before it. The sum file is rewritten only when that
+# content changes, so a fresh checkout or a touched file redoes nothing.
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: $(call INPUTS_$(2),$(1)) flow/libs.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) $(2) has new inputs"; fi
+
+$(BUILD)/$(1)/$(2).odb: THREADS = $(LAYOUT_THREADS)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum $(4)
+	@echo "layout: $(1) $(2)"
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	  BLOCK_VIEWS=$(BLOCK_VIEWS) $$(PNR) $(firstword $(call INPUTS_$(2),$(1))) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+endef
+
+$(foreach level,bf_part bf_top,$(eval $(call stage_rules,$(level),1_floorplan,,)))
+$(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4_global:3_grid 5_stitch:4_global 6_place:5_stitch,\
+  $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).sum,$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
+
+# Partition views for the top, from the placed partition
+$(BLOCK_VIEWS)/bf_part.lef $(BLOCK_VIEWS)/bf_part_slow_1p08V_125C.lib &: $(BUILD)/bf_part/6_place.odb flow/views.tcl
+	@mkdir -p $(BLOCK_VIEWS)
+	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  THREADS=$(LAYOUT_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views.log
+
+# Hold the placed levels to the floorplan and scan targets
+floorplan-check: floorplan-check-bf_part floorplan-check-bf_top
+floorplan-check-%: $(BUILD)/%/6_place.odb flow/check_floorplan.tcl
+	set -o pipefail; LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC=$(SDC_$*) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
+
+# Pictures of the placed levels
+IMAGE_RESOLUTION_bf_part := 1.5
+IMAGE_RESOLUTION_bf_top := 4.0
+layout-images: runs/bf_part_placed.png runs/bf_top_placed.png
+runs/%_placed.png: $(BUILD)/%/6_place.odb flow/image.tcl
+	LEVEL=$* BLOCK_VIEWS=$(BLOCK_VIEWS) IMAGE_DEF=$(BUILD)/$*/6_place.def IMAGE_PNG=$@ \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/image.tcl

@@ -1,0 +1,267 @@
+# Scan chain stitch
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/libs.tcl
+load_stage 4_global
+
+set block [ord::get_db_block]
+
+# Read the chain count from the shared package
+set package [open rtl/bf_pkg.sv]
+set text [read $package]
+close $package
+if {![regexp "localparam int $chain_parameter = (\\d+);" $text -> chain_count]} {
+  error "scan: $chain_parameter not found in bf_pkg"
+}
+
+# Follow a clock pin back through gates and buffers to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set next NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        foreach input [[$pin getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set next $input
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Find what drives a pin or net, through buffers
+proc driver_of {iterm} {
+  return [driver_of_net [$iterm getNet]]
+}
+proc driver_of_net {net} {
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [list port [$port getName]]
+      }
+    }
+    set found ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set found $pin
+      }
+    }
+    if {$found eq ""} {
+      return {}
+    }
+    set master [[$found getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set net [[[$found getInst] findITerm A] getNet]
+      continue
+    }
+    return [list pin $found]
+  }
+  return {}
+}
+
+# Group the scan flops by clock domain
+set flops {}
+set domains {}
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL"} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  if {$clock eq ""} {
+    error "scan: no clock port found for [$inst getName]"
+  }
+  dict set domain_of [$inst getName] $clock
+  dict lappend domains $clock $inst
+}
+
+# A synchronizer's first stage takes a foreign or constant signal on D, so no chain may end on it.
+proc first_stage {inst} {
+  global domain_of async_ports
+  set source [driver_of [$inst findITerm D]]
+  if {$source eq {}} {
+    return 0
+  }
+  lassign $source kind object
+  if {$kind eq "port"} {
+    return [expr {$object in $async_ports}]
+  }
+  set driver [$object getInst]
+  set name [[$driver getMaster] getName]
+  if {[string match sg13g2_tie* $name]} {
+    return 1
+  }
+  if {[dict exists $domain_of [$driver getName]]} {
+    return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]}]
+  }
+  return 0
+}
+
+# Take the scan ports that the netlist leaves free: inputs with no load, outputs tied or open
+set heads {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![regexp {^scan_in\[(\d+)\]$} $name -> index]} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    lappend heads [list $index $port]
+  }
+}
+set tails {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $name -> index]} continue
+  set net [$port getNet]
+  set source {}
+  if {$net ne "NULL"} {
+    set source [driver_of_net $net]
+  }
+  set tied 0
+  if {[lindex $source 0] eq "pin"} {
+    set tied [string match sg13g2_tie* [[[[lindex $source 1] getInst] getMaster] getName]]
+  }
+  if {$source eq {} || $tied} {
+    lappend tails [list $index $port]
+  }
+}
+set heads [lsort -integer -index 0 $heads]
+set tails [lsort -integer -index 0 $tails]
+if {[llength $heads] != $chain_count || [llength $tails] != $chain_count} {
+  error "scan: $chain_parameter is $chain_count, but [llength $heads] free scan_in and [llength $tails] free scan_out ports"
+}
+
+# Share the chains among the domains by flop count, at least one each
+set total 0
+dict for {clock members} $domains {
+  incr total [llength $members]
+}
+set shares {}
+set given 0
+dict for {clock members} $domains {
+  set share [expr {max(1, int(floor(double($chain_count) * [llength $members] / $total)))}]
+  dict set shares $clock $share
+  incr given $share
+}
+while {$given < $chain_count} {
+  set best ""
+  dict for {clock members} $domains {
+    set load [expr {double([llength $members]) / [dict get $shares $clock]}]
+    if {$best eq "" || $load > $best_load} {
+      set best $clock
+      set best_load $load
+    }
+  }
+  dict incr shares $best
+  incr given
+}
+if {$given > $chain_count} {
+  error "scan: [dict size $domains] clock domains need more than $chain_count chains"
+}
+
+# Cut each domain into strips west to east, one chain each, and snake through a strip north to south.
+set lane_width [expr {50.0 * [$block getDbUnitsPerMicron]}]
+set chains {}
+foreach clock [lsort [dict keys $domains]] {
+  set members {}
+  foreach inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    lappend members [list $x $y $inst]
+  }
+  set members [lsort -integer -index 0 $members]
+  set share [dict get $shares $clock]
+  set size [expr {int(ceil(double([llength $members]) / $share))}]
+  for {set k 0} {$k < $share} {incr k} {
+    set strip [lrange $members [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set x0 [lindex $strip 0 0]
+    set lanes {}
+    foreach member $strip {
+      dict lappend lanes [expr {int(([lindex $member 0] - $x0) / $lane_width)}] $member
+    }
+    set order {}
+    set down 1
+    foreach lane [lsort -integer [dict keys $lanes]] {
+      set column [lsort -integer -index 1 [dict get $lanes $lane]]
+      if {$down} {
+        set column [lreverse $column]
+      }
+      set down [expr {!$down}]
+      foreach member $column {
+        lappend order [lindex $member 2]
+      }
+    }
+    if {[llength $order] == 0} continue
+    # Move a synchronizer's first stage away from the end of the chain
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+      if {![first_stage [lindex $order $i]]} break
+    }
+    if {$i < 0} {
+      error "scan: every flop of a $clock chain is a synchronizer's first stage"
+    }
+    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+    lappend chains [list $clock $order]
+  }
+}
+
+# Remove a net that drives nothing, with the buffers and tie cells that fed only it
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} return
+    set driver [$pin getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} return
+  set name [[$driver getMaster] getName]
+  if {[string match sg13g2_tie* $name]} {
+    odb::dbInst_destroy $driver
+  } elseif {[string match sg13g2_buf_* $name]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    if {$input ne "NULL"} {
+      remove_unloaded $input
+    }
+  }
+}
+
+# Link each chain from its scan_in port through Q to SCD, and its last Q to its scan_out port
+set number 0
+foreach chain $chains head $heads tail $tails {
+  lassign $chain clock order
+  set in_port [lindex $head 1]
+  set out_port [lindex $tail 1]
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$in_port getName]]
+    $in_port connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $q connect $net
+    }
+  }
+  set old [$out_port getNet]
+  if {$old ne "NULL"} {
+    $out_port disconnect
+    remove_unloaded $old
+  }
+  $out_port connect $net
+  puts "scan: chain $number on $clock, [llength $order] flops, [$in_port getName] to [$out_port getName]"
+  incr number
+}
+
+save_stage 5_stitch

@@ -24,10 +24,10 @@ DESIGN_FILES := $(if $(TOP_NETLIST),\
 DESIGN_DEFINES := +define+FUNCTIONAL $(if $(TOP_NETLIST),+define+TOP_NETLIST,)
 DESIGN_OPTIONS := $(if $(TOP_NETLIST)$(PART_NETLIST),$(SIM_GATE_OPTS),)
 
-# Write a file list: $(call file_list,FOLDER,FILES)
+# Write a file list: $(call file_list,FOLDER,DEFINES,FILES)
 define file_list
 	@mkdir -p $(1)
-	@printf '%s\n' $(DESIGN_DEFINES) $(KIT_MODELS) $(2) > $(1)/files.f
+	@printf '%s\n' $(2) $(KIT_MODELS) $(3) > $(1)/files.f
 endef
 
 # Check that every input of a run exists: $(call need_files,NAME,FILES)
@@ -38,15 +38,15 @@ define need_files
 	@command -v $(firstword $(SIM)) >/dev/null || { echo "$(1): FAIL, the simulator $(firstword $(SIM)) is not on PATH"; exit 1; }
 endef
 
-# Run a bench, then judge it by its exit code and its own PASS line:
-# $(call run_bench,NAME,FOLDER,TOP MODULES,OPTIONS,PASS LINES)
+# Run a bench, then judge it by its exit code and its own PASS lines:
+# $(call run_bench,NAME,FOLDER,TOP MODULES,OPTIONS,PASS LINES,LABEL)
 define run_bench
-	@echo "$(1): simulating $(DESIGN_LABEL) in $(2)"
+	@echo "$(1): simulating $(6) in $(2)"
 	@set -o pipefail; $(SIM) -f $(2)/files.f $(foreach top,$(3),--top $(top)) --seed $(SEED) $(4) 2>&1 \
 	  | tee $(2)/sim.log; status=$$?; \
 	  for line in $(5); do grep -q "^$$line" $(2)/sim.log || status=1; done; \
-	  if [ $$status -eq 0 ]; then echo "$(1): PASS ($(DESIGN_LABEL), seed $(SEED))"; \
-	  else echo "$(1): FAIL ($(DESIGN_LABEL), seed $(SEED)), see $(2)/sim.log"; exit 1; fi
+	  if [ $$status -eq 0 ]; then echo "$(1): PASS ($(6), seed $(SEED))"; \
+	  else echo "$(1): FAIL ($(6), seed $(SEED)), see $(2)/sim.log"; exit 1; fi
 endef
 
 .PHONY: xcheck power-cycle scan-shift
@@ -56,8 +56,8 @@ XCHECK_DIR := $(TEST_BUILD)/xcheck-$(DESIGN_LABEL)
 
 xcheck:
 	$(call need_files,xcheck,$(DESIGN_FILES) $(KIT_MODELS) tests/xcheck/bf_xcheck_tb.sv)
-	$(call file_list,$(XCHECK_DIR),$(DESIGN_FILES) tests/xcheck/bf_xcheck_tb.sv)
-	$(call run_bench,xcheck,$(XCHECK_DIR),bf_xcheck_tb,$(DESIGN_OPTIONS),"xcheck:.bench.PASS")
+	$(call file_list,$(XCHECK_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) tests/xcheck/bf_xcheck_tb.sv)
+	$(call run_bench,xcheck,$(XCHECK_DIR),bf_xcheck_tb,$(DESIGN_OPTIONS),"xcheck:.bench.PASS",$(DESIGN_LABEL))
 
 # Power cycle: the testbench plays the model's power case while the partition outputs are forced unknown
 POWER_DIR := $(TEST_BUILD)/power-cycle-$(DESIGN_LABEL)
@@ -66,5 +66,26 @@ POWER_CASE := $(addprefix tests/cases/power/,meta.hex cmd.hex adc.hex out.hex)
 
 power-cycle:
 	$(call need_files,power-cycle,$(DESIGN_FILES) $(KIT_MODELS) $(POWER_BENCH) $(POWER_CASE))
-	$(call file_list,$(POWER_DIR),$(DESIGN_FILES) $(POWER_BENCH))
-	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power,"BENCH.PASS" "power-cycle:.bench.PASS")
+	$(call file_list,$(POWER_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) $(POWER_BENCH))
+	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power,"BENCH.PASS" "power-cycle:.bench.PASS",$(DESIGN_LABEL))
+
+# Scan shift through the chains of a stitched netlist, bf_part alone or bf_top with the partition's netlist
+SCAN_LEVEL ?= bf_part
+SCAN_NETLIST ?=
+SCAN_PART_NETLIST ?=
+SCAN_DIR := $(TEST_BUILD)/scan-shift-$(SCAN_LEVEL)
+SCAN_NETLISTS := $(SCAN_NETLIST) $(if $(filter bf_top,$(SCAN_LEVEL)),$(SCAN_PART_NETLIST))
+SCAN_DEFINES := +define+FUNCTIONAL $(if $(filter bf_top,$(SCAN_LEVEL)),+define+SCAN_TOP) +incdir+$(SCAN_DIR)
+
+scan-shift:
+	@if [ -z "$(SCAN_NETLIST)" ]; then echo "scan-shift: FAIL, give the stitched netlist in SCAN_NETLIST"; exit 1; fi
+	@if [ "$(SCAN_LEVEL)" = bf_top ] && [ -z "$(SCAN_PART_NETLIST)" ]; then \
+	  echo "scan-shift: FAIL, bf_top needs the stitched partition netlist in SCAN_PART_NETLIST"; exit 1; fi
+	$(call need_files,scan-shift,$(SCAN_NETLISTS) $(KIT_MODELS) tests/scan_shift/bf_scan_shift_tb.sv)
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: tracing the chains of $(SCAN_LEVEL) in $(SCAN_NETLISTS)"
+	@python3 tests/scan_shift/scan_chains.py --top $(SCAN_LEVEL) $(if $(filter bf_top,$(SCAN_LEVEL)),--block bf_part) \
+	  --include $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.txt $(SCAN_NETLISTS) \
+	  || { echo "scan-shift: FAIL, the chains of $(SCAN_LEVEL) could not be traced"; exit 1; }
+	$(call file_list,$(SCAN_DIR),$(SCAN_DEFINES),rtl/bf_pkg.sv $(SCAN_NETLISTS) tests/scan_shift/bf_scan_shift_tb.sv)
+	$(call run_bench,scan-shift,$(SCAN_DIR),bf_scan_shift_tb,$(SIM_GATE_OPTS),"scan-shift:.bench.PASS",$(SCAN_LEVEL) netlist)

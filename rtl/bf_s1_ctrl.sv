@@ -22,8 +22,9 @@ module bf_s1_ctrl
   output logic               short_line_set
 );
 
-  // The lanes take a new sample at most every 5 cycles. Sampled words come
-  // at least 7 apart, but the zero sample of an early end can follow any word.
+  // A lane can take a new sample 5 cycles after the last one. Sampled words
+  // come at least 7 apart, but the zero sample of an early end can follow any
+  // word.
   // No word meets a waiting zero sample, because the sender reset that caused
   // the early end blocks every word for far longer than that.
   localparam logic [2:0] ZERO_SPACING = 3'd4;

@@ -23,7 +23,8 @@ module bf_s1_lane
   output logic [47:0]       captured
 );
 
-  // Access steps: 0 writes the new word, 1 to 4 read channels 0 to 3.
+  // The new word is written in the cycle after the issue, and steps 1 to 4
+  // then read channels 0 to 3.
   localparam logic [2:0] STEP_IDLE = 3'd5;
 
   logic gclk;
@@ -43,16 +44,16 @@ module bf_s1_lane
   logic       read_valid [3];
   logic       read_use [3];
 
-  logic [47:0]       dout;
-  logic              operand_valid;
-  logic              operand_first;
-  logic              operand_last;
+  logic [47:0]         dout;
+  logic                operand_valid;
+  logic                operand_first;
+  logic                operand_last;
   logic [SAMPLE_W-1:0] operand_sample;
-  logic [APOD_W-1:0] operand_weight;
-  logic              product_valid;
-  logic              product_first;
-  logic              product_last;
-  logic [20:0]       product;
+  logic [APOD_W-1:0]   operand_weight;
+  logic                product_valid;
+  logic                product_first;
+  logic                product_last;
+  logic [20:0]         product;
 
   // gate the lane between samples
   assign active = issue || (step != STEP_IDLE) || sram_men || read_valid[0] || read_valid[1]
@@ -73,7 +74,7 @@ module bf_s1_lane
 
   assign step_channel = 2'(step - 3'd1);
   assign step_offset = offsets[8*step_channel +: 8];
-  assign step_read = (step != 3'd0) && (step != STEP_IDLE);
+  assign step_read = (step != STEP_IDLE);
   assign step_use = !sample_zero && (sample_t >= LINE_W'(step_offset));
 
   always_ff @(posedge gclk or negedge rst_n) begin

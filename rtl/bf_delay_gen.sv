@@ -66,20 +66,20 @@ module bf_delay_gen (
     end
   end
 
-  // divide steps 4 and 3
+  // divide steps 4 and 3, q = floor((16 r + n) / (2 n + 1))
   logic [17:0] dividend;
   logic [12:0] divisor;
-  logic [17:0] partial_4;
   logic        quotient_4;
   logic [17:0] partial_3;
   logic        quotient_3;
 
   assign dividend = {1'b0, rem, 4'b0000} + {6'b000000, path};
   assign divisor = {path, 1'b1};
+
+  // Because r <= 2n keeps q at or below 16, bit 4 of q needs no subtract: when set, q is exactly 16.
   assign quotient_4 = dividend >= {1'b0, divisor, 4'b0000};
-  assign partial_4 = quotient_4 ? dividend - {1'b0, divisor, 4'b0000} : dividend;
-  assign quotient_3 = partial_4 >= {2'b00, divisor, 3'b000};
-  assign partial_3 = quotient_3 ? partial_4 - {2'b00, divisor, 3'b000} : partial_4;
+  assign quotient_3 = dividend >= {2'b00, divisor, 3'b000};
+  assign partial_3 = quotient_3 ? dividend - {2'b00, divisor, 3'b000} : dividend;
 
   // short-path fraction and index base
   logic [3:0]         table_fraction;
@@ -171,7 +171,16 @@ module bf_delay_gen (
   logic [4:0]         quotient;
   logic signed [17:0] index_x16;
 
-  assign quotient = short_c ? {1'b0, table_c} : {quotient_c, divide_rem_c >= {5'b00000, divisor_c}};
+  always_comb begin
+    if (short_c) begin
+      quotient = {1'b0, table_c};
+    end else if (quotient_c[3]) begin
+      quotient = 5'd16;
+    end else begin
+      quotient = {1'b0, quotient_c[2:0], divide_rem_c >= {5'b00000, divisor_c}};
+    end
+  end
+
   assign index_x16 = below_c ? {base_c, 4'b0000} + $signed({13'd0, quotient})
                              : {base_c, 4'b0000} - $signed({13'd0, quotient});
 

@@ -35,7 +35,6 @@ module bf_slot
 
   typedef enum logic [1:0] {
     PREFETCH_IDLE,
-    PREFETCH_DIVIDE,
     PREFETCH_FIRST,
     PREFETCH_SECOND
   } prefetch_state_t;
@@ -277,21 +276,17 @@ module bf_slot
 
   // prefetch of the next line's first two words
   prefetch_state_t prefetch_state;
-  logic            start_ready;
+  logic [7:0]      first_word;
   logic [7:0]      start_word;
   logic            interlock;
   logic            prefetch_issue;
   logic [7:0]      prefetch_word;
 
   bf_start_word u_start_word (
-    .clk  (gclk),
-    .rst_n(rst_n),
-    .start(shadow_loaded),
     .path (shadow_path),
     .rem  (shadow_rem),
     .focus(shadow_focus),
-    .ready(start_ready),
-    .word (start_word)
+    .word (first_word)
   );
 
   logic [1:0] prefetch_op_read;
@@ -308,6 +303,14 @@ module bf_slot
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      start_word <= '0;
+    end else if (shadow_loaded) begin
+      start_word <= first_word;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       prefetch_state <= PREFETCH_IDLE;
       shadow_tag0 <= '0;
       shadow_tag1 <= '0;
@@ -320,14 +323,9 @@ module bf_slot
     end else if (setup_en) begin
       prefetch_state <= PREFETCH_IDLE;
     end else if (shadow_loaded) begin
-      prefetch_state <= PREFETCH_DIVIDE;
+      prefetch_state <= PREFETCH_FIRST;
     end else begin
       case (prefetch_state)
-        PREFETCH_DIVIDE: begin
-          if (start_ready) begin
-            prefetch_state <= PREFETCH_FIRST;
-          end
-        end
         PREFETCH_FIRST: begin
           if (prefetch_issue) begin
             prefetch_state <= PREFETCH_SECOND;
@@ -375,7 +373,6 @@ module bf_slot
 
   // read stage, while the macro reads
   window_op_t window_op_read;
-  logic [7:0] tag_read;
   logic [7:0] word_read;
   logic [1:0] offset_read;
   logic [3:0] fraction_read;
@@ -386,7 +383,6 @@ module bf_slot
     if (!rst_n) begin
       window_op_read <= WINDOW_KEEP;
       prefetch_op_read <= '0;
-      tag_read <= '0;
       word_read <= '0;
       offset_read <= '0;
       fraction_read <= '0;
@@ -400,7 +396,6 @@ module bf_slot
         window_op_read <= WINDOW_KEEP;
       end
       prefetch_op_read <= {prefetch_issue && prefetch_state == PREFETCH_SECOND, prefetch_issue && prefetch_state == PREFETCH_FIRST};
-      tag_read <= read_main ? read_word : prefetch_word;
       word_read <= word;
       offset_read <= index[1:0];
       fraction_read <= fraction;
@@ -425,7 +420,6 @@ module bf_slot
 
   // capture stage
   window_op_t window_op_capture;
-  logic [7:0] tag_capture;
   logic [7:0] word_capture;
   logic [1:0] offset_capture;
   logic [3:0] fraction_capture;
@@ -436,7 +430,6 @@ module bf_slot
     if (!rst_n) begin
       window_op_capture <= WINDOW_KEEP;
       prefetch_op_capture <= '0;
-      tag_capture <= '0;
       word_capture <= '0;
       offset_capture <= '0;
       fraction_capture <= '0;
@@ -450,7 +443,6 @@ module bf_slot
         window_op_capture <= window_op_read;
       end
       prefetch_op_capture <= kill ? 2'b00 : prefetch_op_read;
-      tag_capture <= tag_read;
       word_capture <= word_read;
       offset_capture <= offset_read;
       fraction_capture <= fraction_read;
@@ -500,6 +492,10 @@ module bf_slot
   assign from_valid0 = start_capture ? shadow_valid0 : window_valid0;
   assign from_valid1 = start_capture ? shadow_valid1 : window_valid1;
 
+  logic [7:0]  word_after;
+
+  assign word_after = word_capture + 8'd1;
+
   logic [63:0] next0;
   logic [63:0] next1;
   logic [7:0]  next_tag0;
@@ -520,17 +516,17 @@ module bf_slot
         next_tag0 = from_tag1;
         next_valid0 = from_valid1;
         next1 = capture;
-        next_tag1 = tag_capture;
+        next_tag1 = word_after;
         next_valid1 = 1'b1;
       end
       WINDOW_NEXT: begin
         next1 = capture;
-        next_tag1 = tag_capture;
+        next_tag1 = word_after;
         next_valid1 = 1'b1;
       end
       WINDOW_FIRST: begin
         next0 = capture;
-        next_tag0 = tag_capture;
+        next_tag0 = word_capture;
         next_valid0 = 1'b1;
         next_valid1 = 1'b0;
       end
@@ -585,7 +581,7 @@ module bf_slot
   end
 
   assign window_holds = next_valid0 && next_tag0 == word_capture
-                        && (offset_capture != 2'd3 || (next_valid1 && next_tag1 == word_capture + 8'd1));
+                        && (offset_capture != 2'd3 || (next_valid1 && next_tag1 == word_after));
   assign take = contribute_capture && window_holds && !kill;
 
   logic signed [15:0] low_window;

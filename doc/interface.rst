@@ -55,7 +55,9 @@ Sample capture
 
 On each rising edge of ``adc_clk`` with ``adc_valid`` high the 384-bit word
 is captured. An emission starts with the first valid word after
-``adc_valid`` was low (or after ``adc_rst_n`` or ``rst_n`` was released).
+``adc_valid`` was low, or with the first word that the core accepts after
+``adc_rst_n`` or ``rst_n`` was released, even if ``adc_valid`` stayed
+high.
 Within an emission, valid words are numbered ``t = 0, 1, 2, ...``; gaps
 (``adc_valid`` low for a cycle) end the emission, so an emission is one
 unbroken run of valid words.
@@ -81,8 +83,9 @@ shift and ``sat16`` clips to -32,768 to 32,767. ``acc`` needs 25 bits.
 
 Sample ``len - 1`` is the line's last sample. If the emission ends early
 (``adc_valid`` falls, or ``adc_rst_n`` is asserted, before word
-``len - 1``), stage one appends one sample of value 0 flagged last, sets
-``STATUS.SHORT_LINE``, and, in stage-two mode, leaves the slot unwritten.
+``len - 1``), stage one appends one sample of value 0 flagged last and sets
+``STATUS.SHORT_LINE``. In stage-two mode the samples and the zero sample
+are stored in the slot as usual, but the slot stays unwritten.
 
 Each emission is sent either to the output (stage-one mode) or to a slot
 (stage-two mode), by ``CTRL.S2_EN`` at its start.
@@ -98,7 +101,9 @@ the rest of that line is dropped too, except its last sample. A last sample
 is written while one or more entries are free; otherwise it is dropped with
 the rest of its line, so a line of which no beat fits is not sent. Each drop
 sets ``STATUS.FIFO_OVF``. A line that is sent therefore has fewer beats but
-always ends with a TLAST beat.
+always ends with a TLAST beat. A stage-two point and a stage-one sample
+that reach the FIFO in the same cycle, which only happens when a schedule
+is aborted at an emission start, are both written, the point first.
 
 Stage two
 ---------

@@ -16,11 +16,11 @@ TEST_RTL := rtl/bf_pkg.sv $(filter-out rtl/bf_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TOP_NETLIST ?=
 PART_NETLIST ?=
 
-# Design sources for bf_top: RTL, or a top netlist with the partition's netlist or RTL
-DESIGN_LABEL := $(if $(TOP_NETLIST),netlist,rtl)$(if $(PART_NETLIST),-part-netlist,)
-DESIGN_FILES := $(if $(TOP_NETLIST),\
-	rtl/bf_pkg.sv $(TOP_NETLIST) $(if $(PART_NETLIST),$(PART_NETLIST),$(filter-out rtl/bf_top.sv,$(TEST_RTL))),\
-	$(TEST_RTL))
+# Design sources for bf_top, each level from its netlist or its RTL
+DESIGN_LABEL := top-$(if $(TOP_NETLIST),netlist,rtl)-part-$(if $(PART_NETLIST),netlist,rtl)
+TOP_SOURCES := $(if $(TOP_NETLIST),$(TOP_NETLIST),$(filter-out rtl/bf_part.sv,$(TEST_RTL)))
+PART_SOURCES := $(if $(PART_NETLIST),$(PART_NETLIST),$(filter-out rtl/bf_top.sv,$(TEST_RTL)))
+DESIGN_FILES := rtl/bf_pkg.sv $(sort $(filter-out rtl/bf_pkg.sv,$(TOP_SOURCES) $(PART_SOURCES)))
 DESIGN_DEFINES := +define+FUNCTIONAL $(if $(TOP_NETLIST),+define+TOP_NETLIST,)
 DESIGN_OPTIONS := $(if $(TOP_NETLIST)$(PART_NETLIST),$(SIM_GATE_OPTS),)
 
@@ -61,7 +61,8 @@ xcheck:
 
 # Power cycle: the testbench plays the model's power case while the partition outputs are forced unknown
 POWER_DIR := $(TEST_BUILD)/power-cycle-$(DESIGN_LABEL)
-POWER_BENCH := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv tests/power_cycle/bf_power_cycle.sv
+POWER_BENCH := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv tests/power_cycle/bf_clamp_check.sv \
+	tests/power_cycle/bf_power_cycle.sv
 POWER_CASE := $(addprefix tests/cases/power/,meta.hex cmd.hex adc.hex out.hex)
 
 power-cycle:

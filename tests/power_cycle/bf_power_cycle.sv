@@ -3,6 +3,7 @@
 module bf_power_cycle;
   import bf_pkg::*;
 
+  // clamp enable at the first clamp's enable pin in a netlist
 `ifdef TOP_NETLIST
   wire clamp_enable = bf_tb.dut.\g_port[0].u_psum_valid_clamp.g_bit[0].u_and .B;
 `else
@@ -35,6 +36,15 @@ module bf_power_cycle;
     release bf_tb.dut.inst.bist_done; \
     release bf_tb.dut.inst.bist_fail; \
     release bf_tb.dut.inst.scan_out;
+
+  // every clamp AND gate, checked from inside
+  localparam int CLAMPS = PARTS * (3 + PSUM_W + SLOTS_PER_PART + PART_CHAINS);
+
+  bind sg13g2_and2_1 bf_clamp_check u_clamp_check (.a(A), .b(B), .x(X));
+  bind sg13g2_and2_2 bf_clamp_check u_clamp_check (.a(A), .b(B), .x(X));
+
+  int clamps = 0;
+  int clamps_seen_unknown = 0;
 
   bit  forced = 1'b0;
   bit  armed = 1'b0;
@@ -96,6 +106,12 @@ module bf_power_cycle;
       $display("power-cycle: %s at %0.1f ns%s", what, $realtime, forced ? " (partition outputs forced)" : "");
   endtask
 
+  function automatic void clamp_fault(input string what);
+    errors++;
+    if (errors <= 20)
+      $display("power-cycle: %s at %0.1f ns", what, $realtime);
+  endfunction
+
   // top outputs
   always @(negedge clk) begin
     if (armed) begin
@@ -131,6 +147,12 @@ module bf_power_cycle;
   final begin
     $display("power-cycle: %0d clamp windows, %0d with sa_pgood low, %0d samples checked", windows, windows_off,
              checks);
+    $display("power-cycle: %0d clamp gates found, %0d expected, %0d saw the forced unknown at their input", clamps,
+             CLAMPS, clamps_seen_unknown);
+    if (clamps != CLAMPS || clamps_seen_unknown != CLAMPS) begin
+      errors++;
+      $display("power-cycle: not every clamp gate was found and reached by the forced outputs");
+    end
     $display("power-cycle: %0d beats while clamped, %0d of them while VDD_SA was off, %0d after power-up",
              beats_clamped, beats_off, beats_after);
     if (errors != 0)

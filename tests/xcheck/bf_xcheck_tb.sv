@@ -71,19 +71,19 @@ module bf_xcheck_tb;
   wire [PARTS-1:0] part_bist_done = {dut.u_part3.bist_done, dut.u_part2.bist_done,
                                      dut.u_part1.bist_done, dut.u_part0.bist_done};
 
-  // clocks in unrelated phases
+  // clocks in unrelated phases, drawn from the seed
   initial begin
-    #1.3;
+    #(0.01 * $urandom_range(100, 100 + int'(CLK_PERIOD * 100.0)));
     forever #(CLK_PERIOD / 2.0) clk = ~clk;
   end
 
   initial begin
-    #7.1;
+    #(0.01 * $urandom_range(100, 100 + int'(ADC_PERIOD * 100.0)));
     forever #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
   end
 
   initial begin
-    #17.9;
+    #(0.01 * $urandom_range(100, 100 + int'(RING_PERIOD * 100.0)));
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 

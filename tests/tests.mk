@@ -82,7 +82,7 @@ scan-shift:
 	@if [ -z "$(SCAN_NETLIST)" ]; then echo "scan-shift: FAIL, give the stitched netlist in SCAN_NETLIST"; exit 1; fi
 	@if [ "$(SCAN_LEVEL)" = bf_top ] && [ -z "$(SCAN_PART_NETLIST)" ]; then \
 	  echo "scan-shift: FAIL, bf_top needs the stitched partition netlist in SCAN_PART_NETLIST"; exit 1; fi
-	$(call need_files,scan-shift,$(SCAN_NETLISTS) $(KIT_MODELS) tests/scan_shift/bf_scan_shift_tb.sv)
+	$(call need_files,scan-shift,$(SCAN_NETLISTS) $(KIT_MODELS) tests/scan_shift/scan_chains.py tests/scan_shift/bf_scan_shift_tb.sv)
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan-shift: tracing the chains of $(SCAN_LEVEL) in $(SCAN_NETLISTS)"
 	@python3 tests/scan_shift/scan_chains.py --top $(SCAN_LEVEL) $(if $(filter bf_top,$(SCAN_LEVEL)),--block bf_part) \

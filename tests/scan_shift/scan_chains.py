@@ -12,8 +12,9 @@ INVERTER = re.compile(r"sg13g2_inv_\d+")
 CLAMP = re.compile(r"sg13g2_and2_\d+")
 # Gates that a chain may pass, with their input and output pins
 PASS_PINS = {"buffer": (("A",), "X", False), "inverter": (("A",), "Y", True), "clamp": (("A", "B"), "X", False)}
-# A chain is followed through at most this many gates between two flops
-PASS_DEPTH = 6
+# Repair after placement can leave a scan input deep in the buffer tree of
+# the flop output before it, so the search goes far beyond a few gates.
+PASS_DEPTH = 64
 
 TOKEN = re.compile(
     r"""\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)
@@ -312,7 +313,7 @@ class Level:
             raise NetlistError(f"{self.module.name} has no port {port}")
         return [self.bit_name(port, offset) for offset in range(self.width(port))]
 
-    def kind(self, cell):
+    def kind(self, cell, name=""):
         if SCAN_FLOP.match(cell):
             return "flop"
         if cell in self.blocks:
@@ -321,7 +322,7 @@ class Level:
             return "inverter"
         if BUFFER.fullmatch(cell):
             return "buffer"
-        if CLAMP.fullmatch(cell):
+        if CLAMP.fullmatch(cell) and "_clamp." in name:
             return "clamp"
         return "other"
 
@@ -340,7 +341,7 @@ class Level:
                 for port in self.outputs.get(current, []):
                     found.append((depth, "port", port, inverted))
                 for instance, pin in self.loads[current]:
-                    kind = self.kind(self.cells[instance])
+                    kind = self.kind(self.cells[instance], instance)
                     if kind == "flop" and pin == "SCD":
                         found.append((depth, "flop", instance, inverted))
                     elif kind == "block" and re.fullmatch(r"scan_in(\[\d+\])?", pin):

@@ -46,11 +46,12 @@ set core_arrival [at_mean_arrival clk]
 # 1.5 ns; 2.0 ns is given. The partition keeps 4.25 ns for its pin
 # registers. The partition reset comes from a top register through the test
 # bypass and a tree across all four partitions, so it gets 2.5 ns.
-# Outputs leave from registers, pass the top's clamps at the north edge
-# (0.2 ns), run up to 1.5 mm to the first adders of the sum (0.75 ns), are
-# gated by psum_valid and added (2.1 ns) into a register (0.2 ns setup),
-# with 0.5 ns of skew, about 3.75 ns; 3.8 ns is given. That leaves 2.45 ns
-# from a register beside the pins.
+# Outputs leave from registers and pass the top's clamps at the north edge.
+# In the synthesized top the clamp, the psum_valid gate and the first add of
+# the sum take 2.5 ns at the slow corner, with 0.22 ns of setup. Up to 1.5 mm
+# of wire to those adders (0.75 ns) and 0.5 ns of skew make about 4.0 ns;
+# 4.2 ns is given. That leaves 2.05 ns from a register beside the pins,
+# which needs about 0.9 ns.
 # In shift the tester's 10 ns and up to 5 ns across the top give 15 ns on
 # every port.
 if {$shift} {
@@ -58,7 +59,7 @@ if {$shift} {
   set output_budget 15.0
 } else {
   set input_budget 2.0
-  set output_budget 3.8
+  set output_budget 4.2
 }
 
 # Slot write, line setup, point issue and BIST start

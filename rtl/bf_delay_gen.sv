@@ -13,7 +13,7 @@ module bf_delay_gen (
   output logic               outside_band
 );
 
-  // path state of the point in the first stage
+  // hold the point's path state
   logic [11:0] path;
   logic [12:0] rem;
   logic [10:0] distance;
@@ -21,7 +21,7 @@ module bf_delay_gen (
   logic [9:0]  line_focus;
   logic [9:0]  line_band;
 
-  // next point's state
+  // step to the next point
   logic signed [14:0] rem_wide;
   logic signed [14:0] twice_distance;
   logic signed [14:0] twice_path;
@@ -66,22 +66,18 @@ module bf_delay_gen (
     end
   end
 
-  // divide steps 4 and 3, q = floor((16 r + n) / (2 n + 1))
+  // take bit 4 of q = floor((16 r + n) / (2 n + 1))
   logic [17:0] dividend;
   logic [12:0] divisor;
   logic        quotient_4;
-  logic [17:0] partial_3;
-  logic        quotient_3;
 
   assign dividend = {1'b0, rem, 4'b0000} + {6'b000000, path};
   assign divisor = {path, 1'b1};
 
   // Because r <= 2n keeps q at or below 16, bit 4 of q needs no subtract: when set, q is exactly 16.
   assign quotient_4 = dividend >= {1'b0, divisor, 4'b0000};
-  assign quotient_3 = dividend >= {2'b00, divisor, 3'b000};
-  assign partial_3 = quotient_3 ? dividend - {2'b00, divisor, 3'b000} : dividend;
 
-  // short-path fraction and index base
+  // look up short paths and form the index base
   logic [3:0]         table_fraction;
   logic signed [13:0] base;
 
@@ -94,10 +90,10 @@ module bf_delay_gen (
   assign base = below ? $signed({4'b0000, line_focus}) + $signed({2'b00, path})
                       : $signed({4'b0000, line_focus}) - $signed({2'b00, path});
 
-  // second stage: divide steps 2 and 1
-  logic [17:0]        divide_rem_b;
+  // take bits 3 and 2
+  logic [17:0]        dividend_b;
   logic [12:0]        divisor_b;
-  logic [1:0]         quotient_b;
+  logic               quotient_4_b;
   logic               short_b;
   logic [3:0]         table_b;
   logic signed [13:0] base_b;
@@ -106,18 +102,18 @@ module bf_delay_gen (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_rem_b <= '0;
+      dividend_b <= '0;
       divisor_b <= '0;
-      quotient_b <= '0;
+      quotient_4_b <= 1'b0;
       short_b <= 1'b0;
       table_b <= '0;
       base_b <= '0;
       below_b <= 1'b0;
       outside_b <= 1'b0;
     end else begin
-      divide_rem_b <= partial_3;
+      dividend_b <= dividend;
       divisor_b <= divisor;
-      quotient_b <= {quotient_4, quotient_3};
+      quotient_4_b <= quotient_4;
       short_b <= (path < 12'd4);
       table_b <= table_fraction;
       base_b <= base;
@@ -126,63 +122,77 @@ module bf_delay_gen (
     end
   end
 
-  logic [17:0] partial_2;
-  logic        quotient_2;
-  logic [17:0] partial_1;
-  logic        quotient_1;
+  logic [17:0]        partial_3;
+  logic               quotient_3;
+  logic [17:0]        partial_2;
+  logic               quotient_2;
+  logic signed [13:0] base_step;
 
-  assign quotient_2 = divide_rem_b >= {3'b000, divisor_b, 2'b00};
-  assign partial_2 = quotient_2 ? divide_rem_b - {3'b000, divisor_b, 2'b00} : divide_rem_b;
-  assign quotient_1 = partial_2 >= {4'b0000, divisor_b, 1'b0};
-  assign partial_1 = quotient_1 ? partial_2 - {4'b0000, divisor_b, 1'b0} : partial_2;
+  assign quotient_3 = dividend_b >= {2'b00, divisor_b, 3'b000};
+  assign partial_3 = quotient_3 ? dividend_b - {2'b00, divisor_b, 3'b000} : dividend_b;
+  assign quotient_2 = partial_3 >= {3'b000, divisor_b, 2'b00};
+  assign partial_2 = quotient_2 ? partial_3 - {3'b000, divisor_b, 2'b00} : partial_3;
 
-  // third stage: last divide step and sample index
-  logic [17:0]        divide_rem_c;
+  // The index is the base or its neighbour towards depth, so both are ready before q is.
+  assign base_step = below_b ? base_b + 14'sd1 : base_b - 14'sd1;
+
+  // take bits 1 and 0 and form the sample index
+  logic [17:0]        partial_c;
   logic [12:0]        divisor_c;
-  logic [3:0]         quotient_c;
+  logic [2:0]         quotient_c;
   logic               short_c;
   logic [3:0]         table_c;
   logic signed [13:0] base_c;
+  logic signed [13:0] base_step_c;
   logic               below_c;
   logic               outside_c;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_rem_c <= '0;
+      partial_c <= '0;
       divisor_c <= '0;
       quotient_c <= '0;
       short_c <= 1'b0;
       table_c <= '0;
       base_c <= '0;
+      base_step_c <= '0;
       below_c <= 1'b0;
       outside_c <= 1'b0;
     end else begin
-      divide_rem_c <= partial_1;
+      partial_c <= partial_2;
       divisor_c <= divisor_b;
-      quotient_c <= {quotient_b, quotient_2, quotient_1};
+      quotient_c <= {quotient_4_b, quotient_3, quotient_2};
       short_c <= short_b;
       table_c <= table_b;
       base_c <= base_b;
+      base_step_c <= base_step;
       below_c <= below_b;
       outside_c <= outside_b;
     end
   end
 
-  logic [4:0]         quotient;
-  logic signed [17:0] index_x16;
+  logic [17:0] partial_1;
+  logic        quotient_1;
+  logic        quotient_0;
+  logic [4:0]  quotient;
+  logic        step_over;
+
+  assign quotient_1 = partial_c >= {4'b0000, divisor_c, 1'b0};
+  assign partial_1 = quotient_1 ? partial_c - {4'b0000, divisor_c, 1'b0} : partial_c;
+  assign quotient_0 = partial_1 >= {5'b00000, divisor_c};
 
   always_comb begin
     if (short_c) begin
       quotient = {1'b0, table_c};
-    end else if (quotient_c[3]) begin
+    end else if (quotient_c[2]) begin
       quotient = 5'd16;
     end else begin
-      quotient = {1'b0, quotient_c[2:0], divide_rem_c >= {5'b00000, divisor_c}};
+      quotient = {1'b0, quotient_c[1:0], quotient_1, quotient_0};
     end
   end
 
-  assign index_x16 = below_c ? {base_c, 4'b0000} + $signed({13'd0, quotient})
-                             : {base_c, 4'b0000} - $signed({13'd0, quotient});
+  // x16 = 16 base + q below the focus and 16 base - q above it
+  assign step_over = below_c ? quotient[4] : (quotient != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,8 +200,8 @@ module bf_delay_gen (
       fraction <= '0;
       outside_band <= 1'b0;
     end else begin
-      index <= index_x16[17:4];
-      fraction <= index_x16[3:0];
+      index <= step_over ? base_step_c : base_c;
+      fraction <= below_c ? quotient[3:0] : 4'd0 - quotient[3:0];
       outside_band <= outside_c;
     end
   end

@@ -5,7 +5,7 @@ module bf_fraction_table (
   output logic [3:0] fraction
 );
 
-  // round(16 (sqrt(n^2 + r) - n)) for n < 4
+  // look up round(16 (sqrt(n^2 + r) - n)) for n < 4
   always_comb begin
     fraction = 4'd0;
     case ({path, rem})

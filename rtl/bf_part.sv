@@ -30,13 +30,13 @@ module bf_part
   output logic [SLOTS_PER_PART-1:0] bist_fail
 );
 
-  // Points take two registers in the partition beyond the slots' own twelve stages.
+  // Every point passes the pin register, eleven slot stages, the slot sum and the psum register.
   localparam int FLIGHT = PSUM_LATENCY - 2;
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
 
-  // pin registers
+  // register the input pins
   logic                 wr_en_pin;
   logic [SLOT_W-1:0]    wr_slot_pin;
   logic [7:0]           wr_addr_pin;
@@ -83,7 +83,7 @@ module bf_part
     end
   end
 
-  // memory test engine over the slot macros
+  // test the slot macros
   logic                         bist_gclk;
   logic                         bist_en;
   logic                         bist_men;
@@ -122,7 +122,7 @@ module bf_part
     .dout     (bist_dout)
   );
 
-  // slots
+  // build the slots
   logic signed [27:0] contribution [SLOTS_PER_PART];
 
   for (genvar s = 0; s < SLOTS_PER_PART; s++) begin : g_slot
@@ -152,7 +152,7 @@ module bf_part
     );
   end
 
-  // points in flight
+  // follow the points in flight
   logic [FLIGHT-1:0] flight_valid;
   logic [FLIGHT-1:0] flight_last;
 
@@ -170,7 +170,7 @@ module bf_part
     end
   end
 
-  // slot sum and partial-sum register
+  // sum the slots
   logic                     sum_gclk;
   logic signed [PSUM_W-1:0] slot_sum;
   logic signed [PSUM_W-1:0] sum_next;

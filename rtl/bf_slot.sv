@@ -59,7 +59,7 @@ module bf_slot
 
   assign kill = wr_en || bist_start;
 
-  // setup fields
+  // split the setup word
   logic [9:0]  setup_focus;
   logic [10:0] setup_path;
   logic [11:0] setup_rem;
@@ -74,7 +74,7 @@ module bf_slot
   assign setup_band = setup_data[50:41];
   assign setup_active = setup_data[51];
 
-  // shadow start state for the next line
+  // hold the next line's start state
   logic [9:0]  shadow_focus;
   logic [10:0] shadow_path;
   logic [11:0] shadow_rem;
@@ -109,7 +109,7 @@ module bf_slot
     end
   end
 
-  // current line
+  // start the current line
   logic       line_active;
   logic [7:0] line_weight;
 
@@ -129,23 +129,32 @@ module bf_slot
     end
   end
 
-  // line length, kept as the last index that has a following sample
-  logic [2:0]         mask_count;
-  logic [10:0]        line_length;
+  // keep the last index that has a following sample, 4 wr_addr + ones(wr_mask) - 2
+  logic signed [2:0]  mask_tail;
+  logic [9:0]         word_before;
   logic signed [11:0] last_index;
 
-  assign mask_count = {2'b00, wr_mask[0]} + {2'b00, wr_mask[1]} + {2'b00, wr_mask[2]} + {2'b00, wr_mask[3]};
-  assign line_length = {1'b0, wr_addr, 2'b00} + {8'd0, mask_count};
+  assign word_before = {2'b00, wr_addr} - 10'd1;
+
+  always_comb begin
+    case (wr_mask)
+      4'b0000: mask_tail = -3'sd2;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000: mask_tail = -3'sd1;
+      4'b0111, 4'b1011, 4'b1101, 4'b1110: mask_tail = 3'sd1;
+      4'b1111: mask_tail = 3'sd2;
+      default: mask_tail = 3'sd0;
+    endcase
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       last_index <= -12'sd2;
     end else if (wr_en && wr_last) begin
-      last_index <= $signed({1'b0, line_length}) - 12'sd2;
+      last_index <= mask_tail[2] ? {word_before, mask_tail[1:0]} : {2'b00, wr_addr, mask_tail[1:0]};
     end
   end
 
-  // delay generator
+  // track the path
   logic signed [13:0] index;
   logic [3:0]         fraction;
   logic               outside_band;
@@ -164,7 +173,7 @@ module bf_slot
     .outside_band(outside_band)
   );
 
-  // point flags beside the delay generator
+  // carry point flags beside the delay generator
   logic [3:0] valid_stage;
   logic [3:0] live_stage;
   logic [3:0] start_stage;
@@ -182,7 +191,7 @@ module bf_slot
     end
   end
 
-  // address stage
+  // judge the point at the address stage
   logic       valid_address;
   logic       live_address;
   logic       start_address;
@@ -199,7 +208,7 @@ module bf_slot
   assign word = index[9:2];
   assign word_next = word + 8'd1;
 
-  // window tags once the reads in flight land
+  // predict the window tags after the reads in flight
   logic [7:0] track_tag0;
   logic [7:0] track_tag1;
   logic       track_valid0;
@@ -274,7 +283,7 @@ module bf_slot
     end
   end
 
-  // prefetch of the next line's first two words
+  // prefetch the next line's first two words
   prefetch_state_t prefetch_state;
   logic [7:0]      first_word;
   logic [7:0]      start_word;
@@ -297,7 +306,7 @@ module bf_slot
   // Hold the prefetch from a line start until its window swap, so that the shadow pair it takes stays put.
   assign interlock = (pt_valid && pt_line_start) || (|start_stage) || start_read || start_capture;
   assign prefetch_issue = (prefetch_state == PREFETCH_FIRST || prefetch_state == PREFETCH_SECOND)
-                          && !read_main && !kill && !interlock && !bist_en;
+                          && !read_main && !kill && !setup_en && !interlock && !bist_en;
   assign prefetch_word = (prefetch_state == PREFETCH_FIRST) ? start_word : start_word + 8'd1;
   assign prefetch_busy = shadow_loaded || (prefetch_state != PREFETCH_IDLE);
 
@@ -347,7 +356,7 @@ module bf_slot
     end
   end
 
-  // memory
+  // access the macro
   logic [63:0] write_mask;
   logic [63:0] dout;
 
@@ -371,7 +380,7 @@ module bf_slot
     .bist_bm  (bist_bm)
   );
 
-  // read stage, while the macro reads
+  // carry points through the read
   window_op_t window_op_read;
   logic [7:0] word_read;
   logic [1:0] offset_read;
@@ -418,7 +427,7 @@ module bf_slot
 
   assign bist_dout = capture;
 
-  // capture stage
+  // carry points past the capture
   window_op_t window_op_capture;
   logic [7:0] word_capture;
   logic [1:0] offset_capture;
@@ -452,7 +461,7 @@ module bf_slot
     end
   end
 
-  // shadow word pair
+  // fill the shadow word pair
   logic [63:0] shadow_word0;
   logic [63:0] shadow_word1;
 
@@ -470,7 +479,7 @@ module bf_slot
     end
   end
 
-  // window of the current and next word, from the shadow pair at a line start
+  // update the window, from the shadow pair at a line start
   logic [63:0] window0;
   logic [63:0] window1;
   logic [7:0]  window_tag0;
@@ -553,7 +562,7 @@ module bf_slot
     end
   end
 
-  // samples m and m+1, forced to zero unless the slot contributes
+  // select samples m and m+1, zero unless the slot contributes
   logic [15:0] sample_low;
   logic [15:0] sample_high;
   logic        window_holds;
@@ -606,7 +615,7 @@ module bf_slot
     end
   end
 
-  // interpolation, s[m] (16 - p) + s[m+1] p taken as 16 s[m] + p (s[m+1] - s[m])
+  // interpolate as 16 s[m] + p (s[m+1] - s[m])
   logic signed [16:0] difference;
   logic signed [15:0] low_step;
   logic [3:0]         fraction_step;
@@ -645,7 +654,7 @@ module bf_slot
     end
   end
 
-  // weight multiply in two halves
+  // multiply by the weight in two halves
   logic [7:0]         product_weight;
   logic signed [23:0] product_low;
   logic signed [23:0] product_high;

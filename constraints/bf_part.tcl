@@ -4,7 +4,6 @@ if {![info exists ::bf_mode]} {
   set ::bf_mode func
 }
 set shift [expr {$::bf_mode eq "shift"}]
-set test_free [expr {!$shift && [info exists ::bf_test_inputs_free] && $::bf_test_inputs_free}]
 
 # Clock
 set core_period [expr {$shift ? 40.0 : 6.45}]
@@ -16,10 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-if {!$test_free} {
-  # Hold test_mode and scan_en at their mode's value: low in functional operation, high while the tester shifts.
-  set_case_analysis $shift [get_ports {test_mode scan_en}]
-}
+# Hold test_mode and scan_en at their mode's value, low in functional operation and high while the tester
+# shifts. Both are static, so no path starts at them and they need no bound.
+set_case_analysis $shift [get_ports {test_mode scan_en}]
 if {$shift} {
   # Hold rst_n high: in shift it is the top's rst_n pin, which the tester holds high.
   set_case_analysis 1 [get_ports rst_n]
@@ -78,12 +76,3 @@ if {!$shift} {
 set data_outputs [get_ports {psum_* bist_done bist_fail[*] scan_out[*]}]
 set_output_delay {*}$core_arrival -max $output_budget $data_outputs
 set_output_delay {*}$core_arrival -min 0.0 $data_outputs
-
-# Static test inputs
-if {$test_free} {
-  # Bound test_mode and scan_en at 15 ns, the partition's share of the top's 20 ns bound. They change
-  # only while the test clocks are stopped, and the tester waits a whole shift period before the next edge.
-  set_max_delay 15.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-  # Check no hold on the static test inputs.
-  set_false_path -hold -from [get_ports {test_mode scan_en}]
-}

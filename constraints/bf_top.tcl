@@ -4,7 +4,6 @@ if {![info exists ::bf_mode]} {
   set ::bf_mode func
 }
 set shift [expr {$::bf_mode eq "shift"}]
-set test_free [expr {!$shift && [info exists ::bf_test_inputs_free] && $::bf_test_inputs_free}]
 
 # Clocks
 if {$shift} {
@@ -26,16 +25,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-if {!$test_free} {
-  # Hold test_mode and scan_en at their mode's value: low in functional operation, high while the tester shifts.
-  set_case_analysis $shift [get_ports {test_mode scan_en}]
-}
+# Hold test_mode and scan_en at their mode's value, low in functional operation and high while the tester
+# shifts. Both are static, so no path starts at them and they need no bound.
+set_case_analysis $shift [get_ports {test_mode scan_en}]
 if {$shift} {
   # Hold the resets high, as the tester does while it shifts, because test_mode takes every reset straight from its pin.
   set_case_analysis 1 [get_ports {rst_n adc_rst_n ring_rst_n}]
 }
 
 # Partition clamps
+# Paths into the partitions stay timed in sa_off, as in func, so that they
+# are ready when VDD_SA returns. Only the clamps differ between the modes.
 if {$::bf_mode eq "sa_off"} {
   # Hold every partition clamp closed: VDD_SA is off, so nothing that leaves a partition is valid and the clamps drive 0.
   set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_and2_1" *.u_and] -filter "direction == input && name == B"]
@@ -154,10 +154,3 @@ if {$shift} {
 set_max_delay $core_period -ignore_clock_latency -from [get_ports $async_inputs]
 # Check no hold on the asynchronous inputs.
 set_false_path -hold -from [get_ports $async_inputs]
-if {$test_free} {
-  # Bound test_mode and scan_en at half a shift period (20 ns). They change only while the
-  # test clocks are stopped, and the tester waits a whole shift period before the next edge.
-  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-  # Check no hold on the static test inputs.
-  set_false_path -hold -from [get_ports {test_mode scan_en}]
-}

@@ -1,7 +1,6 @@
 # Brachiumo-BF power intent
 
 upf_version 2.1
-set_scope /
 
 # Supplies
 create_supply_port VDD

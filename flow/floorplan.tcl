@@ -21,12 +21,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Place macros and pins
-source flow/$::env(LEVEL)/macros.tcl
+# Place macros and pins, and cut the rows around the macros
 source flow/$::env(LEVEL)/pins.tcl
-
-# Cut the rows under the macros
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+source flow/$::env(LEVEL)/macros.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
 report_design_area

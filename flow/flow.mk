@@ -20,7 +20,7 @@ INPUTS_1_floorplan = flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl 
 INPUTS_2_scan = flow/scan_swap.tcl
 INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
 INPUTS_4_global = flow/global_place.tcl
-INPUTS_5_stitch = flow/scan_stitch.tcl rtl/bf_pkg.sv
+INPUTS_5_stitch = flow/scan_stitch.tcl flow/scan_trace.tcl rtl/bf_pkg.sv
 INPUTS_6_place = flow/place.tcl
 
 .PHONY: layout place-part place-top part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
@@ -56,14 +56,17 @@ $(BLOCK_VIEWS)/bf_part.lef $(BLOCK_VIEWS)/bf_part_slow_1p08V_125C.lib &: $(BUILD
 	  THREADS=$(LAYOUT_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views.log
 
 # Hold the placed levels to the floorplan and scan targets
+define check_rule
+floorplan-check-$(1): $(BUILD)/$(1)/6_place.odb flow/check_floorplan.tcl
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  $$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/check_floorplan.log
+endef
+$(foreach level,bf_part bf_top,$(eval $(call check_rule,$(level))))
 floorplan-check: floorplan-check-bf_part floorplan-check-bf_top
-floorplan-check-%: $(BUILD)/%/6_place.odb flow/check_floorplan.tcl
-	set -o pipefail; LEVEL=$* BUILD_DIR=$(BUILD)/$* SDC=$(SDC_$*) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	  $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
 
 # Pictures of the placed levels
-IMAGE_RESOLUTION_bf_part := 1.5
-IMAGE_RESOLUTION_bf_top := 4.0
+IMAGE_RESOLUTION_bf_part := 2.0
+IMAGE_RESOLUTION_bf_top := 3.0
 layout-images: runs/bf_part_placed.png runs/bf_top_placed.png
 runs/%_placed.png: $(BUILD)/%/6_place.odb flow/image.tcl
 	LEVEL=$* BLOCK_VIEWS=$(BLOCK_VIEWS) IMAGE_DEF=$(BUILD)/$*/6_place.def IMAGE_PNG=$@ \

@@ -4,12 +4,44 @@ source flow/$::env(LEVEL)/settings.tcl
 source flow/libs.tcl
 load_stage 5_stitch
 
-# Place again for timing, from the scan-ordered places
+# Start each register that captures an SRAM output beside its pin, since the read takes most of the cycle
+set block [ord::get_db_block]
+set reach [expr {round(($macro_halo + 2.0) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    set at [$pin getBBox]
+    set x [expr {([$at xMin] + [$at xMax]) / 2}]
+    set y [expr {([$at yMin] + [$at yMax]) / 2}]
+    if {$x <= [$box xMin]} {
+      set x [expr {[$box xMin] - $reach}]
+    } elseif {$x >= [$box xMax]} {
+      set x [expr {[$box xMax] + $reach}]
+    } elseif {$y <= [$box yMin]} {
+      set y [expr {[$box yMin] - $reach}]
+    } else {
+      set y [expr {[$box yMax] + $reach}]
+    }
+    foreach load [[$pin getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
+        [$load getInst] setLocation $x $y
+        incr moved
+      }
+    }
+  }
+}
+puts "place: $moved capture registers moved beside their SRAM pins"
+
+# Place again for timing, from these places
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then the worst setup paths, and legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -6,105 +6,19 @@ load_stage 4_global
 
 set block [ord::get_db_block]
 
-# Read the chain count from the shared package
-set package [open rtl/bf_pkg.sv]
-set text [read $package]
-close $package
-if {![regexp "localparam int $chain_parameter = (\\d+);" $text -> chain_count]} {
-  error "scan: $chain_parameter not found in bf_pkg"
-}
-
-# Follow a clock pin back through gates and buffers to its port
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        return [$port getName]
-      }
-    }
-    set next NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        foreach input [[$pin getInst] getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-            set next $input
-          }
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
-}
-
-# Find what drives a pin or net, through buffers
-proc driver_of {iterm} {
-  return [driver_of_net [$iterm getNet]]
-}
-proc driver_of_net {net} {
-  while {$net ne "NULL"} {
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        return [list port [$port getName]]
-      }
-    }
-    set found ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set found $pin
-      }
-    }
-    if {$found eq ""} {
-      return {}
-    }
-    set master [[$found getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      set net [[[$found getInst] findITerm A] getNet]
-      continue
-    }
-    return [list pin $found]
-  }
-  return {}
-}
+source flow/scan_trace.tcl
+set chain_count [package_value $chain_parameter]
 
 # Group the scan flops by clock domain
-set flops {}
 set domains {}
 foreach inst [$block getInsts] {
-  set sce [$inst findITerm SCE]
-  if {$sce eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL"} continue
   set clock [clock_port [$inst findITerm CLK]]
   if {$clock eq ""} {
     error "scan: no clock port found for [$inst getName]"
   }
   dict set domain_of [$inst getName] $clock
   dict lappend domains $clock $inst
-}
-
-# A synchronizer's first stage takes a foreign or constant signal on D, so no chain may end on it.
-proc first_stage {inst} {
-  global domain_of async_ports
-  set source [driver_of [$inst findITerm D]]
-  if {$source eq {}} {
-    return 0
-  }
-  lassign $source kind object
-  if {$kind eq "port"} {
-    return [expr {$object in $async_ports}]
-  }
-  set driver [$object getInst]
-  set name [[$driver getMaster] getName]
-  if {[string match sg13g2_tie* $name]} {
-    return 1
-  }
-  if {[dict exists $domain_of [$driver getName]]} {
-    return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]}]
-  }
-  return 0
 }
 
 # Take the scan ports that the netlist leaves free: inputs with no load, outputs tied or open
@@ -140,19 +54,15 @@ if {[llength $heads] != $chain_count || [llength $tails] != $chain_count} {
   error "scan: $chain_parameter is $chain_count, but [llength $heads] free scan_in and [llength $tails] free scan_out ports"
 }
 
-# Share the chains among the domains by flop count, at least one each
-set total 0
-dict for {clock members} $domains {
-  incr total [llength $members]
+# Share the chains among the domains: one each, then each further chain to the domain with the longest chains
+if {[dict size $domains] > $chain_count} {
+  error "scan: [dict size $domains] clock domains need more than $chain_count chains"
 }
 set shares {}
-set given 0
 dict for {clock members} $domains {
-  set share [expr {max(1, int(floor(double($chain_count) * [llength $members] / $total)))}]
-  dict set shares $clock $share
-  incr given $share
+  dict set shares $clock 1
 }
-while {$given < $chain_count} {
+for {set given [dict size $domains]} {$given < $chain_count} {incr given} {
   set best ""
   dict for {clock members} $domains {
     set load [expr {double([llength $members]) / [dict get $shares $clock]}]
@@ -162,10 +72,6 @@ while {$given < $chain_count} {
     }
   }
   dict incr shares $best
-  incr given
-}
-if {$given > $chain_count} {
-  error "scan: [dict size $domains] clock domains need more than $chain_count chains"
 }
 
 # Cut each domain into strips west to east, one chain each, and snake through a strip north to south.
@@ -182,24 +88,26 @@ foreach clock [lsort [dict keys $domains]] {
   set size [expr {int(ceil(double([llength $members]) / $share))}]
   for {set k 0} {$k < $share} {incr k} {
     set strip [lrange $members [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    # Use an even number of lanes, so that the chain ends at the north, beside the scan pins.
     set x0 [lindex $strip 0 0]
+    set span [expr {[lindex $strip end 0] - $x0 + 1}]
+    set lane_count [expr {max(2, 2 * int(round($span / (2.0 * $lane_width))))}]
     set lanes {}
     foreach member $strip {
-      dict lappend lanes [expr {int(([lindex $member 0] - $x0) / $lane_width)}] $member
+      dict lappend lanes [expr {min($lane_count - 1, ([lindex $member 0] - $x0) * $lane_count / $span)}] $member
     }
     set order {}
-    set down 1
     foreach lane [lsort -integer [dict keys $lanes]] {
       set column [lsort -integer -index 1 [dict get $lanes $lane]]
-      if {$down} {
+      if {$lane % 2 == 0} {
         set column [lreverse $column]
       }
-      set down [expr {!$down}]
       foreach member $column {
         lappend order [lindex $member 2]
       }
     }
     if {[llength $order] == 0} continue
+
     # Move a synchronizer's first stage away from the end of the chain
     for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
       if {![first_stage [lindex $order $i]]} break

@@ -30,6 +30,8 @@ foreach inst $macros x $x_west orient $orients {
   place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orient
 }
 
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # Keep cells out of the spine between the two pairs and off the macros' north ends
 set dbu [$block getDbUnitsPerMicron]
 set spine_x0 [expr {round(($pair_width - $macro_halo) * $dbu)}]

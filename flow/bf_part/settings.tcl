@@ -37,7 +37,7 @@ set metal5_pitch 30.24
 set top1_width 10.0
 set top1_pitch 40.0
 set top1_offset 5.0
-set supply_pin_length 10.0
+set supply_pin_length 40.0
 
 # Scan
 set chain_parameter PART_CHAINS
@@ -47,6 +47,7 @@ set async_ports {}
 set place_density 0.62
 
 # Floorplan check
-set utilization_range {60.0 72.0}
+set utilization_range {63.0 69.0}
 set macro_orients {R90 MXR90}
+set block_orients {}
 set placed_wns_limit -0.32

@@ -1,0 +1,67 @@
+# bf_top layout settings
+
+# Libraries
+set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist}
+set block_masters {bf_part}
+
+# Floorplan
+set die_width 3129.6
+set die_height 2233.98
+set partition_width 739.2
+set partition_height 1477.98
+set partition_channel 40.0
+set macro_width 596.48
+set macro_height 118.78
+set macro_halo 10.0
+set macro_west 40.0
+set macro_gap 201.0
+set north_margin 20.0
+set band_channel 200.0
+set min_layer Metal2
+set max_layer TopMetal2
+
+# Pins: the sample bus on the north edge over the gaps of the upper macro row, the rest on the east edge
+set north_layer Metal4
+set north_pitch 1.44
+set east_layer Metal3
+set east_pitch 2.1
+set east_start 1500.0
+set east_groups {
+  scan   {scan_in* scan_out*}
+  test   {test_mode scan_en}
+  power  {sa_pgood}
+  ring   {ring_clk ring_rst_n ring_in ring_update ring_out}
+  clock  {clk rst_n}
+  stream {m_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata*}
+}
+
+# Grid
+set power_net VDD
+set ground_net VSS
+set part_net VDD_SA
+set rail_width 0.44
+set top1_width 6.0
+set top1_pitch 60.0
+set top2_width 8.0
+set top2_pitch 60.0
+set metal5_width 2.2
+set metal5_pitch 15.12
+set bus_width 14.0
+set bus_gap 6.0
+set bus_offset 10.0
+set power_taps 5
+set ground_taps 3
+set tap_length 14.0
+
+# Scan
+set chain_parameter TOP_CHAINS
+set async_ports {sa_pgood}
+
+# Placement
+set place_density 0.55
+
+# Floorplan check
+set utilization_range {0.0 85.0}
+set macro_orients {R0 MX}
+set block_orients {R0}
+set placed_wns_limit -0.32

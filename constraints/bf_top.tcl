@@ -127,18 +127,25 @@ foreach port [get_ports scan_out*] {
 }
 
 # Clock domain crossings
-# The three clocks are asynchronous. Every crossing is a held word with a
-# toggle through a two-flop synchronizer, or a single synchronized bit. The
-# receiver loads a held word at least two of its own cycles after the toggle
-# changes, and the word stays put for a whole sender cycle or longer, so a
-# bound of one period of the faster clock keeps data ahead of its toggle.
-# Every pair here has clk as its faster clock.
-foreach {launch capture} {adc_clk clk ring_clk clk clk ring_clk} {
-  # Bound the crossing at one period of the faster clock.
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-  # Check no hold across asynchronous clocks, since their edges have no relation.
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
+# The three clocks are asynchronous, so hold is never checked across them and
+# each crossing gets a bound of one period of its faster clock (the shift
+# period in shift). Each is a held word with a toggle through a two-flop
+# synchronizer, and the word must settle before the receiver can load it.
+
+# Bound the sample word at one core period. It is held for a whole ADC period (50 ns) and loaded within 4 core cycles (25.8 ns).
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk]
+# Check no hold from adc_clk to clk, whose edges have no relation.
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
+
+# Bound the ring request at one core period. It is held until the next frame, at least 41 ring cycles later.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Check no hold from ring_clk to clk, whose edges have no relation.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Bound the ring response at one core period. It is held until the next request and loaded two ring cycles after its toggle.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Check no hold from clk to ring_clk, whose edges have no relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Asynchronous inputs
 # The resets assert at once and are released through synchronizers, and

@@ -3,7 +3,6 @@
 $(if $(PNR),,$(error PNR is not set: the tool layer in tools/ defines how a stage script runs))
 
 LAYOUT_THREADS ?= 8
-STAGES := 1_floorplan 2_scan 3_grid 4_global 5_stitch 6_place
 
 NETLIST_bf_part ?= $(BUILD)/bf_part/synth.v
 NETLIST_bf_top ?= $(BUILD)/bf_top/synth.v
@@ -50,10 +49,11 @@ $(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4
   $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).sum,$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
 
 # Partition views for the top, from the placed partition
-$(BLOCK_VIEWS)/bf_part.lef $(BLOCK_VIEWS)/bf_part_slow_1p08V_125C.lib &: $(BUILD)/bf_part/6_place.odb flow/views.tcl
+$(BLOCK_FILES_bf_top): THREADS = $(LAYOUT_THREADS)
+$(BLOCK_FILES_bf_top) &: $(BUILD)/bf_part/6_place.odb flow/views.tcl
 	@mkdir -p $(BLOCK_VIEWS)
 	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	  THREADS=$(LAYOUT_THREADS) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views.log
+	  $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views.log
 
 # Hold the placed levels to the floorplan and scan targets
 define check_rule

@@ -23,3 +23,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# Port budgets of the partition, derived from the top's floorplan and timing
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["wr_*", "setup_*", "pt_*", "bist_start", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["psum_*", "bist_done", "bist_fail*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["wr_*", "setup_*", "pt_*", "bist_start", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["psum_*", "bist_done", "bist_fail*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]

@@ -42,3 +42,24 @@ reason = "scan flops are swapped in and stitched by location in the layout flow"
 scheme = "synchroniser"
 from = ["sa_pgood"]
 reason = "power good from the power IC, asynchronous to every clock"
+
+# Scan port budgets, which the specification leaves to the tester
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "sa_off"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "sa_off"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["scan_in*", "adc_data*", "adc_valid", "m_axis_tready", "ring_in", "ring_update"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*", "m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "ring_out"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]

@@ -1,10 +1,10 @@
 # Layout picture
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+  read_lef $platform/lef/$master.lef
 }
 if {$::env(LEVEL) eq "bf_top"} {
   read_lef $::env(BLOCK_VIEWS)/bf_part.lef

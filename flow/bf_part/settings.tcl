@@ -47,7 +47,9 @@ set async_ports {}
 set place_density 0.62
 
 # Floorplan check
-set utilization_range {63.0 69.0}
+# The floor of 66 % is the die-cost target of the outline. The ceiling of 78 % keeps room for the router
+# around the SRAM strips, since scan and repair add about 14 % of area to the synthesized netlist.
+set utilization_range {66.0 78.0}
 set macro_orients {R90 MXR90}
 set block_orients {}
 set placed_wns_limit -0.32

@@ -14,45 +14,41 @@ module bf_delay_gen (
 );
 
   // hold the point's path state
-  logic [11:0] path;
-  logic [12:0] rem;
-  logic [10:0] distance;
-  logic        below;
-  logic [9:0]  line_focus;
-  logic [9:0]  line_band;
+  logic [11:0]        path;
+  logic [12:0]        rem;
+  logic signed [12:0] depth_term;
+  logic               below;
+  logic [9:0]         line_focus;
+  logic [9:0]         line_band;
 
   // step to the next point
-  logic signed [14:0] rem_wide;
-  logic signed [14:0] twice_distance;
-  logic signed [14:0] twice_path;
+  // depth_term is 2 (z - F) + 1, the change of the squared path on both sides of the focus.
   // Bit 13 of the kept outcome is always 0, because the remainder stays at or below twice the path.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [14:0] rem_same;
-  logic signed [14:0] rem_moved;
+  logic signed [15:0] rem_same;
+  logic signed [15:0] rem_moved;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        path_term;
   logic               path_moves;
 
-  assign rem_wide = {2'b00, rem};
-  assign twice_distance = {3'b000, distance, 1'b0};
-  assign twice_path = {2'b00, path, 1'b0};
-
-  // Both outcomes are formed in parallel and the sign picks one, to keep the loop at one add deep.
-  assign rem_same = below ? rem_wide + twice_distance + 15'sd1 : rem_wide - twice_distance + 15'sd1;
-  assign rem_moved = below ? rem_wide + twice_distance - twice_path : rem_wide - twice_distance + twice_path;
-  assign path_moves = below ? !rem_moved[14] : rem_same[14];
+  // Below the focus -(2n + 1) is ~2n, above it 2n - 1 takes the odd bit of depth_term.
+  assign path_term = {3'b000, path, 1'b0} ^ {16{below}};
+  assign rem_same = $signed({3'b000, rem}) + 16'(depth_term);
+  assign rem_moved = $signed({3'b000, rem}) + $signed({{3{depth_term[12]}}, depth_term[12:1], below}) + $signed(path_term);
+  assign path_moves = below ? !rem_moved[15] : rem_same[15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       path <= '0;
       rem <= '0;
-      distance <= '0;
+      depth_term <= '0;
       below <= 1'b0;
       line_focus <= '0;
       line_band <= '0;
     end else if (step && line_start) begin
       path <= {1'b0, start_path};
       rem <= {1'b0, start_rem};
-      distance <= {1'b0, focus};
+      depth_term <= 13'sd1 - $signed({2'b00, focus, 1'b0});
       below <= (focus == 10'd0);
       line_focus <= focus;
       line_band <= band;
@@ -61,10 +57,15 @@ module bf_delay_gen (
       if (path_moves) begin
         path <= below ? path + 12'd1 : path - 12'd1;
       end
-      distance <= below ? distance + 11'd1 : distance - 11'd1;
-      below <= below || (distance == 11'd1);
+      depth_term <= depth_term + 13'sd2;
+      below <= below || (depth_term == -13'sd1);
     end
   end
+
+  // distance to the focus, |z - F|
+  logic [10:0] distance;
+
+  assign distance = below ? depth_term[11:1] : ~depth_term[11:1] + 11'd1;
 
   // take bit 4 of q = floor((16 r + n) / (2 n + 1))
   logic [17:0] dividend;

@@ -20,6 +20,15 @@ gds = "build/bf_part/final.gds"
 lib = { slow = "build/bf_part/views/bf_part_slow.lib", typical = "build/bf_part/views/bf_part_typ.lib", fast = "build/bf_part/views/bf_part_fast.lib" }
 report = "build/signoff/bf_part/report.json"
 
+# Supply taps on TopMetal2: VDD and VSS on the north edge, VDD_SA and VSS on the south edge
+[power]
+sources.VDD = [["TopMetal2", 312.96, 2207.98], ["TopMetal2", 938.88, 2207.98], ["TopMetal2", 1564.8, 2207.98],
+  ["TopMetal2", 2190.72, 2207.98], ["TopMetal2", 2816.64, 2207.98]]
+sources.VDD_SA = [["TopMetal2", 312.96, 10.0], ["TopMetal2", 938.88, 10.0], ["TopMetal2", 1564.8, 10.0],
+  ["TopMetal2", 2190.72, 10.0], ["TopMetal2", 2816.64, 10.0]]
+sources.VSS = [["TopMetal2", 521.6, 2177.98], ["TopMetal2", 1564.8, 2177.98], ["TopMetal2", 2608.0, 2177.98],
+  ["TopMetal2", 521.6, 30.0], ["TopMetal2", 1564.8, 30.0], ["TopMetal2", 2608.0, 30.0]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bf_top_func.sdc"]

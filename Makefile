@@ -10,4 +10,5 @@ all: test
 -include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/checks.mk
 -include tests/tests.mk

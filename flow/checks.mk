@@ -1,0 +1,56 @@
+# Flat timing and static IR drop of the routed levels
+
+FINAL_STAGE ?= 10_finish
+CHECK_BUILD := $(BUILD)/checks
+
+.PHONY: flat-timing flat-timing-slow flat-timing-fast ir-drop
+
+# Flat timing: both netlists linked, each level's parasitics, one session a corner
+FLAT_INPUTS := $(BUILD)/bf_top/$(FINAL_STAGE).v $(BUILD)/bf_part/$(FINAL_STAGE).v \
+	$(BUILD)/bf_top/$(FINAL_STAGE).spef $(BUILD)/bf_part/$(FINAL_STAGE).spef
+
+flat-timing: flat-timing-slow flat-timing-fast
+	@echo "flat-timing: PASS at the slow and fast corners"
+
+flat-timing-slow flat-timing-fast: THREADS = $(LAYOUT_THREADS)
+flat-timing-slow flat-timing-fast: flat-timing-%: flow/flat_timing.tcl flow/libs.tcl $(SDC_bf_top)
+	@mkdir -p $(CHECK_BUILD)
+	@for file in $(FLAT_INPUTS); do \
+	  if [ ! -s $$file ]; then echo "flat-timing: FAIL, $$file is missing or empty"; exit 1; fi; \
+	done
+	@echo "flat-timing: $* corner"
+	@set -o pipefail; CORNER=$* SDC=$(SDC_bf_top) \
+	  TOP_NETLIST=$(word 1,$(FLAT_INPUTS)) PART_NETLIST=$(word 2,$(FLAT_INPUTS)) \
+	  TOP_SPEF=$(word 3,$(FLAT_INPUTS)) PART_SPEF=$(word 4,$(FLAT_INPUTS)) \
+	  $(PNR) flow/flat_timing.tcl 2>&1 | tee $(CHECK_BUILD)/flat_$*.log; status=$$?; \
+	  grep -q "^flat: PASS" $(CHECK_BUILD)/flat_$*.log || status=1; \
+	  if [ $$status -ne 0 ]; then echo "flat-timing: FAIL at the $* corner, see $(CHECK_BUILD)/flat_$*.log"; exit 1; fi
+
+# Static IR drop at 1.25 times full-imaging power. Each level's power comes from the workload's
+# instance table of its sign-off run where that exists, else from default activity as an estimate.
+IR_SCALE ?= 1.25
+IR_SUPPLY ?= 1.08
+IR_LIMIT_MV ?= 24.0
+IR_NETS_bf_part := VDD_SA
+IR_NETS_bf_top := VDD VDD_SA
+IR_POWER_TABLE_bf_part ?= $(wildcard $(BUILD)/signoff/bf_part/power/instances.tsv)
+IR_POWER_TABLE_bf_top ?= $(wildcard $(BUILD)/signoff/bf_top/power/instances.tsv)
+
+define ir_rule
+$(CHECK_BUILD)/ir/$(1).result: THREADS = $(LAYOUT_THREADS)
+$(CHECK_BUILD)/ir/$(1).result: flow/ir_drop.tcl flow/libs.tcl flow/$(1)/settings.tcl $(BUILD)/$(1)/$(FINAL_STAGE).odb \
+    $(BUILD)/$(1)/$(FINAL_STAGE).spef $(IR_POWER_TABLE_$(1)) $(2)
+	@mkdir -p $$(@D)
+	@echo "ir-drop: $(1)"
+	@rm -f $$@
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=slow \
+	  IR_STAGE=$(FINAL_STAGE) IR_SPEF=$(BUILD)/$(1)/$(FINAL_STAGE).spef IR_DIR=$$(@D) IR_SCALE=$(IR_SCALE) \
+	  IR_SUPPLY=$(IR_SUPPLY) IR_NETS="$(IR_NETS_$(1))" IR_POWER_TABLE="$(IR_POWER_TABLE_$(1))" \
+	  IR_BLOCK_RESULT=$(2) $$(PNR) flow/ir_drop.tcl 2>&1 | tee $$(@D)/$(1).log
+	@test -s $$@ || { echo "ir-drop: FAIL, $(1) gave no figures, see $$(@D)/$(1).log"; exit 1; }
+endef
+$(eval $(call ir_rule,bf_part,))
+$(eval $(call ir_rule,bf_top,$(CHECK_BUILD)/ir/bf_part.result))
+
+ir-drop: $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result flow/ir_summary.tcl
+	tclsh flow/ir_summary.tcl $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result $(IR_LIMIT_MV)

@@ -62,7 +62,7 @@ module bf_delay_gen (
     end
   end
 
-  // distance to the focus, |z - F|
+  // recover the distance to the focus, |z - F|
   logic [10:0] distance;
 
   assign distance = below ? depth_term[11:1] : ~depth_term[11:1] + 11'd1;

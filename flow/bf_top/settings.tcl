@@ -61,10 +61,11 @@ set async_ports {sa_pgood}
 set place_density 0.55
 
 # Clock tree and repair
-# Bound the skew at 0.4 ns. At 0.15 ns the clk tree grew to 41 levels and 5 ns of latency across the
-# 3 mm die, and without a bound the builder spent 1.1 ns of skew on the data paths.
+# Bound the skew at 0.4 ns and let tree buffers stand 800 um apart. At 0.15 ns the clk tree grew to 41
+# levels and 5 ns of latency across the 3 mm die, at 160 um it still took 30 levels, and without a bound
+# the builder spent 1.1 ns of skew on the data paths.
 set cts_cluster_size 8
-set cts_buffer_distance 160.0
+set cts_buffer_distance 800.0
 set cts_max_skew 0.4
 set setup_margin 0.05
 set hold_margin 0.1

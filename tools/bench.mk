@@ -1,0 +1,55 @@
+# Testbench runs in the simulator
+
+BENCH_SOURCES := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
+BENCH_RUNS := s1_lines s2_l1 s2_l2 s2_l4 workload backpressure r4_lengths power resets reset_all bist ring
+BENCH_SEED ?= 1
+BENCH_DIR := $(BUILD)/bench
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog
+
+# lane whose macro gets the stuck bit in bist-fault
+BIST_FAULT_LANE ?= 3
+
+BENCH_RUN = $(SIM) $(SIM_GATE_OPTS) -f $(1) --top bf_tb --seed $(BENCH_SEED) +period_ns=6.45
+
+.PHONY: bench bist-fault
+
+# Write a file list: $(call bench_list,FILE,256x48 MODEL)
+define bench_list
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(2) $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS)/sg13g2_udp.v \
+		"-v $(CELL_MODELS)/sg13g2_stdcell.v" $(RTL_SOURCES) $(BENCH_SOURCES) > $(1)
+endef
+
+bench:
+	$(call bench_list,$(BENCH_DIR)/files.f,$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		echo "bench: $$run"; \
+		$(call BENCH_RUN,$(BENCH_DIR)/files.f) +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
+		if grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			echo "bench: $$run failed, see $(BENCH_DIR)/$$run.log"; \
+			grep -m 3 'BENCH FAIL' $(BENCH_DIR)/$$run.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The bist run must report the stuck bit, and must fail when it is not told to expect it.
+bist-fault:
+	$(call bench_list,$(BENCH_DIR)/fault_files.f,tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+	@echo "bist-fault: lane $(BIST_FAULT_LANE) with a stuck bit, BIST_FAIL bit $(BIST_FAULT_LANE) expected"
+	$(call BENCH_RUN,$(BENCH_DIR)/fault_files.f) +test=bist '+fault_scope=g_lane[$(BIST_FAULT_LANE)].' \
+		+fault_addr=77 +fault_bit=29 +bist_fail_bit=$(BIST_FAULT_LANE) > $(BENCH_DIR)/bist_fault.log 2>&1
+	@grep -q '^BENCH PASS$$' $(BENCH_DIR)/bist_fault.log
+	@echo "bist-fault: the plain bist run must fail on the same macro"
+	@if $(call BENCH_RUN,$(BENCH_DIR)/fault_files.f) +test=bist '+fault_scope=g_lane[$(BIST_FAULT_LANE)].' \
+		+fault_addr=77 +fault_bit=29 > $(BENCH_DIR)/bist_fault_plain.log 2>&1; then \
+		echo "bist-fault: the plain bist run passed on a faulty macro"; exit 1; \
+	fi
+	@grep -q 'BENCH FAIL bist: register 08 reads' $(BENCH_DIR)/bist_fault_plain.log
+	@echo "bist-fault: passed"

@@ -23,7 +23,6 @@
     "rtl/bf_slot.sv",
     "rtl/bf_sram_256x48.sv",
     "rtl/bf_sram_256x64.sv",
-    "rtl/bf_start_word.sv",
     "rtl/bf_sync.sv",
     "rtl/bf_top.sv"
   ],

@@ -8,7 +8,6 @@
     "rtl/bf_sram_256x64.sv",
     "rtl/bf_bist.sv",
     "rtl/bf_fraction_table.sv",
-    "rtl/bf_start_word.sv",
     "rtl/bf_delay_gen.sv",
     "rtl/bf_slot.sv",
     "rtl/bf_part.sv"

@@ -33,19 +33,12 @@ module bf_slot
     WINDOW_FIRST
   } window_op_t;
 
-  typedef enum logic [1:0] {
-    PREFETCH_IDLE,
-    PREFETCH_FIRST,
-    PREFETCH_SECOND
-  } prefetch_state_t;
-
   logic gclk;
   logic enable;
   logic in_flight;
-  logic prefetch_busy;
 
   // gate the slot while nothing is in flight
-  assign enable = pt_valid || setup_en || wr_en || bist_start || bist_en || in_flight || prefetch_busy;
+  assign enable = pt_valid || setup_en || wr_en || bist_start || bist_en || in_flight;
 
   bf_clock_gate u_gate (
     .clk    (clk),
@@ -81,7 +74,6 @@ module bf_slot
   logic [7:0]  shadow_weight;
   logic [9:0]  shadow_band;
   logic        shadow_active;
-  logic        shadow_loaded;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +83,6 @@ module bf_slot
       shadow_weight <= '0;
       shadow_band <= '0;
       shadow_active <= 1'b0;
-      shadow_loaded <= 1'b0;
     end else begin
       if (setup_en) begin
         shadow_focus <= setup_focus;
@@ -105,7 +96,6 @@ module bf_slot
       end else if (setup_en) begin
         shadow_active <= setup_active;
       end
-      shadow_loaded <= setup_en && setup_active && !kill;
     end
   end
 
@@ -213,32 +203,20 @@ module bf_slot
   logic [7:0] track_tag1;
   logic       track_valid0;
   logic       track_valid1;
-  logic [7:0] shadow_tag0;
-  logic [7:0] shadow_tag1;
-  logic       shadow_valid0;
-  logic       shadow_valid1;
-
-  logic [7:0] base_tag0;
-  logic [7:0] base_tag1;
-  logic       base_valid0;
-  logic       base_valid1;
-
-  assign base_tag0 = start_address ? shadow_tag0 : track_tag0;
-  assign base_tag1 = start_address ? shadow_tag1 : track_tag1;
-  assign base_valid0 = start_address ? shadow_valid0 : track_valid0;
-  assign base_valid1 = start_address ? shadow_valid1 : track_valid1;
 
   // choose the read that keeps words m/4 and m/4 + 1 in the window
+  // The window runs on across a line start. A line starts at depth 0, where m <= 0,
+  // so its first point can only use word 0, which its own read fetches.
   window_op_t window_op;
   logic       read_main;
   logic [7:0] read_word;
 
   always_comb begin
-    if (base_valid0 && base_tag0 == word && base_valid1 && base_tag1 == word_next) begin
+    if (track_valid0 && track_tag0 == word && track_valid1 && track_tag1 == word_next) begin
       window_op = WINDOW_KEEP;
-    end else if (base_valid1 && base_tag1 == word) begin
+    end else if (track_valid1 && track_tag1 == word) begin
       window_op = WINDOW_ADVANCE;
-    end else if (base_valid0 && base_tag0 == word) begin
+    end else if (track_valid0 && track_tag0 == word) begin
       window_op = WINDOW_NEXT;
     end else begin
       window_op = WINDOW_FIRST;
@@ -257,100 +235,21 @@ module bf_slot
     end else if (kill) begin
       track_valid0 <= 1'b0;
       track_valid1 <= 1'b0;
-    end else begin
-      track_tag0 <= base_tag0;
-      track_tag1 <= base_tag1;
-      track_valid0 <= base_valid0;
-      track_valid1 <= base_valid1;
-      if (read_main) begin
-        case (window_op)
-          WINDOW_ADVANCE: begin
-            track_tag0 <= word;
-            track_tag1 <= word_next;
-            track_valid1 <= 1'b1;
-          end
-          WINDOW_NEXT: begin
-            track_tag1 <= word_next;
-            track_valid1 <= 1'b1;
-          end
-          default: begin
-            track_tag0 <= word;
-            track_valid0 <= 1'b1;
-            track_valid1 <= 1'b0;
-          end
-        endcase
-      end
-    end
-  end
-
-  // prefetch the next line's first two words
-  prefetch_state_t prefetch_state;
-  logic [7:0]      first_word;
-  logic [7:0]      start_word;
-  logic            interlock;
-  logic            prefetch_issue;
-  logic [7:0]      prefetch_word;
-
-  bf_start_word u_start_word (
-    .path (shadow_path),
-    .rem  (shadow_rem),
-    .focus(shadow_focus),
-    .word (first_word)
-  );
-
-  logic [1:0] prefetch_op_read;
-  logic [1:0] prefetch_op_capture;
-  logic       start_read;
-  logic       start_capture;
-
-  // Hold the prefetch from a line start until its window swap, so that the shadow pair it takes stays put.
-  assign interlock = (pt_valid && pt_line_start) || (|start_stage) || start_read || start_capture;
-  assign prefetch_issue = (prefetch_state == PREFETCH_FIRST || prefetch_state == PREFETCH_SECOND)
-                          && !read_main && !kill && !setup_en && !interlock && !bist_en;
-  assign prefetch_word = (prefetch_state == PREFETCH_FIRST) ? start_word : start_word + 8'd1;
-  assign prefetch_busy = shadow_loaded || (prefetch_state != PREFETCH_IDLE);
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_word <= '0;
-    end else if (shadow_loaded) begin
-      start_word <= first_word;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefetch_state <= PREFETCH_IDLE;
-      shadow_tag0 <= '0;
-      shadow_tag1 <= '0;
-      shadow_valid0 <= 1'b0;
-      shadow_valid1 <= 1'b0;
-    end else if (kill) begin
-      prefetch_state <= PREFETCH_IDLE;
-      shadow_valid0 <= 1'b0;
-      shadow_valid1 <= 1'b0;
-    end else if (setup_en) begin
-      prefetch_state <= PREFETCH_IDLE;
-    end else if (shadow_loaded) begin
-      prefetch_state <= PREFETCH_FIRST;
-    end else begin
-      case (prefetch_state)
-        PREFETCH_FIRST: begin
-          if (prefetch_issue) begin
-            prefetch_state <= PREFETCH_SECOND;
-            shadow_tag0 <= prefetch_word;
-            shadow_valid0 <= 1'b1;
-            shadow_valid1 <= 1'b0;
-          end
+    end else if (read_main) begin
+      case (window_op)
+        WINDOW_ADVANCE: begin
+          track_tag0 <= word;
+          track_tag1 <= word_next;
+          track_valid1 <= 1'b1;
         end
-        PREFETCH_SECOND: begin
-          if (prefetch_issue) begin
-            prefetch_state <= PREFETCH_IDLE;
-            shadow_tag1 <= prefetch_word;
-            shadow_valid1 <= 1'b1;
-          end
+        WINDOW_NEXT: begin
+          track_tag1 <= word_next;
+          track_valid1 <= 1'b1;
         end
         default: begin
+          track_tag0 <= word;
+          track_valid0 <= 1'b1;
+          track_valid1 <= 1'b0;
         end
       endcase
     end
@@ -364,10 +263,10 @@ module bf_slot
 
   bf_sram_256x64 u_sram (
     .clk      (clk),
-    .men      (wr_en || read_main || prefetch_issue),
+    .men      (wr_en || read_main),
     .wen      (wr_en),
-    .ren      (read_main || prefetch_issue),
-    .addr     (wr_en ? wr_addr : (read_main ? read_word : prefetch_word)),
+    .ren      (read_main),
+    .addr     (wr_en ? wr_addr : read_word),
     .din      (wr_data),
     .bm       (write_mask),
     .dout     (dout),
@@ -387,11 +286,11 @@ module bf_slot
   logic [3:0] fraction_read;
   logic       valid_read;
   logic       contribute_read;
+  logic       start_read;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       window_op_read <= WINDOW_KEEP;
-      prefetch_op_read <= '0;
       word_read <= '0;
       offset_read <= '0;
       fraction_read <= '0;
@@ -404,7 +303,6 @@ module bf_slot
       end else begin
         window_op_read <= WINDOW_KEEP;
       end
-      prefetch_op_read <= {prefetch_issue && prefetch_state == PREFETCH_SECOND, prefetch_issue && prefetch_state == PREFETCH_FIRST};
       word_read <= word;
       offset_read <= index[1:0];
       fraction_read <= fraction;
@@ -434,11 +332,11 @@ module bf_slot
   logic [3:0] fraction_capture;
   logic       valid_capture;
   logic       contribute_capture;
+  logic       start_capture;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       window_op_capture <= WINDOW_KEEP;
-      prefetch_op_capture <= '0;
       word_capture <= '0;
       offset_capture <= '0;
       fraction_capture <= '0;
@@ -451,7 +349,6 @@ module bf_slot
       end else begin
         window_op_capture <= window_op_read;
       end
-      prefetch_op_capture <= kill ? 2'b00 : prefetch_op_read;
       word_capture <= word_read;
       offset_capture <= offset_read;
       fraction_capture <= fraction_read;
@@ -461,45 +358,13 @@ module bf_slot
     end
   end
 
-  // fill the shadow word pair
-  logic [63:0] shadow_word0;
-  logic [63:0] shadow_word1;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_word0 <= '0;
-      shadow_word1 <= '0;
-    end else begin
-      if (prefetch_op_capture[0]) begin
-        shadow_word0 <= capture;
-      end
-      if (prefetch_op_capture[1]) begin
-        shadow_word1 <= capture;
-      end
-    end
-  end
-
-  // update the window, from the shadow pair at a line start
+  // update the window
   logic [63:0] window0;
   logic [63:0] window1;
   logic [7:0]  window_tag0;
   logic [7:0]  window_tag1;
   logic        window_valid0;
   logic        window_valid1;
-
-  logic [63:0] from0;
-  logic [63:0] from1;
-  logic [7:0]  from_tag0;
-  logic [7:0]  from_tag1;
-  logic        from_valid0;
-  logic        from_valid1;
-
-  assign from0 = start_capture ? shadow_word0 : window0;
-  assign from1 = start_capture ? shadow_word1 : window1;
-  assign from_tag0 = start_capture ? shadow_tag0 : window_tag0;
-  assign from_tag1 = start_capture ? shadow_tag1 : window_tag1;
-  assign from_valid0 = start_capture ? shadow_valid0 : window_valid0;
-  assign from_valid1 = start_capture ? shadow_valid1 : window_valid1;
 
   logic [7:0]  word_after;
 
@@ -513,17 +378,17 @@ module bf_slot
   logic        next_valid1;
 
   always_comb begin
-    next0 = from0;
-    next1 = from1;
-    next_tag0 = from_tag0;
-    next_tag1 = from_tag1;
-    next_valid0 = from_valid0;
-    next_valid1 = from_valid1;
+    next0 = window0;
+    next1 = window1;
+    next_tag0 = window_tag0;
+    next_tag1 = window_tag1;
+    next_valid0 = window_valid0;
+    next_valid1 = window_valid1;
     case (window_op_capture)
       WINDOW_ADVANCE: begin
-        next0 = from1;
-        next_tag0 = from_tag1;
-        next_valid0 = from_valid1;
+        next0 = window1;
+        next_tag0 = window_tag1;
+        next_valid0 = window_valid1;
         next1 = capture;
         next_tag1 = word_after;
         next_valid1 = 1'b1;
@@ -689,7 +554,6 @@ module bf_slot
   end
 
   assign in_flight = (|valid_stage) || valid_read || valid_capture || valid_window || valid_step
-                     || valid_interpolated || valid_product
-                     || (|prefetch_op_read) || (|prefetch_op_capture);
+                     || valid_interpolated || valid_product;
 
 endmodule

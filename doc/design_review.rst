@@ -37,8 +37,12 @@ yet is marked so.
        cycle. With 15 slots, 1 - 0.75^15 = 98.7 % of line starts need a
        bubble, which gives 985 points per kcycle at 64-point lines.
      - medium
-     - Each slot prefetches its next line's first two words into a shadow
-       word pair in idle read cycles (specification, Throughput).
+     - A line always starts at depth 0, where ``m <= 0``. Only ``m = 0``
+       can contribute there, and it needs word 0 alone, which the point's
+       own read fetches, so no line start needs two words. Each slot keeps
+       the next line's start state in a shadow register and takes it at
+       ``pt_line_start``, so lines follow without a gap (specification,
+       Stage two and Throughput).
      - bench run workload (points_per_kcycle), runs s2_l1, s2_l2 and s2_l4
    * - R3
      - With L image lines per emission the signed offsets take 15 L

@@ -501,8 +501,15 @@ Port                     Dir   Function
 ``bist_fail[S-1:0]``     out   one bit per slot
 ======================== ===== ==================================================
 
-A write to a slot removes it from the current and the next line at once.
 A setup for a slot must arrive after the ``pt_line_start`` of the line
 before the one it serves and at least 40 cycles before the
-``pt_line_start`` of its own line. Points run back to back, lines of at
-least 64 points.
+``pt_line_start`` of its own line. A later setup for the same slot
+replaces an earlier one. Points normally run back to back, in lines of at
+least 64 points, but ``pt_valid`` may be low inside a line, and the delay
+generator steps only on points.
+
+A write to a slot at the pins in cycle ``w``, or a ``bist_start``, removes
+the slot from every point at the pins in cycle ``w - 6`` or later. Points
+up to cycle ``w - 7`` contain its previous data. The slot stays out for
+the rest of the current line, and a later line contains it again only if
+a setup for the slot arrives at the pins after cycle ``w``.

@@ -85,10 +85,19 @@ its start, as stated under Schedules in the Brachiumo-BF interface.
 Before each image line the sequencer looks up, for every slot, the
 per-offset table entry of its absolute offset in quarter pitches, and sends
 the entry with the focus and the active flag over ``setup_*``. The slot
-keeps it in a shadow register and, in idle read cycles of the current line,
-prefetches the first two words of the next line into a shadow word pair.
-At ``pt_line_start`` the shadow state and words replace the running ones,
-so lines follow each other without a gap.
+keeps it in a shadow register, and at ``pt_line_start`` the shadow state
+replaces the running one, so lines follow each other without a gap.
+
+The sample window needs no refill ahead of a line. A line starts at depth
+0. With ``F`` above 0 that depth lies above the focus, where
+``x16 = 16 F - dq``, and the start path length
+``n0 = floor(sqrt(q2 + F^2))`` is at least ``F``. So ``dq >= 16 F``, the
+first point has ``m <= 0``, and only ``m = 0`` can contribute. That point needs word 0
+alone (samples 0 and 1), which its own read fetches in its own address
+stage. From there the index rises by at most two samples a point, and the
+window follows it as it does inside a line. With ``F = 0`` the line starts
+at the focus, inside the band, and the window refills there as at the
+focus of any line.
 
 The sequencer issues a point with ``pt_valid`` only while the output FIFO
 has an entry for that point and for every point in flight. No stall ever
@@ -121,9 +130,8 @@ Edge Step
 0    the SRAM samples the word address from the delay generator
 1    ``A_DOUT`` is captured in registers beside the macro pins, with no
      logic between
-2    the window of the current and next word is formed (swapped with the
-     shadow word pair at a line start), and samples ``m`` and ``m + 1``
-     are selected
+2    the window of the current and next word is formed, and samples
+     ``m`` and ``m + 1`` are selected
 3, 4 linear interpolation with the 4-bit fraction
 5, 6 multiplication by the 8-bit weight
 7    sum of the partition's slots
@@ -402,14 +410,14 @@ and its lines follow each other without a gap. The workload run measures it
 as ``FIGURE points_per_kcycle``, from the first to the last point of a
 schedule, and the goal is at least 999.
 
-Two things must be hidden inside a line of ``N`` points for that. The
-setups of the next line must arrive after the current line's
+Only the setups of the next line must be hidden inside a line of ``N``
+points for that. They must arrive after the current line's
 ``pt_line_start`` and at least 40 cycles before the next one, a window of
-``N - 40`` cycles. At ``N`` = 64 that is 24 cycles, more than the 16
-setups of all slots sent one after another. The prefetch needs two reads a
-slot, and a slot reads at most about one cycle in four, so the 40 cycles
-after the setup have about 30 idle read cycles. Both are therefore hidden
-for every ``N`` of at least 64, the smallest that ``S2_CFG`` allows.
+``N - 40`` cycles. At ``N`` = 64 that is 24 cycles, more than the 16 setups
+of all slots sent one after another, so they are hidden for every ``N`` of
+at least 64, the smallest that ``S2_CFG`` allows. A line start needs no
+read ahead of its first point (see Stage two), so the slots add no gap
+between lines.
 
 The credit rule keeps the issue rate at one a cycle only if the loop from
 point issue to the FIFO write stays within the FIFO's 32 entries. Of those

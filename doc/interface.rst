@@ -340,46 +340,46 @@ Register map
 
 Every register is 32 bits; fields not listed read 0.
 
-======== ============ ====== ======= ================================================
-Address  Register     Bits   Reset   Function
-======== ============ ====== ======= ================================================
-0x00     ID           31:0   --      0x42460100 + ``SLOTS_PER_PART``, read only
-0x01     CTRL         0      0       ``S2_EN``: stage-two mode
-\                     1      1       ``CLAMP``: partition outputs clamped
-\                     2      0       ``PART_RST``: hold the partitions in reset
-0x02     S1_CFG       9:0    1023    ``LINE_LEN_M1``, line length minus 1
-\                     19:16  0       ``S1_SHIFT``
-0x03     S2_CFG       1:0    0       ``LINES``: 0, 1, 2 give L = 1, 2, 4; 3 gives 4
-\                     17:8   63      ``POINTS_M1``, N minus 1; under 63 reads as 63
-\                     28:24  0       ``S2_SHIFT``
-0x04     FOCUS        9:0    0       ``F``, focal depth in samples
-0x05     STATUS       0      0       ``OVERRUN``, sticky, write 1 to clear
-\                     1      0       ``FIFO_OVF``, sticky, write 1 to clear
-\                     2      0       ``SHORT_LINE``, sticky, write 1 to clear
-\                     3      0       ``ABORT``, sticky, write 1 to clear
-\                     4      0       ``PSUM_ERR``, sticky, write 1 to clear: a
-                                     running partition's ``psum_valid`` or
-                                     ``psum_last`` was out of step
-\                     8      0       ``S2_BUSY``, a schedule runs, read only
-\                     9      0       ``PGOOD``, synchronized ``sa_pgood``, read only
-\                     10     1       ``PART_IN_RESET``, read only
-0x06     SKIP_COUNT   15:0   0       emissions without a schedule; saturates;
-                                     any write clears it
-0x07     BIST_CTRL    0      0       write 1: start BIST; reads 1 while the top's
-                                     engine runs
-\                     1      0       ``TOP_DONE``
-\                     5:2    0       ``PART_DONE``, one bit per partition
-0x08     BIST_FAIL    7:0    0       top macro ``k`` (lane ``k``) failed
-\                     8+pS+s 0       partition ``p``, local slot ``s`` failed
-0x09     EMISSION     15:0   0       stage-two emission number ``e`` of the latest
-                                     emission, 0 after a clear, read only
-0x10+q   OFFSET       8i+7:8i 0      ``off[4q+i]``, q = 0..7
-0x18+q   APOD         8i+7:8i 0      ``a[4q+i]``, q = 0..7
-0x40+2i  TABLE_A      10:0   0       entry ``i`` PATH
-\                     27:16  0       entry ``i`` REM
-0x41+2i  TABLE_B      7:0    0       entry ``i`` WEIGHT
-\                     25:16  0       entry ``i`` BAND
-======== ============ ====== ======= ================================================
+======== ============ ========= ======= ================================================
+Address  Register     Bits      Reset   Function
+======== ============ ========= ======= ================================================
+0x00     ID           31:0      --      0x42460100 + ``SLOTS_PER_PART``, read only
+0x01     CTRL         0         0       ``S2_EN``: stage-two mode
+\                     1         1       ``CLAMP``: partition outputs clamped
+\                     2         0       ``PART_RST``: hold the partitions in reset
+0x02     S1_CFG       9:0       1023    ``LINE_LEN_M1``, line length minus 1
+\                     19:16     0       ``S1_SHIFT``
+0x03     S2_CFG       1:0       0       ``LINES``: 0, 1, 2 give L = 1, 2, 4; 3 gives 4
+\                     17:8      63      ``POINTS_M1``, N minus 1; under 63 reads as 63
+\                     28:24     0       ``S2_SHIFT``
+0x04     FOCUS        9:0       0       ``F``, focal depth in samples
+0x05     STATUS       0         0       ``OVERRUN``, sticky, write 1 to clear
+\                     1         0       ``FIFO_OVF``, sticky, write 1 to clear
+\                     2         0       ``SHORT_LINE``, sticky, write 1 to clear
+\                     3         0       ``ABORT``, sticky, write 1 to clear
+\                     4         0       ``PSUM_ERR``, sticky, write 1 to clear: a
+                                        running partition's ``psum_valid`` or
+                                        ``psum_last`` was out of step
+\                     8         0       ``S2_BUSY``, a schedule runs, read only
+\                     9         0       ``PGOOD``, synchronized ``sa_pgood``, read only
+\                     10        1       ``PART_IN_RESET``, read only
+0x06     SKIP_COUNT   15:0      0       emissions without a schedule; saturates;
+                                        any write clears it
+0x07     BIST_CTRL    0         0       write 1: start BIST; reads 1 while the top's
+                                        engine runs
+\                     1         0       ``TOP_DONE``
+\                     5:2       0       ``PART_DONE``, one bit per partition
+0x08     BIST_FAIL    7:0       0       top macro ``k`` (lane ``k``) failed
+\                     8+pS+s    0       partition ``p``, local slot ``s`` failed
+0x09     EMISSION     15:0      0       stage-two emission number ``e`` of the latest
+                                        emission, 0 after a clear, read only
+0x10+q   OFFSET       8i+7:8i   0       ``off[4q+i]``, q = 0..7
+0x18+q   APOD         8i+7:8i   0       ``a[4q+i]``, q = 0..7
+0x40+2i  TABLE_A      10:0      0       entry ``i`` PATH
+\                     27:16     0       entry ``i`` REM
+0x41+2i  TABLE_B      7:0       0       entry ``i`` WEIGHT
+\                     25:16     0       entry ``i`` BAND
+======== ============ ========= ======= ================================================
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,32 +474,32 @@ Partition ports
 Every partition port is on its north edge. Data inputs are registered
 beside their pins, and outputs come from registers.
 
-======================== ===== ==================================================
-Port                     Dir   Function
-======================== ===== ==================================================
-``clk``, ``rst_n``       in    core clock, partition reset (not registered)
-``test_mode``, ``scan_en`` in  scan controls (not registered)
-``scan_in``/``scan_out`` in/out ``PART_CHAINS`` chains
-``wr_en``                in    write one word
-``wr_slot[2:0]``         in    local slot
-``wr_addr[7:0]``         in    word address
-``wr_data[63:0]``        in    four samples
-``wr_mask[3:0]``         in    sample ``j`` is written when bit ``j`` is 1
-``wr_last``              in    the line's last word: the slot's line length
-                               becomes ``4 wr_addr + (ones in wr_mask)``
-``setup_valid``          in    load one slot's start state for its next line
-``setup_slot[2:0]``      in    local slot
-``setup_data[51:0]``     in    ``{active, BAND, WEIGHT, REM, PATH, F}``
-``pt_valid``             in    one point
-``pt_line_start``        in    the first point of a line (depth 0)
-``pt_line_end``          in    the last point of a line
-``psum_valid``           out   ``PSUM_LATENCY`` cycles after ``pt_valid``
-``psum_last``            out   with the point of ``pt_line_end``
-``psum_data[31:0]``      out   sum of the slots' contributions
-``bist_start``           in    one-cycle pulse
-``bist_done``            out   low while the test runs
-``bist_fail[S-1:0]``     out   one bit per slot
-======================== ===== ==================================================
+=========================== ======= ==================================================
+Port                        Dir     Function
+=========================== ======= ==================================================
+``clk``, ``rst_n``          in      core clock, partition reset (not registered)
+``test_mode``, ``scan_en``  in      scan controls (not registered)
+``scan_in``/``scan_out``    in/out  ``PART_CHAINS`` chains
+``wr_en``                   in      write one word
+``wr_slot[2:0]``            in      local slot
+``wr_addr[7:0]``            in      word address
+``wr_data[63:0]``           in      four samples
+``wr_mask[3:0]``            in      sample ``j`` is written when bit ``j`` is 1
+``wr_last``                 in      the line's last word: the slot's line length
+                                    becomes ``4 wr_addr + (ones in wr_mask)``
+``setup_valid``             in      load one slot's start state for its next line
+``setup_slot[2:0]``         in      local slot
+``setup_data[51:0]``        in      ``{active, BAND, WEIGHT, REM, PATH, F}``
+``pt_valid``                in      one point
+``pt_line_start``           in      the first point of a line (depth 0)
+``pt_line_end``             in      the last point of a line
+``psum_valid``              out     ``PSUM_LATENCY`` cycles after ``pt_valid``
+``psum_last``               out     with the point of ``pt_line_end``
+``psum_data[31:0]``         out     sum of the slots' contributions
+``bist_start``              in      one-cycle pulse
+``bist_done``               out     low while the test runs
+``bist_fail[S-1:0]``        out     one bit per slot
+=========================== ======= ==================================================
 
 A setup for a slot must arrive after the ``pt_line_start`` of the line
 before the one it serves and at least 40 cycles before the

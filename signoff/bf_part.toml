@@ -10,6 +10,10 @@ gds = "build/bf_part/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's bench, which tests the partition where it stands, holds the lanes' memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bf_part_func.sdc"]

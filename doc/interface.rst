@@ -293,6 +293,11 @@ points, the points already issued are delivered (their values are not
 specified), and if the current image line has had at least one point
 delivered without its last point, one beat of value 0 with TLAST closes it.
 ``STATUS.ABORT`` is set, and the sequencer is idle for the next emission.
+When ``S2_EN`` is cleared during a schedule, the beats of a stage-one line
+that starts within 64 core cycles of the abort may be interleaved with the
+tail of the aborted image line, and one of them may take the entry kept for
+the closing beat. To avoid it, clear ``S2_EN`` only while ``S2_BUSY`` is 0,
+as the power sequence below does.
 
 Register ring
 -------------
@@ -313,7 +318,9 @@ Bits   Field
 31:0   ``DATA`` (ignored in a read)
 ====== ===========================================
 
-A one-cycle ``ring_update`` pulse ends the frame. On that edge the device
+A one-cycle ``ring_update`` pulse, on the edge after the frame's 41st bit,
+ends the frame. Nothing shifts on that edge and ``ring_in`` is not read, so
+a frame takes 42 ``ring_clk`` edges. On the update edge the device
 takes the frame as a request, and in the same edge its shift register is
 loaded with the response to the previous request, which shifts out during
 the next frame:
@@ -410,7 +417,10 @@ reads every word with all-zero and all-one data (about 2,600 cycles), then
 sets ``TOP_DONE`` and each ``PART_DONE``, and reports each failing macro in
 ``BIST_FAIL``. The test overwrites the memories, so start it with no
 emission in progress and ``S2_EN`` clear; it clears the slots. A start
-while a test runs is ignored.
+while a test runs is ignored. A partition's result reaches the top through
+its clamps, so open them before the test (``CLAMP`` resets to 1). While a
+partition's clamps are closed its ``PART_DONE`` and its bits of
+``BIST_FAIL`` read 0.
 
 Power control and clamps
 ------------------------

@@ -107,14 +107,17 @@ The delay generator advances one depth step per cycle. It keeps the integer
 path length ``n`` and the remainder ``r`` exactly, with one add, one compare
 and one subtract per step in either direction, as given under Delay
 generator in the Brachiumo-BF interface. This loop cannot be pipelined and
-must close in one core cycle. The 4-bit fraction is formed outside the
+must close in one core cycle. The fraction ``q`` (0 to 16 sixteenths, so
+5 bits, because rounding can reach a whole sample) is formed outside the
 loop by a pipelined divide beside the SRAM read, with a small table for
 ``n`` under 4. A read is issued only when the window must
 advance, about one point in four.
 
-A slot's product is forced to zero, and no read is issued, when the slot is
-not active, when the point lies in the depth band, or when the index lies
-outside 0 to ``len - 2``. A zero weight would not be enough, because an
+A slot's product is forced to zero when the slot is not active, when the
+point lies in the depth band, or when the index lies outside 0 to
+``len - 2``. An inactive slot issues no read. An active slot keeps its
+window following the index inside the band and outside the line, because
+the window refills inside the band after the jump at the focus. A zero weight would not be enough, because an
 unwritten word is unknown in simulation and X times 0 is X.
 
 Per-slot pipeline
@@ -132,7 +135,7 @@ Edge Step
      logic between
 2    the window of the current and next word is formed, and samples
      ``m`` and ``m + 1`` are selected
-3, 4 linear interpolation with the 4-bit fraction
+3, 4 linear interpolation with the fraction ``p``
 5, 6 multiplication by the 8-bit weight
 7    sum of the partition's slots
 8    ``psum_data`` output register
@@ -420,9 +423,12 @@ read ahead of its first point (see Stage two), so the slots add no gap
 between lines.
 
 The credit rule keeps the issue rate at one a cycle only if the loop from
-point issue to the FIFO write stays within the FIFO's 32 entries. Of those
-cycles, ``PSUM_LATENCY`` takes 14, and the bus copies, the clamps, the
-adder tree and the output stage must fit in the other 18.
+point issue to the FIFO write, plus the cycle that each point spends in its
+entry, stays within the 31 entries that the sequencer may use (one of the
+32 is kept for a closing beat). Of those cycles, ``PSUM_LATENCY`` takes 14,
+so the bus copy, the clamps, the adder tree and the output stage must fit
+in 16. They take 4 (one bus copy and three sum stages), which leaves 12
+cycles of margin.
 
 Schedule length
 ~~~~~~~~~~~~~~~

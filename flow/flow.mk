@@ -9,10 +9,11 @@ NETLIST_bf_top ?= $(BUILD)/bf_top/synth.v
 SDC_bf_part ?= constraints/bf_part_func.sdc
 SDC_bf_top ?= constraints/bf_top_func.sdc
 
-# The top reads the partition as a block, from the placed partition until its routed views exist.
+# The top reads the partition as a block: its abstract and a timing view at each corner
 BLOCK_VIEWS ?= $(BUILD)/bf_part/views
+VIEW_CORNERS := slow typ fast
 BLOCK_FILES_bf_part :=
-BLOCK_FILES_bf_top := $(BLOCK_VIEWS)/bf_part.lef $(BLOCK_VIEWS)/bf_part_slow_1p08V_125C.lib
+BLOCK_FILES_bf_top := $(BLOCK_VIEWS)/bf_part.lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEWS)/bf_part_$(corner).lib)
 
 # Stage script first, then the other inputs of the stage
 INPUTS_1_floorplan = flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(NETLIST_$(1)) $(BLOCK_FILES_$(1))
@@ -21,13 +22,19 @@ INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
 INPUTS_4_global = flow/global_place.tcl
 INPUTS_5_stitch = flow/scan_stitch.tcl flow/scan_trace.tcl rtl/bf_pkg.sv
 INPUTS_6_place = flow/place.tcl
+INPUTS_7_cts = flow/cts.tcl flow/report.tcl
+INPUTS_8_groute = flow/groute.tcl flow/route_layers.tcl flow/report.tcl
+INPUTS_9_route = flow/route.tcl
+INPUTS_10_finish = flow/finish.tcl flow/report.tcl
+INPUTS_11_eco = flow/eco.tcl flow/report.tcl $(wildcard eco/$(1).tcl)
 
-.PHONY: layout place-part place-top part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
+.PHONY: layout place-part place-top route-part gds-part views-part part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
 
 layout: place-part place-top
 place-part: $(BUILD)/bf_part/6_place.odb
 place-top: $(BUILD)/bf_top/6_place.odb
-part-views: $(BLOCK_FILES_bf_top)
+route-part: $(BUILD)/bf_part/final.def
+gds-part: $(BUILD)/bf_part/final.gds
 
 # Each stage keeps a sum of its inputs and of the sum before it. The sum file is rewritten only when that
 # content changes, so a fresh checkout or a touched file redoes nothing.
@@ -45,15 +52,35 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum $(4)
 endef
 
 $(foreach level,bf_part bf_top,$(eval $(call stage_rules,$(level),1_floorplan,,)))
-$(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4_global:3_grid 5_stitch:4_global 6_place:5_stitch,\
+$(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4_global:3_grid 5_stitch:4_global 6_place:5_stitch 7_cts:6_place 8_groute:7_cts 9_route:8_groute 10_finish:9_route 11_eco:10_finish,\
   $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).sum,$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
 
-# Partition views for the top, from the placed partition
-$(BLOCK_FILES_bf_top): THREADS = $(LAYOUT_THREADS)
-$(BLOCK_FILES_bf_top) &: $(BUILD)/bf_part/6_place.odb flow/views.tcl
-	@mkdir -p $(BLOCK_VIEWS)
-	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	  $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views.log
+# Final layout, netlists and parasitics come from the ECO stage, which runs even when it changes nothing
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/11_eco.odb
+	@test -f $@
+
+# Stream the routed level with the kit's cell and macro layouts
+MACROS_bf_part := RM_IHPSG13_1P_256x64_c2_bm_bist
+MACROS_bf_top := RM_IHPSG13_1P_256x48_c2_bm_bist
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py
+	set -o pipefail; klayout -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd macros="$(MACROS_$*)" 2>&1 | tee $(BUILD)/$*/stream.log
+
+# Partition views for the top, from the final partition. Each timing view is written in a session with its
+# corner alone, because with several loaded every view takes the slow corner's clock to output.
+views-part part-views: $(BLOCK_FILES_bf_top)
+
+$(BLOCK_VIEWS)/bf_part.lef: THREADS = $(LAYOUT_THREADS)
+$(BLOCK_VIEWS)/bf_part.lef: $(BUILD)/bf_part/11_eco.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/bf_part/abstract.log
+
+$(BLOCK_VIEWS)/bf_part_%.lib: THREADS = $(LAYOUT_THREADS)
+$(BLOCK_VIEWS)/bf_part_%.lib: $(BUILD)/bf_part/11_eco.odb $(BUILD)/bf_part/final.spef flow/views.tcl $(SDC_bf_part) constraints/bf_part.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=$* \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views_$*.log
 
 # Hold the placed levels to the floorplan and scan targets
 define check_rule
@@ -64,10 +91,14 @@ endef
 $(foreach level,bf_part bf_top,$(eval $(call check_rule,$(level))))
 floorplan-check: floorplan-check-bf_part floorplan-check-bf_top
 
-# Pictures of the placed levels
+# Pictures of the placed levels and the routed partition
 IMAGE_RESOLUTION_bf_part := 2.0
 IMAGE_RESOLUTION_bf_top := 3.0
-layout-images: runs/bf_part_placed.png runs/bf_top_placed.png
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/image.tcl
+layout-images: runs/bf_part_placed.png runs/bf_top_placed.png runs/bf_part_routed.png
 runs/%_placed.png: $(BUILD)/%/6_place.odb flow/image.tcl
 	LEVEL=$* BLOCK_VIEWS=$(BLOCK_VIEWS) IMAGE_DEF=$(BUILD)/$*/6_place.def IMAGE_PNG=$@ \
-	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/image.tcl
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(IMAGE)
+runs/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
+	LEVEL=$* BLOCK_VIEWS=$(BLOCK_VIEWS) IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(IMAGE)

@@ -8,7 +8,7 @@ add_global_connection -net $ground_net -pin_pattern {^VSS!?$} -ground
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
-# Rails, north-region Metal5 straps and full-height TopMetal1 straps
+# Rails, Metal5 straps and full-height TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 # Centre each Metal5 strap on a rail of its own net, since both layers run east-west.
@@ -17,9 +17,12 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitc
   -offset [expr {$row_height - $metal5_width / 2}] -spacing [expr {$row_height - $metal5_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $top1_offset \
   -spacing [expr {$top1_pitch / 2.0 - $top1_width}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# Keep every stack from the rails narrow. Along a Metal5 strap over its rail, a stack as long as the overlap
+# walls off Metal2 to Metal4 for every vertical wire, and under a TopMetal1 strap one as wide as the strap
+# blocks half the vertical tracks.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Reach the turned macros' Metal4 stripes from the TopMetal1 straps by stacked vias.
 define_pdn_grid -macro -name sram -cells $macro_masters -halo $macro_halo -grid_over_boundary

@@ -37,6 +37,7 @@ set metal5_pitch 30.24
 set top1_width 10.0
 set top1_pitch 40.0
 set top1_offset 5.0
+set rail_via_columns 4
 set supply_pin_length 40.0
 
 # Scan
@@ -45,6 +46,20 @@ set async_ports {}
 
 # Placement
 set place_density 0.62
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_buffer_distance 400.0
+set cts_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+set antenna_margin 10
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_hold_target 0.05
 
 # Floorplan check
 # The floor of 66 % is the die-cost target of the outline. The ceiling of 78 % keeps room for the router

@@ -1,0 +1,51 @@
+# ECO stage
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/libs.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+load_stage 10_finish
+read_spef $::env(BUILD_DIR)/10_finish.spef
+
+# Decide from the extracted slack and the level's own edits whether the layout must change
+set edits eco/$::env(LEVEL).tcl
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: extracted setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
+set change [expr {$setup_slack < 0.0 || $hold_slack < $eco_hold_target || [file exists $edits]}]
+
+if {$change} {
+  # Open the routes, then apply the edits and repairs
+  remove_fillers
+  global_route -start_incremental
+  if {[file exists $edits]} {
+    puts "eco: applying $edits"
+    source $edits
+  }
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $eco_hold_target
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  # Route the touched nets and fill the rows again
+  detailed_route -output_drc $::env(BUILD_DIR)/11_eco_drc.rpt \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  filler_placement $filler_masters
+  global_connect
+  check_antennas
+} else {
+  puts "eco: nothing to change"
+}
+
+# Write the final layout and netlists before extraction, which drops the router's patches
+save_stage 11_eco
+write_def $::env(BUILD_DIR)/final.def
+write_verilog $::env(BUILD_DIR)/final.v
+write_verilog -remove_cells $filler_masters $::env(BUILD_DIR)/final_logic.v
+
+# Extract and report the final timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(BUILD_DIR)/final.spef
+report_stage

@@ -11,6 +11,7 @@ all: test
 -include model/model.mk
 -include flow/flow.mk
 -include tests/tests.mk
+-include tools/bench.mk
 
 # Sign-off command
 SIGNOFF ?= signoff

@@ -187,3 +187,110 @@ yet is marked so.
      - A slot contributes only for ``0 <= m <= len - 2`` (interface,
        Contribution).
      - run s2_l4
+
+Review of the window change
+---------------------------
+
+Dropping the slot's shadow word pair changed the architecture, so the
+change and the interface specification were reviewed again in the same
+way by a reviewer who had no part in them. The change holds for every
+focus. The cases W1 to W11 below are the faults that review showed, and
+the fixes as they now stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Ring edges at 0, 100, 200 and 300 ns, answer toggle 1, a request
+       taken at 0, ``rst_n`` low from 5 to 30.8 ns. Both synchronizers
+       release on the edge at 200, the reference reloads the stale toggle,
+       and at 300 a phantom answer with ``VALID = 1`` is taken.
+     - medium
+     - The receiver keeps reloading its reference for the synchronizer's
+       refill time after the sender's synchronized reset ends, as after
+       its own (interface, Resets).
+     - runs resets and reset_all
+   * - W2
+     - The host stalls TREADY for 200 points of a 1,024-point line. The
+       credits stop the issue, so ``pt_valid`` falls inside the line, which
+       the partition contract did not allow.
+     - medium
+     - ``pt_valid`` may be low inside a line, and the delay generator steps
+       only on points (interface, Partition ports).
+     - bench run backpressure
+   * - W3
+     - ``S2_EN`` is cleared during a schedule and a stage-one line starts
+       at once. Its first sample reaches the FIFO between the aborted
+       points and the closing beat and can take the reserved entry.
+     - medium
+     - The outcome is stated: such beats may interleave, and the host
+       clears ``S2_EN`` only while ``S2_BUSY`` is 0, as the power sequence
+       does (interface, Overrun and aborts).
+     - none, host rule
+   * - W4
+     - The design specification forbade reads inside the depth band,
+       where the window must refill after the jump at the focus (entry
+       with ``F = 100``, ``b = 3``: the point at depth 103 needs words 30
+       and 31).
+     - medium
+     - An active slot keeps its window following the index inside the band
+       and outside the line (specification, Stage two).
+     - run s2_l4
+   * - W5
+     - The credit loop was budgeted at 32 cycles, which ignores the entry
+       kept for a closing beat and the cycle a point spends in its entry,
+       so the budget allowed only 939 points per 1,000 cycles.
+     - low
+     - The top's share of the loop is at most 16 cycles and is 4
+       (specification, Throughput).
+     - bench run workload (1,000 points per 1,000 cycles)
+   * - W6
+     - BIST after a reset with the clamps closed (their reset value): the
+       partitions' results reach the top as 0 and ``PART_DONE`` never sets.
+     - medium
+     - Open the clamps before BIST; with the clamps closed a partition's
+       result bits read 0 (interface, Memory BIST).
+     - bench run bist
+   * - W7
+     - An overrun write into a slot and that slot's next-line setup reach
+       the partition in the same cycle.
+     - low
+     - The write wins, and the slot returns only with a setup after the
+       write (interface, Partition ports).
+     - bench run backpressure
+   * - W8
+     - A ring update 1 ns after the core leaves reset is taken by the
+       core's synchronizer refill and dropped, though it was neither sent
+       during the reset nor cut off.
+     - low
+     - The ring side counts the core in reset until its own synchronizer
+       has released, and a request in that time is not sent and answers
+       ``VALID = 0`` (interface, Register ring and Resets).
+     - bench run resets
+   * - W9
+     - The ring text shifted on every edge and also loaded the response on
+       the update edge, which leaves the frame length at 41 or 42 edges.
+     - low
+     - Nothing shifts on the update edge, so a frame takes 42 edges
+       (interface, Frames).
+     - bench run ring
+   * - W10
+     - The design specification still described the shadow word pair, and
+       its reason for the change did not hold at ``F = 0``.
+     - low
+     - Rewritten: with ``F = 0`` the line starts at the focus, inside the
+       band (specification, Stage two).
+     - none, text
+   * - W11
+     - The fraction ``q`` reaches 16 from ``n = 16``; a 4-bit field would
+       wrap and be 0.97 sample off.
+     - low
+     - ``q`` has 5 bits (0 to 16) and carries into the index (interface,
+       Delay generator; specification, Stage two).
+     - model delay-error sweep, run s2_l4

@@ -19,7 +19,7 @@ flat-timing-slow flat-timing-fast: flat-timing-%: flow/flat_timing.tcl flow/libs
 	  if [ ! -s $$file ]; then echo "flat-timing: FAIL, $$file is missing or empty"; exit 1; fi; \
 	done
 	@echo "flat-timing: $* corner"
-	@set -o pipefail; CORNER=$* SDC=$(SDC_bf_top) \
+	@set -o pipefail; CORNER=$* SDC=$(SDC_bf_top) FLAT_DIR=$(CHECK_BUILD) \
 	  TOP_NETLIST=$(word 1,$(FLAT_INPUTS)) PART_NETLIST=$(word 2,$(FLAT_INPUTS)) \
 	  TOP_SPEF=$(word 3,$(FLAT_INPUTS)) PART_SPEF=$(word 4,$(FLAT_INPUTS)) \
 	  $(PNR) flow/flat_timing.tcl 2>&1 | tee $(CHECK_BUILD)/flat_$*.log; status=$$?; \

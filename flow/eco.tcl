@@ -41,11 +41,10 @@ if {$change} {
 # Write the final layout and netlists before extraction, which drops the router's patches
 save_stage 11_eco
 write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
-write_verilog -remove_cells $filler_masters $::env(BUILD_DIR)/final_logic.v
+write_verilog $::env(BUILD_DIR)/11_eco.v
 
 # Extract and report the final timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
-read_spef $::env(BUILD_DIR)/final.spef
+write_spef $::env(BUILD_DIR)/11_eco.spef
+read_spef $::env(BUILD_DIR)/11_eco.spef
 report_stage

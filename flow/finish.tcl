@@ -14,6 +14,7 @@ check_power_grid -net $ground_net
 # Write the routed layout before extraction, which drops the router's patches
 save_stage 10_finish
 write_def $::env(BUILD_DIR)/10_finish.def
+write_verilog $::env(BUILD_DIR)/10_finish.v
 
 # Extract, and time both corners from the written parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -55,16 +55,24 @@ $(foreach level,bf_part bf_top,$(eval $(call stage_rules,$(level),1_floorplan,,)
 $(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4_global:3_grid 5_stitch:4_global 6_place:5_stitch 7_cts:6_place 8_groute:7_cts 9_route:8_groute 10_finish:9_route 11_eco:10_finish,\
   $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).sum,$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
 
-# Final layout, netlists and parasitics come from the ECO stage, which runs even when it changes nothing
-$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/11_eco.odb
+# The final layout, netlists and parasitics come from the ECO stage, which runs even when it changes nothing
+$(BUILD)/%/final.def $(BUILD)/%/11_eco.v $(BUILD)/%/11_eco.spef: $(BUILD)/%/11_eco.odb
 	@test -f $@
 
-# Stream the routed level with the kit's cell and macro layouts
-MACROS_bf_part := RM_IHPSG13_1P_256x64_c2_bm_bist
-MACROS_bf_top := RM_IHPSG13_1P_256x48_c2_bm_bist
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py
-	set -o pipefail; klayout -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ \
-	  -rd macros="$(MACROS_$*)" 2>&1 | tee $(BUILD)/$*/stream.log
+# Stream the routed level with the kit's cell and macro layouts, and the partition's own at the top
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STREAM_LEFS_bf_part := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+STREAM_GDS_bf_part := $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+STREAM_LEFS_bf_top := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BLOCK_VIEWS)/bf_part.lef
+STREAM_GDS_bf_top := $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(BUILD)/bf_part/final.gds
+
+define stream_rule
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py $(STREAM_LEFS_$(1)) $(STREAM_GDS_$(1))
+	set -o pipefail; klayout -zz -r flow/stream.py -rd def_file=$$< -rd gds_file=$$@ \
+	  -rd lef_files="$(STREAM_LEFS_$(1))" -rd gds_files="$(STREAM_GDS_$(1))" 2>&1 | tee $(BUILD)/$(1)/stream.log
+endef
+$(foreach level,bf_part bf_top,$(eval $(call stream_rule,$(level))))
 
 # Partition views for the top, from the final partition. Each timing view is written in a session with its
 # corner alone, because with several loaded every view takes the slow corner's clock to output.
@@ -77,7 +85,7 @@ $(BLOCK_VIEWS)/bf_part.lef: $(BUILD)/bf_part/11_eco.odb flow/abstract.tcl
 	  $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/bf_part/abstract.log
 
 $(BLOCK_VIEWS)/bf_part_%.lib: THREADS = $(LAYOUT_THREADS)
-$(BLOCK_VIEWS)/bf_part_%.lib: $(BUILD)/bf_part/11_eco.odb $(BUILD)/bf_part/final.spef flow/views.tcl $(SDC_bf_part) constraints/bf_part.tcl
+$(BLOCK_VIEWS)/bf_part_%.lib: $(BUILD)/bf_part/11_eco.odb $(BUILD)/bf_part/11_eco.spef flow/views.tcl $(SDC_bf_part) constraints/bf_part.tcl
 	@mkdir -p $(@D)
 	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=$* \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views_$*.log

@@ -24,7 +24,7 @@ foreach path [glob [file dirname $::env(SDC)]/$::env(LEVEL)*] {
 set ::clock_tree_built 1
 read_db $::env(BUILD_DIR)/11_eco.odb
 read_sdc $sdc_dir/[file tail $::env(SDC)]
-read_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(BUILD_DIR)/11_eco.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -9,7 +9,9 @@ set die_width 739.2
 set die_height 1477.98
 set macro_width 118.78
 set macro_height 784.48
-set macro_halo 2.0
+# The outer macros' n-well lies 0.22 um inside their pin edge, and a halo of 2 um left 1.72 um of p-well
+# to the cells' n-wells, under the 1.8 um of rule NW.b1.
+set macro_halo 2.5
 set spine_gap 10.0
 set north_halo 6.0
 set min_layer Metal2

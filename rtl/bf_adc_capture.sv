@@ -16,8 +16,6 @@ module bf_adc_capture (
   output logic         sender_in_reset
 );
 
-  localparam logic [1:0] REFILL_CYCLES = 2'd3;
-
   logic         valid_prev;
   logic         toggle;
   logic [383:0] held_data;
@@ -52,19 +50,8 @@ module bf_adc_capture (
     end
   end
 
-  // bring the toggle and the sender reset into the core domain
-  logic toggle_sync;
+  // bring the sender reset into the core domain
   logic adc_rst_n_core;
-
-  bf_sync #(
-    .WIDTH (1),
-    .STAGES(2)
-  ) u_toggle_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (toggle),
-    .q    (toggle_sync)
-  );
 
   bf_reset_sync u_sender_reset (
     .clk      (clk),
@@ -75,32 +62,40 @@ module bf_adc_capture (
 
   assign sender_in_reset = !adc_rst_n_core;
 
-  // Accept nothing until the synchronizer has refilled after a core reset,
-  // and nothing while the sender is in reset, so that no reset makes a transfer.
-  logic [1:0] refill;
-  logic       toggle_ref;
-  logic       blocked;
-  logic       accept;
+  // Reset the toggle synchronizer and its reference with the sender alone.
+  // They keep following the toggle through a core reset, so the core needs no
+  // refill time after its own reset and takes every word captured after rst_n
+  // rises. A sender reset clears both sides together, so it makes no transfer.
+  logic toggle_sync;
+  logic toggle_ref;
+  logic accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refill <= REFILL_CYCLES;
-    end else if (refill != 2'd0) begin
-      refill <= refill - 2'd1;
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_toggle_sync (
+    .clk  (clk),
+    .rst_n(adc_rst_n_core),
+    .d    (toggle),
+    .q    (toggle_sync)
+  );
+
+  always_ff @(posedge clk or negedge adc_rst_n_core) begin
+    if (!adc_rst_n_core) begin
+      toggle_ref <= 1'b0;
+    end else begin
+      toggle_ref <= toggle_sync;
     end
   end
 
-  assign blocked = (refill != 2'd0) || !adc_rst_n_core;
-  assign accept = !blocked && (toggle_sync != toggle_ref);
+  assign accept = toggle_sync != toggle_ref;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_ref <= 1'b0;
       word_valid <= 1'b0;
       word_first <= 1'b0;
       word_end <= 1'b0;
     end else begin
-      toggle_ref <= toggle_sync;
       word_valid <= accept;
       if (accept) begin
         word_first <= held_first;

@@ -24,6 +24,7 @@ module bf_ring (
   logic [FRAME_W-1:0] frame;
   logic [FRAME_W-1:0] request;
   logic [FRAME_W-1:0] response;
+  logic               request_send;
   logic               request_toggle;
   logic               pending;
   logic               answered;
@@ -31,7 +32,6 @@ module bf_ring (
   logic               core_rst_ring_n;
   logic               answer_toggle_sync;
   logic               answer_toggle_ref;
-  logic [1:0]         ring_guard;
   logic               answer_take;
 
   // core domain
@@ -41,6 +41,7 @@ module bf_ring (
   logic [1:0]         core_guard;
   logic               request_take;
   logic               answer_load;
+  logic               answer_ready;
   logic               answer_toggle;
   logic [31:0]        answer_hold;
 
@@ -67,14 +68,6 @@ module bf_ring (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      request_toggle <= 1'b0;
-    end else if (ring_update) begin
-      request_toggle <= ~request_toggle;
-    end
-  end
-
   // see the core reset in the ring domain
   bf_reset_sync u_core_rst_ring (
     .clk      (ring_clk),
@@ -82,6 +75,18 @@ module bf_ring (
     .test_mode(test_mode),
     .rst_n_out(core_rst_ring_n)
   );
+
+  // Send nothing while the core is in reset as the ring sees it, so that the
+  // core never takes a request in the first cycles after its own reset.
+  assign request_send = ring_update & core_rst_ring_n;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (request_send) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
 
   // synchronize the answer toggle
   bf_sync #(
@@ -94,22 +99,17 @@ module bf_ring (
     .q    (answer_toggle_sync)
   );
 
-  // hold off answers during and after either reset
+  // The answer toggle is reset only with the ring, so neither a core reset
+  // nor the end of one can move it and answers need no guard.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring_guard <= REFILL_CYCLES;
       answer_toggle_ref <= 1'b0;
     end else begin
       answer_toggle_ref <= answer_toggle_sync;
-      if (!core_rst_ring_n) begin
-        ring_guard <= REFILL_CYCLES;
-      end else if (ring_guard != 2'd0) begin
-        ring_guard <= ring_guard - 2'd1;
-      end
     end
   end
 
-  assign answer_take = (answer_toggle_sync != answer_toggle_ref) & (ring_guard == 2'd0) & core_rst_ring_n;
+  assign answer_take = answer_toggle_sync != answer_toggle_ref;
 
   // An update in the same edge as an answer starts a new request, so the
   // late answer is dropped and the old request reports VALID = 0.
@@ -119,7 +119,7 @@ module bf_ring (
       answered <= 1'b0;
       answer_data <= '0;
     end else if (ring_update) begin
-      pending <= 1'b1;
+      pending <= request_send;
       answered <= 1'b0;
     end else if (answer_take && pending) begin
       pending <= 1'b0;
@@ -172,9 +172,11 @@ module bf_ring (
       req_addr <= '0;
       req_wdata <= '0;
       answer_load <= 1'b0;
+      answer_ready <= 1'b0;
     end else begin
       req_valid <= request_take;
       answer_load <= req_valid;
+      answer_ready <= answer_load;
       if (request_take) begin
         req_write <= request[40];
         req_addr <= request[39:32];
@@ -190,11 +192,21 @@ module bf_ring (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Reset the answer toggle with the ring alone, so that an answer on its way
+  // survives a core reset. It flips a cycle after the word is held, so a core
+  // reset that lands on the load clears answer_ready and drops the answer whole.
+  always_ff @(posedge clk or negedge ring_rst_core_n) begin
+    if (!ring_rst_core_n) begin
       answer_toggle <= 1'b0;
-    end else if (answer_load) begin
+    end else if (answer_ready) begin
       answer_toggle <= ~answer_toggle;
+    end
+  end
+
+  // every answer belongs to a request that was sent
+  always_comb begin
+    if (ring_rst_n) begin
+      a_answer_for_request : assert final (!answer_take || pending);
     end
   end
 

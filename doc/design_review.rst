@@ -166,10 +166,11 @@ yet is marked so.
        holds the level from before the reset. The difference is taken as a
        transfer.
      - high
-     - The receiver reloads its reference while its own reset, its
-       synchronizer refill (3 cycles) and the sender's synchronized reset
-       last. That synchronizer asserts asynchronously, so the sender's
-       reset is seen at once (specification, Resets).
+     - The core reloads its ring request reference while its own reset,
+       its synchronizer refill (3 cycles) and the synchronized ring reset
+       last. The sample synchronizer and the answer toggle reset only with
+       their sender, so a core reset leaves both sides in step
+       (specification, Resets).
      - runs resets and reset_all
    * - C5
      - VDD_SA is off with the clamps closed, and a core reset clears

@@ -62,6 +62,11 @@ Within an emission, valid words are numbered ``t = 0, 1, 2, ...``; gaps
 (``adc_valid`` low for a cycle) end the emission, so an emission is one
 unbroken run of valid words.
 
+Around a core reset the core takes every word captured on an ``adc_clk``
+edge after ``rst_n`` rises. It ignores every word captured more than two
+core cycles (12.9 ns) before ``rst_n`` rises, and a word captured in
+between may be taken or ignored.
+
 The line length ``len`` (1 to 1,024) is ``S1_CFG.LINE_LEN_M1 + 1``, taken
 at the emission start. Words with ``t >= len`` are ignored.
 
@@ -336,11 +341,26 @@ Bits   Field
 A write and then a read of the same address are carried by one request.
 The request crosses to the core domain and back within 12 core cycles plus
 4 ring cycles, so consecutive updates must be at least 41 ring cycles
-apart. A request sent while the core is in reset, or that is cut off by a
-ring or core reset, is dropped and its response has ``VALID = 0``. A write
-takes effect in the core domain about 6 core cycles after the update edge.
-Writes to undefined or read-only addresses are ignored, and reads of
-undefined addresses return 0.
+apart. A write takes effect in the core domain about 6 core cycles after
+the update edge. Writes to undefined or read-only addresses are ignored,
+and reads of undefined addresses return 0.
+
+The ring sees the core in reset from the assertion of ``rst_n`` up to and
+including the second rising edge of ``ring_clk`` after ``rst_n`` rises. A
+request whose update edge falls in that time is not sent to the core. It
+has no effect on any register, and its response has ``VALID = 0``. The
+first request that is sent after a core reset is therefore the one whose
+update edge is the third rising edge of ``ring_clk`` after ``rst_n``
+rises.
+
+A request that was sent is dropped, with ``VALID = 0``, when a ring reset
+cuts it off or when ``rst_n`` is asserted less than 3 core cycles after
+its update edge. The core answers a request within 7 core cycles of its
+update edge, and an answer is kept through a core reset. If ``rst_n`` is
+asserted more than 7 core cycles after the update edge, the response has
+``VALID = 1`` and the register's value from before the reset, also when
+it is loaded at an update during the core reset. A core reset asserted
+between 3 and 7 core cycles after the update edge gives either outcome.
 
 Register map
 ~~~~~~~~~~~~
@@ -460,8 +480,9 @@ Reset           Effect
 ``rst_n``       All core-domain state, registers included, returns to its
                 reset value and the partitions go into reset. The output
                 FIFO empties and ``m_axis_tvalid`` is low. Samples are
-                ignored until the next emission start. A ring request in
-                flight is dropped.
+                ignored until the next emission start, and ADC words are
+                taken again as Sample capture states. Ring requests are
+                sent, dropped or answered as Frames states.
 ``adc_rst_n``   Capture stops. A line in progress ends as an early end
                 (Line samples above). A word captured on the last
                 ``adc_clk`` edge before the reset may be lost; every
@@ -470,10 +491,12 @@ Reset           Effect
                 in flight is dropped. Registers keep their values.
 =============== ==============================================================
 
-No transfer crosses between domains while either side is in reset, and a
-reset on either side never creates one: a transfer is delivered whole or
-not at all. While ``rst_n`` is asserted ``m_axis_tready`` is ignored, and
-while ``adc_rst_n`` or ``ring_rst_n`` is asserted its domain's inputs are
+A reset on either side of a crossing never creates a transfer, and a
+transfer is delivered whole or not at all. No transfer is taken while its
+sender or its receiver is in reset, except a ring answer that the core
+formed before ``rst_n`` was asserted, which still reaches the ring. While
+``rst_n`` is asserted ``m_axis_tready`` is ignored, and while
+``adc_rst_n`` or ``ring_rst_n`` is asserted its domain's inputs are
 ignored.
 
 In ``test_mode`` every reset comes straight from its pin.

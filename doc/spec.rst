@@ -227,11 +227,23 @@ asserted asynchronously and released through ``bf_reset_sync`` in its own
 domain. The minimum length and the effect of each reset alone are given
 under Resets in the Brachiumo-BF interface.
 
-A receiver never sees a transfer created by a reset. It keeps reloading its
-toggle reference from the synchronized toggle while its own reset lasts,
-for the 3 cycles its synchronizer takes to refill after that, and while the
-sender's reset, synchronized into the receiver's domain, is asserted. That
-synchronizer asserts asynchronously, so the sender's reset is seen at once.
+A receiver never sees a transfer created by a reset. The core's side of
+the ring request keeps reloading its toggle reference from the synchronized
+toggle while the core reset lasts, for the 3 cycles its synchronizer takes
+to refill after that, and while the ring reset, synchronized into the core
+domain, is asserted. That synchronizer asserts asynchronously, so the
+sender's reset is seen at once. The ring sends no request while it sees
+the core in reset, so no request meets the refill.
+
+The other two crossings do not reset with the core. The sample toggle's
+synchronizer and reference are reset only by ``adc_rst_n`` as synchronized
+into the core domain, so they follow the toggle through a core reset and
+the core takes every word captured after ``rst_n`` rises. The answer
+toggle back to the ring is reset only by the ring reset as synchronized
+into the core domain, so a core reset cannot move it and an answer formed
+before the reset still reaches the ring. The toggle flips one cycle after
+the answer word is loaded, so a core reset that lands on the load drops the
+answer whole.
 
 The partition reset is driven by ``bf_power_ctl`` from the core reset, the
 synchronized power good, a 32-cycle count after power good rises, and

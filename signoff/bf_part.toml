@@ -58,3 +58,8 @@ input_ns = [0.0, 15.0]
 name = ["psum_*", "bist_done", "bist_fail*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 15.0]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition interface, but the partition has no reset synchronizer or clock mux of its own to bypass, because the top bypasses the partition reset logic in test mode"

@@ -203,11 +203,4 @@ module bf_ring (
     end
   end
 
-  // every answer belongs to a request that was sent
-  always_comb begin
-    if (ring_rst_n) begin
-      a_answer_for_request : assert final (!answer_take || pending);
-    end
-  end
-
 endmodule

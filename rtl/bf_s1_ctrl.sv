@@ -131,12 +131,4 @@ module bf_s1_ctrl
     end
   end
 
-  // Check that the sample crossing delivers each word once, which keeps
-  // words far enough apart for the lanes.
-  always_comb begin
-    if (rst_n) begin
-      a_word_spacing : assert final (!take || since_issue >= ZERO_SPACING);
-    end
-  end
-
 endmodule

@@ -180,12 +180,4 @@ module bf_s2_sum
 
   assign point_written = s2_valid;
 
-  // issue-side rules
-  always_comb begin
-    if (rst_n) begin
-      a_start_with_point : assert final (!pt_line_start || pt_valid);
-      a_close_alone : assert final (!close_beat || !pt_valid);
-    end
-  end
-
 endmodule

@@ -3,3 +3,15 @@ top_clock_tree,2026-12-23,c7fa9ad,bf_top,7_cts,-0.306,-0.40,0.10,,,,"skew bound 
 top_clock_tree,2026-12-23,c7fa9ad,bf_top,7_cts,0.16,0.00,0.10,,,,"skew bound 0.4 ns, buffers 800 um apart: 11 levels, 1.6 to 2.0 ns"
 part_window_start,2026-12-23,6f874ac,bf_part,synth,-1.059,-129.59,,,,345054,"shadow word pair and prefetch in every slot: 20,704 cells, 3,834 flip-flops; layout estimate +0.12 ns"
 part_window_start,2026-12-23,5f3893e,bf_part,synth,-0.758,-105.37,,,,285308,"window runs on across a line start: 16,989 cells, 3,190 flip-flops; layout estimate +0.06 ns"
+part_global_route,2026-12-23,44a4122,bf_part,8_groute,,,,45107,,,"Metal5 straps on via stacks as long as their rails wall off Metal2 to Metal4; 20,704-cell netlist"
+part_global_route,2026-12-23,6863aca,bf_part,8_groute,0.288,0.00,0.100,59,0,,"rail via stacks of four columns; 20,704-cell netlist; overflow is over the adjusted capacity, every edge has free tracks"
+part_tree,2026-12-23,6863aca,bf_part,7_cts,0.207,0.00,0.100,,,,"20,704-cell netlist; buffers 160 um apart: 778 tree buffers, 18 levels, latency 2.17 to 2.22 ns; 360 hold buffers"
+part_tree,2026-12-23,6863aca,bf_part,7_cts,0.269,0.00,0.100,,,,"20,704-cell netlist; buffers 400 um apart: 616 tree buffers, 10 levels, latency 1.49 to 1.57 ns; 244 hold buffers"
+part_routed,2026-12-23,6863aca,bf_part,11_eco,0.280,0.00,0.066,0,208,361449,"sign-off: setup +0.333 and hold +0.057 ns; KLayout DRC NW.b1 208 markers beside the outer SRAMs with a 2 um halo"
+part_routed,2026-12-23,67227a4,bf_part,6_place,0.498,0.00,,,,347022,"netlist of 5f3893e (16,989 cells); 47 output port buffers; 65.9 % utilization"
+part_routed,2026-12-23,67227a4,bf_part,7_cts,0.263,0.00,0.100,,,359681,"564 tree buffers, 9 levels, latency 1.62 to 1.68 ns, skew 62 ps; 212 hold buffers"
+part_routed,2026-12-23,67227a4,bf_part,8_groute,0.287,0.00,0.100,8,,361053,"overflow over the adjusted capacity, every edge has free tracks; 28 antenna nets repaired"
+part_routed,2026-12-23,67227a4,bf_part,9_route,,,,0,0,361053,"32,430 fill cells before routing"
+part_routed,2026-12-23,67227a4,bf_part,10_finish,0.299,0.00,0.046,0,0,361053,"extracted, slow and fast loaded together"
+part_routed,2026-12-23,67227a4,bf_part,11_eco,0.299,0.00,0.105,0,0,361367,"ECO: 43 hold buffers and 46 resized cells, touched nets routed again with no violation"
+part_routed,2026-12-23,67227a4,bf_part,signoff,0.315,0.00,0.099,0,0,361367,"whole sign-off: every layout, timing and power check passes; bench, coverage, mutants and gatesim fail on the bench"

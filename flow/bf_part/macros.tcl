@@ -32,6 +32,19 @@ foreach inst $macros x $x_west orient $orients {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Drop the rows on the south and north edges. Their rails would lie half outside the die, and the vias from
+# them to the TopMetal1 straps 0.63 um outside it, where the top's own metal runs.
+set die_top [[$block getDieArea] yMax]
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "$dropped row segments dropped along the south and north edges"
+
 # Keep cells out of the spine between the two pairs and off the macros' north ends
 set dbu [$block getDbUnitsPerMicron]
 set spine_x0 [expr {round(($pair_width - $macro_halo) * $dbu)}]

@@ -4,7 +4,7 @@ Routed partition
 The partition was taken from the placed netlist of commit ``5f3893e``
 (16,989 cells) through the clock tree, global and detailed routing, the
 finish and the ECO stage to GDS and its views, with the flow of commit
-``67227a4``::
+``f086c49``::
 
    make route-part gds-part views-part
 
@@ -26,17 +26,18 @@ tracks. The standard-cell area leaves out the four macros.
 ============ ========== ========== ========== ========== ============
 Stage        Setup (ns) Hold (ns)  Overflow   Router DRC Area (um2)
 ============ ========== ========== ========== ========== ============
-6_place      +0.498                                      347,022
-7_cts        +0.263     +0.100                           359,681
-8_groute     +0.287     +0.100     8                     361,053
-9_route                            0          0          361,053
-10_finish    +0.299     +0.046                0          361,053
-11_eco       +0.299     +0.105                0          361,367
+6_place      +0.499                                      347,438
+7_cts        +0.303     +0.100                           358,321
+8_groute     +0.344     +0.100     11                    360,563
+9_route                            0          0          360,563
+10_finish    +0.344     +0.059                0          360,563
+11_eco       +0.344     +0.059                0          360,563
 ============ ========== ========== ========== ========== ============
 
-The tree has 564 buffers in 9 levels, with a latency of 1.62 to 1.68 ns and
-62 ps of skew. The extracted hold slack of the finish (+0.046 ns) was below
-the ECO stage's target of 0.05 ns, so that stage added 43 hold buffers,
+The tree has 524 buffers in 9 levels, with a latency of 1.40 to 1.48 ns and
+81 ps of skew. The extracted hold slack of the finish was above the ECO
+stage's target of 0.05 ns, so that stage changed nothing. In the run of
+commit ``67227a4`` it was +0.046 ns, and the stage added 43 hold buffers,
 resized 46 cells and routed the touched nets again without a violation.
 
 Decisions
@@ -80,39 +81,45 @@ The macros' n-well lies 0.22 um inside their edge, and the cells' n-well
 ended 1.72 um from it. The halo went from 2.0 to 2.5 um, and the deck then
 passed.
 
+**Edge rows.** The rows on the south and north edges put their rails half
+outside the die, and the vias from them to the TopMetal1 straps reached
+0.63 um below and above it, so the abstract's obstructions ran from -0.63
+to 1,478.61 um. Those rows are now dropped (four segments), and nothing of
+the partition lies outside its outline.
+
 Sign-off
 --------
 
 The whole run on the first routed layout failed only the deck among the
 layout checks. On the final layout, ``signoff run signoff/bf_part.toml
---record`` passed every check of the layout, its timing and its power, and
-failed bench, coverage, mutants and gatesim, which do not read the layout.
+--record`` passed 27 checks, the layout, timing, power, bench and
+gate-level runs among them, and failed only mutants (73.3 % of all
+mutants caught against 85 %, 60 % of the control mutants against 70 %),
+which rests on the testbench.
 
 ============================== ============ ============
-Figure                         Halo 2.0 um  Halo 2.5 um
+Figure                         Halo 2.0 um  Final
 ============================== ============ ============
-Setup slack, slow (ns)         +0.333       +0.315
-Hold slack, worst corner (ns)  +0.057       +0.099
-Clock latency, slow (ns)       1.59         1.62
-Clock skew (ns)                0.103        0.081
-Static drop, worst net         0.43 %       0.34 %
-Power, workload (mW)           9.74         9.72
-Utilization                    67.2 %       67.2 %
+Setup slack, slow (ns)         +0.333       +0.369
+Hold slack, worst corner (ns)  +0.057       +0.072
+Clock latency, slow (ns)       1.59         1.41
+Clock skew (ns)                0.103        0.079
+Static drop, worst net         0.43 %       0.38 %
+Power, workload (mW)           9.74         9.43
+Utilization                    67.2 %       67.5 %
 DRC markers                    208          0
 LVS, routing, antennas         pass         pass
 ============================== ============ ============
 
-The bench runs ``resets`` and ``reset_all`` fail on the RTL, and coverage
-and mutants stop on the same run. Every gate-level run stops at time 0 on
-the assertion ``a_start_with_point`` of ``bf_s2_sum``, on the synthesized
-and the routed netlist alike.
+The utilization of the final run counts over the rows that remain
+(1,086,934 um2).
 
 Not checked
 -----------
 
 The floorplan check fails on utilization: the placed partition fills
 65.9 % of the outline, under the floor of 66 %, since the partition lost
-3,700 cells in commit ``5f3893e``. It reaches 67.2 % once routed. The
+3,700 cells in commit ``5f3893e``. It reaches 67.5 % once routed. The
 routing congestion could not be drawn as a picture, because the headless
 picture tool leaves heat maps empty. The timing views come from one
 extraction, with the same parasitics at every corner.

@@ -15,3 +15,9 @@ part_routed,2026-12-23,67227a4,bf_part,9_route,,,,0,0,361053,"32,430 fill cells 
 part_routed,2026-12-23,67227a4,bf_part,10_finish,0.299,0.00,0.046,0,0,361053,"extracted, slow and fast loaded together"
 part_routed,2026-12-23,67227a4,bf_part,11_eco,0.299,0.00,0.105,0,0,361367,"ECO: 43 hold buffers and 46 resized cells, touched nets routed again with no violation"
 part_routed,2026-12-23,67227a4,bf_part,signoff,0.315,0.00,0.099,0,0,361367,"whole sign-off: every layout, timing and power check passes; bench, coverage, mutants and gatesim fail on the bench"
+part_routed,2026-12-23,f086c49,bf_part,6_place,0.499,0.00,,,,347438,"edge rows dropped; 65.9 % utilization"
+part_routed,2026-12-23,f086c49,bf_part,7_cts,0.303,0.00,0.100,,,358321,"524 tree buffers, 9 levels, latency 1.40 to 1.48 ns, skew 81 ps; 222 hold buffers"
+part_routed,2026-12-23,f086c49,bf_part,8_groute,0.344,0.00,0.100,11,,360563,"overflow over the adjusted capacity, every edge has free tracks; 23 antenna nets repaired"
+part_routed,2026-12-23,f086c49,bf_part,9_route,,,,0,0,360563,"31,973 fill cells before routing"
+part_routed,2026-12-23,f086c49,bf_part,11_eco,0.344,0.00,0.059,0,0,360563,"extracted; ECO found nothing to change"
+part_routed,2026-12-23,f086c49,bf_part,signoff,0.369,0.00,0.072,0,0,360563,"whole sign-off: 27 checks pass; mutants fail at 73.3 % (85 %) and 60 % control (70 %)"

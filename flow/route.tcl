@@ -5,7 +5,7 @@ source flow/libs.tcl
 set ::clock_tree_built 1
 load_stage 8_groute
 
-# Fill the rows first, with plain fill cells: decap cells break rule M1.b.
+# Fill the rows before routing with plain fill cells, because decap cells break rule M1.b
 filler_placement $filler_masters
 check_placement -verbose
 

@@ -1,6 +1,6 @@
 # Flat timing and static IR drop of the routed levels
 
-FINAL_STAGE ?= 10_finish
+FINAL_STAGE ?= 11_eco
 CHECK_BUILD := $(BUILD)/checks
 
 .PHONY: flat-timing flat-timing-slow flat-timing-fast ir-drop

@@ -23,18 +23,20 @@ INPUTS_4_global = flow/global_place.tcl
 INPUTS_5_stitch = flow/scan_stitch.tcl flow/scan_trace.tcl rtl/bf_pkg.sv
 INPUTS_6_place = flow/place.tcl
 INPUTS_7_cts = flow/cts.tcl flow/report.tcl
-INPUTS_8_groute = flow/groute.tcl flow/route_layers.tcl flow/report.tcl
+INPUTS_8_groute = flow/groute.tcl flow/route_layers.tcl flow/report.tcl $(wildcard flow/$(1)/diodes.tcl)
 INPUTS_9_route = flow/route.tcl
 INPUTS_10_finish = flow/finish.tcl flow/report.tcl
 INPUTS_11_eco = flow/eco.tcl flow/report.tcl $(wildcard eco/$(1).tcl)
 
-.PHONY: layout place-part place-top route-part gds-part views-part part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
+.PHONY: layout place-part place-top route-part gds-part route-top gds-top views-part part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
 
 layout: place-part place-top
 place-part: $(BUILD)/bf_part/6_place.odb
 place-top: $(BUILD)/bf_top/6_place.odb
 route-part: $(BUILD)/bf_part/final.def
 gds-part: $(BUILD)/bf_part/final.gds
+route-top: $(BUILD)/bf_top/final.def
+gds-top: $(BUILD)/bf_top/final.gds
 
 # Each stage keeps a sum of its inputs and of the sum before it. The sum file is rewritten only when that
 # content changes, so a fresh checkout or a touched file redoes nothing.

@@ -6,6 +6,11 @@ source flow/report.tcl
 set ::clock_tree_built 1
 load_stage 7_cts
 
+# Protect the level's hardened-block edges before the first route
+if {[file exists flow/$::env(LEVEL)/diodes.tcl]} {
+  source flow/$::env(LEVEL)/diodes.tcl
+}
+
 # Set the routing layers and their capacity
 source flow/route_layers.tcl
 

@@ -70,6 +70,13 @@ set cts_max_skew 0.4
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Routing
+set antenna_margin 10
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_hold_target 0.05
+
 # Floorplan check
 set utilization_range {0.0 85.0}
 set macro_orients {R0 MX}

@@ -10,6 +10,7 @@ all: test
 -include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/checks.mk
 -include tests/tests.mk
 -include tools/bench.mk
 

@@ -21,3 +21,5 @@ part_routed,2026-12-23,f086c49,bf_part,8_groute,0.344,0.00,0.100,11,,360563,"ove
 part_routed,2026-12-23,f086c49,bf_part,9_route,,,,0,0,360563,"31,973 fill cells before routing"
 part_routed,2026-12-23,f086c49,bf_part,11_eco,0.344,0.00,0.059,0,0,360563,"extracted; ECO found nothing to change"
 part_routed,2026-12-23,f086c49,bf_part,signoff,0.369,0.00,0.072,0,0,360563,"whole sign-off: 27 checks pass; mutants fail at 73.3 % (85 %) and 60 % control (70 %)"
+top_routed,2026-12-23,9f1529c,bf_top,11_eco,0.105,0.000,0.080,84,0,,"routed to GDS; 2 antenna nets; flat slow +0.105/+0.148, fast +2.011/+0.059"
+top_routed,2026-12-23,5077fd2,bf_top,ir_drop,,,,,,,"estimate: VDD 7.99 mV; VDD_SA 5.54 top + 274.16 partition mV, limit 24"

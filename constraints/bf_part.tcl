@@ -23,9 +23,20 @@ if {$shift} {
   set_case_analysis 1 [get_ports rst_n]
 }
 
-# Port drive and load
-set_load 0.010 [all_outputs]
+# Port drive
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Output load and slew against the top's wiring
+# Each output crosses up to 1 mm of the top's wire to its clamp and diode,
+# 0.19 pF in the routed top, where a drive-1 buffer gave a 1.3 ns edge that
+# the top cannot mend, because the driver lies inside the partition. Load
+# every output with 0.2 pF and hold its edge to 0.5 ns, which a drive-4
+# buffer at the pin meets and which keeps the top wire within the 0.75 ns
+# that the output budget below allows for it.
+set top_wire_load 0.2
+set output_slew 0.5
+set_load $top_wire_load [all_outputs]
+set_max_transition $output_slew [all_outputs]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

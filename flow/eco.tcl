@@ -38,6 +38,24 @@ if {$change} {
   puts "eco: nothing to change"
 }
 
+# Repair the nets that the router left over the antenna limit, with diodes where a jumper cannot help,
+# and route again. The router's own cure adds no diodes, and a gate under a long top wire needs one.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  puts "eco: $antenna_nets antenna nets after routing"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  check_placement -verbose
+  detailed_route -output_drc $::env(BUILD_DIR)/11_eco_drc.rpt \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  filler_placement $filler_masters
+  global_connect
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    puts "eco: $antenna_nets antenna nets left"
+  }
+}
+
 # Write the final layout and netlists before extraction, which drops the router's patches
 save_stage 11_eco
 write_def $::env(BUILD_DIR)/final.def

@@ -12,7 +12,7 @@ set edits eco/$::env(LEVEL).tcl
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "eco: extracted setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
-set change [expr {$setup_slack < 0.0 || $hold_slack < $eco_hold_target || [file exists $edits]}]
+set change [expr {$setup_slack < $eco_setup_target || $hold_slack < $eco_hold_target || [file exists $edits]}]
 
 if {$change} {
   # Open the routes, then apply the edits and repairs
@@ -22,7 +22,7 @@ if {$change} {
     puts "eco: applying $edits"
     source $edits
   }
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $eco_setup_target
   repair_timing -hold -hold_margin $eco_hold_target
   detailed_placement
   check_placement -verbose

@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved capture registers moved beside their SRAM pins"
 
-# Drive every output port from a buffer of its own, as sign-off asks
-buffer_ports -outputs
+# Put a buffer of its own at every input and output port, as sign-off asks
+buffer_ports
 
 # Place again for timing, from these places
 global_placement -timing_driven -incremental -density $place_density

@@ -61,6 +61,7 @@ set antenna_margin 10
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
+set eco_setup_target 0.0
 set eco_hold_target 0.05
 
 # Floorplan check

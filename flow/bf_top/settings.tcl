@@ -75,6 +75,9 @@ set antenna_margin 10
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
+# Repair setup to 0.4 ns on the flow's extraction. Sign-off extracts the slow corner with its worst wiring,
+# about 11 % more than the flow, which took 0.34 ns off a path along the top's long wires.
+set eco_setup_target 0.4
 set eco_hold_target 0.05
 
 # Floorplan check

@@ -36,9 +36,13 @@ early-%: $(BUILD)/%/6_place.odb
 	@echo "early: $* on $(BUILD)/$*/6_place.def"
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_place.def
 
-# Continuous integration: model, function, project simulations, flow at full size
+# Continuous integration: model, function, project simulations, flow at full size through routing
+PART_FINAL := $(BUILD)/bf_part/11_eco.v
+TOP_FINAL := $(BUILD)/bf_top/11_eco.v
+
 test: cases-check delay-error function xcheck power-cycle
-	$(MAKE) place-part early-bf_part floorplan-check-bf_part
-	$(MAKE) part-views synth-top eqcheck-part
-	$(MAKE) place-top early-bf_top floorplan-check-bf_top eqcheck-top
+	$(MAKE) route-part gds-part views-part early-bf_part floorplan-check-bf_part eqcheck-part
+	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
+	$(MAKE) route-top early-bf_top floorplan-check-bf_top eqcheck-top flat-timing
+	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed"

@@ -3,7 +3,8 @@
 source flow/$::env(LEVEL)/settings.tcl
 source flow/libs.tcl
 source flow/scan_trace.tcl
-load_stage 6_place
+# Hold the routed layout to the targets, since scan, the tree and repair add area after placement
+load_stage $::env(CHECK_STAGE)
 
 set level $::env(LEVEL)
 set block [ord::get_db_block]
@@ -265,14 +266,14 @@ foreach inst [$block getInsts] {
   lappend flops $inst
   dict set domain_of [$inst getName] [clock_port [$inst findITerm CLK]]
 }
-# Repair may put buffers or inverter pairs between a Q and the next SCD: look through them, counting inversions.
+# Repair may put buffers, hold delay cells or inverter pairs between a Q and the next SCD: look through them, counting inversions.
 proc loads_through_buffers {net {inversions 0}} {
   set loads {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       lappend loads {*}[loads_through_buffers [[$inst findITerm X] getNet] $inversions]
     } elseif {[string match sg13g2_inv_* $master]} {
       lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]

@@ -92,10 +92,10 @@ $(BLOCK_VIEWS)/bf_part_%.lib: $(BUILD)/bf_part/11_eco.odb $(BUILD)/bf_part/11_ec
 	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=$* \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views_$*.log
 
-# Hold the placed levels to the floorplan and scan targets
+# Hold the routed levels to the floorplan and scan targets
 define check_rule
-floorplan-check-$(1): $(BUILD)/$(1)/6_place.odb flow/check_floorplan.tcl
-	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+floorplan-check-$(1): $(BUILD)/$(1)/11_eco.odb flow/check_floorplan.tcl
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) CHECK_STAGE=11_eco \
 	  $$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/check_floorplan.log
 endef
 $(foreach level,bf_part bf_top,$(eval $(call check_rule,$(level))))

@@ -25,16 +25,20 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function: function-bf_part function-bf_top
 
-function-%:
-	@echo "function: $* ($(FUNCTION_CHECKS))"
-	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function-$*
-
 # Constraints and taps of each placed level, before routing
 early: early-bf_part early-bf_top
 
-early-%: $(BUILD)/%/6_place.odb
-	@echo "early: $* on $(BUILD)/$*/6_place.def"
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_place.def
+# Phony targets take no pattern rules, so each level gets its own pair of rules
+define level_checks
+function-$(1):
+	@echo "function: $(1) ($$(FUNCTION_CHECKS))"
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(FUNCTION_CHECKS) --out $$(CI_OUT)/function-$(1)
+
+early-$(1): $$(BUILD)/$(1)/6_place.odb
+	@echo "early: $(1) on $$(BUILD)/$(1)/6_place.def"
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(BUILD)/$(1)/6_place.def
+endef
+$(foreach level,bf_part bf_top,$(eval $(call level_checks,$(level))))
 
 # Continuous integration: model, function, project simulations, flow at full size through routing
 PART_FINAL := $(BUILD)/bf_part/11_eco.v

@@ -422,7 +422,8 @@ def s2_l1():
 def s2_l2():
     case = Case("s2_l2", 202, "Stage-two imaging at L = 2 from a clear through 24 emissions of 100 samples, "
                 "N = 128, focus 40, pitch 8 samples, Hann weights. Emission 5 ends early, so its slot stays out "
-                "of the schedules until emission 21 writes it again. POINTS_M1 under 63 reads as 63.")
+                "of the schedules until emission 21 writes it again. POINTS_M1 under 63 reads as 63. Three more "
+                "emissions image with the focus at depth 0.")
     length, lines, points = 100, 2, 128
     imaging(case, length, lines, points, 40, bf.geometry_table(8, 40, 1.0, bf.window("hann")), 12)
     case.write(bf.S2_CFG, 1 | 20 << 8 | 12 << 24)
@@ -437,10 +438,16 @@ def s2_l2():
             case.write(bf.STATUS, bf.SHORT_LINE)
         else:
             schedules.append(case.emission(length, gap))
+
+    # move the focus to depth 0, so every point lies at or below it
+    case.stage_two(bf.geometry_table(8, 0, 1.0, bf.window("hann")), lines, points, 12, 0)
+    surface = [case.emission(length, gap) for _ in range(3)]
     case.read(bf.EMISSION)
     case.end()
     first_image_zero(case, schedules[0])
     case.expect(lambda: 5 not in schedules[20].slots and 5 in schedules[22].slots, "the short line's slot is not skipped")
+    case.expect(lambda: all(any(beat.data for beat in schedule.beats()) for schedule in surface),
+                "an image with the focus at depth 0 is zero")
     return case
 
 

@@ -65,7 +65,7 @@
       "+test=power",
       "+test=resets",
       "+test=reset_all",
-      "+test=bist",
+      "+test=bist +fault64_scope=u_part0.g_slot[1]. +fault64_aggressor=3 +fault64_addr=9 +fault64_bit=40 +fault64_value=0 +bist_fail_bit=9",
       "+test=ring"
     ]
   },

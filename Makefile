@@ -18,8 +18,8 @@ all: test
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-# Function checks of each level on the RTL: lock, design, bench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks of each level on the RTL: lock, design, bench, coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-bf_part function-bf_top early early-bf_part early-bf_top
 

@@ -315,7 +315,10 @@ Power grid
 
 Each partition has its own grid of Metal1 rails, Metal5 straps and
 TopMetal1 straps. Its VDD_SA and VSS pins are the TopMetal1 strap ends along
-its south edge. The rotated macros have their Metal4 supply stripes running
+its south edge. Every rail reaches each TopMetal1 strap that it crosses by a
+via stack of its own. The Metal5 straps therefore lie between rails, because
+a strap over a rail of its own net would replace those stacks with a single
+narrow via. The rotated macros have their Metal4 supply stripes running
 east-west, parallel to Metal5, so a few TopMetal1 straps over each macro
 reach them by stacked vias, with Metal5 landing pads only at those
 crossings.

@@ -26,15 +26,21 @@ flat-timing-slow flat-timing-fast: flat-timing-%: flow/flat_timing.tcl flow/libs
 	  grep -q "^flat: PASS" $(CHECK_BUILD)/flat_$*.log || status=1; \
 	  if [ $$status -ne 0 ]; then echo "flat-timing: FAIL at the $* corner, see $(CHECK_BUILD)/flat_$*.log"; exit 1; fi
 
-# Static IR drop at 1.25 times full-imaging power. Each level's power comes from the workload's
-# instance table of its sign-off run where that exists, else from default activity as an estimate.
+# Static IR drop at 1.25 times full-imaging power. Each level's power comes from the workload's instance
+# table of its sign-off run, which must exist. Set IR_POWER_TABLE_<level> empty to take the timer's default
+# activity instead, as an estimate.
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 1.08
-IR_LIMIT_MV ?= 24.0
+# 2 % of the slow corner supply, which is the base sign-off takes for its percentage
+IR_LIMIT_MV ?= 21.6
 IR_NETS_bf_part := VDD_SA
 IR_NETS_bf_top := VDD VDD_SA
-IR_POWER_TABLE_bf_part ?= $(wildcard $(BUILD)/signoff/bf_part/power/instances.tsv)
-IR_POWER_TABLE_bf_top ?= $(wildcard $(BUILD)/signoff/bf_top/power/instances.tsv)
+IR_POWER_TABLE_bf_part ?= $(BUILD)/signoff/bf_part/power/instances.tsv
+IR_POWER_TABLE_bf_top ?= $(BUILD)/signoff/bf_top/power/instances.tsv
+
+$(BUILD)/signoff/%/power/instances.tsv:
+	@echo "ir-drop: FAIL, $@ is missing; run the power check of the $* sign-off, or set IR_POWER_TABLE_$* empty"
+	@exit 1
 
 define ir_rule
 $(CHECK_BUILD)/ir/$(1).result: THREADS = $(LAYOUT_THREADS)

@@ -2,10 +2,31 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/libs.tcl
-load_stage $::env(IR_STAGE)
+read_db $::env(BUILD_DIR)/$::env(IR_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(IR_SPEF)
+
+# Reset every layer to the kit's resistance from the technology LEF. The stage databases keep the timing
+# set-up's per-micron wire values in their layers, which the grid solver reads as sheet resistance (Metal1
+# ten times too high, the cuts ten times too low), so that set-up is not loaded here either.
+set tech [ord::get_db_tech]
+set layer NULL
+set channel [open $platform/lef/sg13g2_tech.lef]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer [$tech findLayer $name]
+  } elseif {[regexp {^\s*END\s} $line]} {
+    set layer NULL
+  } elseif {$layer ne "NULL" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)} $line -> unit ohms]} {
+    $layer setResistance $ohms
+  }
+}
+close $channel
+foreach name {Metal1 Via1 Metal5 TopVia1 TopMetal1} {
+  lappend kit_ohms "$name [[$tech findLayer $name] getResistance]"
+}
+puts "ir: kit resistances [join $kit_ohms {, }] ohm"
 
 set level $::env(LEVEL)
 set scale $::env(IR_SCALE)

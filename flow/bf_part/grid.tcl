@@ -11,16 +11,15 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Rails, Metal5 straps and full-height TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-# Centre each Metal5 strap on a rail of its own net, since both layers run east-west.
+# Centre each Metal5 strap between two rails. A strap laid over a rail of its own net takes the place of that
+# rail's stacks to the TopMetal1 straps, and the narrow via below it then feeds the whole rail from one point.
 set row_height 3.78
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -offset [expr {$row_height - $metal5_width / 2}] -spacing [expr {$row_height - $metal5_width}]
+  -offset [expr {1.5 * $row_height}] -spacing [expr {$row_height - $metal5_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $top1_offset \
   -spacing [expr {$top1_pitch / 2.0 - $top1_width}] -extend_to_boundary
-# Keep every stack from the rails narrow. Along a Metal5 strap over its rail, a stack as long as the overlap
-# walls off Metal2 to Metal4 for every vertical wire, and under a TopMetal1 strap one as wide as the strap
-# blocks half the vertical tracks.
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns $rail_via_columns
+# Keep every stack from the rails narrow. Under a TopMetal1 strap, a stack as wide as the strap blocks half
+# the vertical tracks of Metal2 to Metal4.
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 

@@ -23,3 +23,4 @@ part_routed,2026-12-23,f086c49,bf_part,11_eco,0.344,0.00,0.059,0,0,360563,"extra
 part_routed,2026-12-23,f086c49,bf_part,signoff,0.369,0.00,0.072,0,0,360563,"whole sign-off: 27 checks pass; mutants fail at 73.3 % (85 %) and 60 % control (70 %)"
 top_routed,2026-12-23,9f1529c,bf_top,11_eco,0.105,0.000,0.080,84,0,,"routed to GDS; 2 antenna nets; flat slow +0.105/+0.148, fast +2.011/+0.059"
 top_routed,2026-12-23,5077fd2,bf_top,ir_drop,,,,,,,"estimate: VDD 7.99 mV; VDD_SA 5.54 top + 274.16 partition mV, limit 24"
+part_ir_drop,2026-12-23,f188a50,bf_part,11_eco,0.221,0.00,0.067,7,0,366787,"Metal5 straps between rails: sign-off VDD_SA 0.90 mV at 10.71 mW (was 5.58 mV); ir-drop at 1.25 times VDD_SA 0.84 top + 2.06 partition, VDD 5.12 (top estimate), limit 21.6"

@@ -42,9 +42,16 @@ module bf_s1_pack
   assign line_start = (sample_t == '0);
   assign write = sample_valid && (sample_last || (position == 2'd3));
 
+  // Place the sample through constant slices. A variable part-select on the
+  // left comes out of synthesis as a select at a negative offset, which the
+  // simulator reads as zero.
   always_comb begin
     word = {16'd0, line_start ? 48'd0 : held};
-    word[16*position +: 16] = sample;
+    for (int j = 0; j < 4; j++) begin
+      if (position == 2'(j)) begin
+        word[16*j +: 16] = sample;
+      end
+    end
   end
 
   // Clear the word after each write and at each line start, so that a line

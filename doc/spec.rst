@@ -455,4 +455,8 @@ given under Timing rule for L x N in the Brachiumo-BF interface.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit ``485b497``. At that commit every bench run
+passes on the RTL of both levels, coverage is 99.5 % of lines and 98.1 % of
+branches at the top and above 90 % of both in the partition, and the
+review tables have no open RTL fix. From here on an RTL change needs a
+reason from a report, a review or a failing test, and coverage runs in CI.

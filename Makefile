@@ -50,3 +50,14 @@ test: cases-check delay-error function xcheck power-cycle
 	$(MAKE) route-top early-bf_top floorplan-check-bf_top eqcheck-top flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed"
+
+# Whole sign-off of both levels from a clean checkout, then the project's own scripts
+signoff:
+	$(MAKE) route-part gds-part views-part
+	$(SIGNOFF) run signoff/bf_part.toml
+	$(MAKE) route-top gds-top
+	$(SIGNOFF) run signoff/bf_top.toml
+	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
+	$(MAKE) xcheck power-cycle TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
+	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
+	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)

@@ -7,23 +7,26 @@ BENCH_DIR := $(BUILD)/bench
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog
 
-# lane whose macro gets the stuck bit in bist-fault
+# lane, and partition and slot, whose macros get the stuck bit in bist-fault
 BIST_FAULT_LANE ?= 3
+BIST_FAULT_PART ?= 2
+BIST_FAULT_SLOT ?= 3
+BIST_FAULT_PART_BIT = $(shell echo $$((8 + 4 * $(BIST_FAULT_PART) + $(BIST_FAULT_SLOT))))
 
 BENCH_RUN = $(SIM) $(SIM_GATE_OPTS) -f $(1) --top bf_tb --seed $(BENCH_SEED) +period_ns=6.45
 
 .PHONY: bench bist-fault
 
-# Write a file list: $(call bench_list,FILE,256x48 MODEL)
+# Write a file list: $(call bench_list,FILE,256x48 MODEL,256x64 MODEL)
 define bench_list
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' -DFUNCTIONAL $(2) $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	@printf '%s\n' -DFUNCTIONAL $(2) $(3) \
 		$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS)/sg13g2_udp.v \
 		"-v $(CELL_MODELS)/sg13g2_stdcell.v" $(RTL_SOURCES) $(BENCH_SOURCES) > $(1)
 endef
 
 bench:
-	$(call bench_list,$(BENCH_DIR)/files.f,$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+	$(call bench_list,$(BENCH_DIR)/files.f,$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v,$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 		echo "bench: $$run"; \
@@ -41,7 +44,7 @@ bench:
 
 # The bist run must report the stuck bit, and must fail when it is not told to expect it.
 bist-fault:
-	$(call bench_list,$(BENCH_DIR)/fault_files.f,tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+	$(call bench_list,$(BENCH_DIR)/fault_files.f,tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v,tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 	@echo "bist-fault: lane $(BIST_FAULT_LANE) with a stuck bit, BIST_FAIL bit $(BIST_FAULT_LANE) expected"
 	$(call BENCH_RUN,$(BENCH_DIR)/fault_files.f) +test=bist '+fault_scope=g_lane[$(BIST_FAULT_LANE)].' \
 		+fault_addr=77 +fault_bit=29 +bist_fail_bit=$(BIST_FAULT_LANE) > $(BENCH_DIR)/bist_fault.log 2>&1
@@ -52,4 +55,8 @@ bist-fault:
 		echo "bist-fault: the plain bist run passed on a faulty macro"; exit 1; \
 	fi
 	@grep -q 'BENCH FAIL bist: register 08 reads' $(BENCH_DIR)/bist_fault_plain.log
+	@echo "bist-fault: slot $(BIST_FAULT_SLOT) of partition $(BIST_FAULT_PART) with a stuck bit, BIST_FAIL bit $(BIST_FAULT_PART_BIT) expected"
+	$(call BENCH_RUN,$(BENCH_DIR)/fault_files.f) +test=bist '+fault64_scope=u_part$(BIST_FAULT_PART).g_slot[$(BIST_FAULT_SLOT)].' \
+		+fault64_addr=200 +fault64_bit=7 +fault64_value=1 +bist_fail_bit=$(BIST_FAULT_PART_BIT) > $(BENCH_DIR)/bist_fault_part.log 2>&1
+	@grep -q '^BENCH PASS$$' $(BENCH_DIR)/bist_fault_part.log
 	@echo "bist-fault: passed"

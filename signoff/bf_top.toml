@@ -52,6 +52,47 @@ scheme = "synchroniser"
 from = ["sa_pgood"]
 reason = "power good from the power IC, asynchronous to every clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_capture.toggle", "u_ring.request_toggle", "u_ring.answer_toggle"]
+reason = "toggle of a held word (ADC sample, ring request, ring answer), taken by a two-flop synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage", "u_ring.u_core_rst_ring.stage"]
+reason = "core reset, asserted at once and released by the core's reset synchronizer; the ring's copy tells it that the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_adc_reset.stage", "u_adc_capture.u_sender_reset.stage"]
+reason = "ADC reset, released by its own synchronizer; the core's copy makes the core ignore the sample toggle while the sender is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage", "u_ring.u_ring_rst_core.stage"]
+reason = "ring reset, released by its own synchronizer; the core's copy makes the core ignore the request toggle while the ring is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_capture.held_data", "u_adc_capture.held_first", "u_adc_capture.held_end"]
+to = ["u_adc_capture.word_data", "u_adc_capture.word_first", "u_adc_capture.word_end"]
+reason = "sample word held for a whole ADC period and loaded by the core after the synchronized sample toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request"]
+to = ["u_ring.req_addr", "u_ring.req_wdata", "u_ring.req_write"]
+reason = "ring request held until the next frame and loaded by the core after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.answer_hold"]
+to = ["u_ring.answer_data"]
+reason = "ring answer held until the next request and loaded by the ring after the synchronized answer toggle"
+
 # Scan port budgets, which the specification leaves to the tester
 [[timing.port]]
 name = ["scan_in*"]

@@ -24,3 +24,19 @@ part_routed,2026-12-23,f086c49,bf_part,signoff,0.369,0.00,0.072,0,0,360563,"whol
 top_routed,2026-12-23,9f1529c,bf_top,11_eco,0.105,0.000,0.080,84,0,,"routed to GDS; 2 antenna nets; flat slow +0.105/+0.148, fast +2.011/+0.059"
 top_routed,2026-12-23,5077fd2,bf_top,ir_drop,,,,,,,"estimate: VDD 7.99 mV; VDD_SA 5.54 top + 274.16 partition mV, limit 24"
 part_ir_drop,2026-12-23,f188a50,bf_part,11_eco,0.221,0.00,0.067,7,0,366787,"Metal5 straps between rails: sign-off VDD_SA 0.90 mV at 10.71 mW (was 5.58 mV); ir-drop at 1.25 times VDD_SA 0.84 top + 2.06 partition, VDD 5.12 (top estimate), limit 21.6"
+top_signoff,2026-12-23,276bdea,bf_top,11_eco,0.163,0.000,0.058,98,0,680821,"partition outputs loaded with 0.2 pF; ECO diodes: 11 antenna nets to 0 with 9 diodes"
+top_signoff,2026-12-23,276bdea,bf_top,signoff,-0.175,,0.073,,,,"slack and electrical: u_regs.read_addr[1] to u_ring.answer_hold[24] at sign-off extraction; 65 input ports without a buffer"
+top_signoff,2026-12-23,0fdeca0,bf_part,6_place,0.424,0.000,,,,349252,"150 input and 47 output port buffers"
+top_signoff,2026-12-23,0fdeca0,bf_part,7_cts,0.256,0.000,0.100,,,364744,
+top_signoff,2026-12-23,0fdeca0,bf_part,8_groute,0.227,0.000,0.100,7,,366785,
+top_signoff,2026-12-23,0fdeca0,bf_part,9_route,,,,0,0,366785,
+top_signoff,2026-12-23,0fdeca0,bf_part,11_eco,0.221,0.000,0.067,0,0,366785,"ECO found nothing to change; no antenna net"
+top_signoff,2026-12-23,0fdeca0,bf_part,signoff,0.293,0.000,0.081,0,0,366785,"whole sign-off: 26 pass; gatesim fails on the fault64 bist runs; mutants open at 76.7 %"
+top_signoff,2026-12-23,0fdeca0,bf_top,6_place,0.377,0.000,,,,638595,"436 input and 63 output port buffers"
+top_signoff,2026-12-23,0fdeca0,bf_top,7_cts,0.363,0.000,0.100,,,670866,
+top_signoff,2026-12-23,0fdeca0,bf_top,8_groute,0.305,0.000,0.100,76,,682267,
+top_signoff,2026-12-23,0fdeca0,bf_top,9_route,,,,0,0,682267,"7 antenna nets left by the router"
+top_signoff,2026-12-23,0fdeca0,bf_top,10_finish,0.355,0.000,0.064,,0,682267,
+top_signoff,2026-12-23,0fdeca0,bf_top,11_eco,0.402,0.000,0.080,,0,683957,"setup repaired to 0.4 ns: 10 resized, 223 hold buffers; 4 antenna nets to 0 with 5 diodes"
+top_signoff,2026-12-23,0fdeca0,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.002/+0.067"
+top_signoff,2026-12-23,0fdeca0,bf_top,signoff,0.220,0.000,0.103,,25,683957,"whole sign-off: 27 pass; drc TM2.bR 25 markers, levels (partition FAIL), record missing; mutants open at 80 %"

@@ -98,3 +98,54 @@ foreach {net_name kind edge count} [list $power_net POWER north $power_taps $gro
   puts "grid: $count $net_name taps on the $edge edge"
 }
 check_power_grid -net $part_net
+# Keep signal wires on TopMetal2 clear of the wide supply straps. The kit's rule TM2.bR asks 5 um beside a
+# line wider than 5 um over a parallel run of more than 50 um; the detailed router judged each of its own
+# segments alone and left long runs of joined segments 3 um from an 8 um strap. A blockage band of
+# wide_keepout along each side of every such strap holds signal wires at that band plus the layer's
+# 2 um spacing. Bands are made once: a database that has them already gets none.
+set wide_keepout_layer TopMetal2
+set wide_keepout_width 5.0
+set wide_keepout 3.0
+proc wide_strap_keepouts {layer_name min_width band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    return 0
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+      return -1
+    }
+  }
+  set min_dbu [expr {round($min_width * $dbu)}]
+  set band_dbu [expr {round($band * $dbu)}]
+  set made 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        if {[$box getDX] >= [$box getDY]} {
+          if {[$box getDY] < $min_dbu} continue
+          odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $band_dbu}] $x1 $y0
+          odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $band_dbu}]
+        } else {
+          if {[$box getDX] < $min_dbu} continue
+          odb::dbObstruction_create $block $layer [expr {$x0 - $band_dbu}] $y0 $x0 $y1
+          odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $band_dbu}] $y1
+        }
+        incr made 2
+      }
+    }
+  }
+  return $made
+}
+set made [wide_strap_keepouts $wide_keepout_layer $wide_keepout_width $wide_keepout]
+if {$made > 0} {
+  puts "grid: $made keep-out bands of $wide_keepout um on $wide_keepout_layer beside straps of $wide_keepout_width um and wider"
+} elseif {$made < 0} {
+  puts "grid: keep-out bands on $wide_keepout_layer already present"
+}

@@ -45,9 +45,9 @@ PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(BUILD)/bf_top/11_eco.v
 
 test: cases-check delay-error function xcheck power-cycle
-	$(MAKE) route-part gds-part views-part early-bf_part floorplan-check-bf_part eqcheck-part
+	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part eqcheck-part
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
-	$(MAKE) route-top early-bf_top floorplan-check-bf_top eqcheck-top flat-timing
+	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top flat-timing
 	@# A failing own check passes CI only while signoff/pending lists it by its key
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL) \
 	  || { grep -q '^scan-shift-top ' signoff/pending && echo "test: scan-shift of bf_top fails, a listed miss"; }

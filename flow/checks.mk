@@ -60,3 +60,9 @@ $(eval $(call ir_rule,bf_top,$(CHECK_BUILD)/ir/bf_part.result))
 
 ir-drop: $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result flow/ir_summary.tcl
 	tclsh flow/ir_summary.tcl $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result $(IR_LIMIT_MV)
+
+# Router DRC and final slack of each routed level, failing on a miss that signoff/pending does not list
+.PHONY: route-check-bf_part route-check-bf_top
+route-check-bf_part route-check-bf_top: route-check-%: $(BUILD)/%/11_eco.odb flow/route_check.py signoff/pending
+	@echo "route-check: $* from $(BUILD)/$*"
+	@python3 flow/route_check.py --level $* --build $(BUILD)/$*

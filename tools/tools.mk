@@ -55,5 +55,34 @@ eqcheck-part eqcheck-top: eqcheck-%: $(BUILD)/bf_%/eqcheck/job.yaml
 	@echo "eqcheck: bf_$* synthesized netlist against its RTL"
 	set -o pipefail; cd $$(realpath $(BUILD))/bf_$*/eqcheck && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 
+# Equivalence of a routed, scan-stitched level with its RTL. Scan shift is held off with scan_en at 0, and
+# scan_out, which the stitched chains drive and the RTL ties low, is taken off the reference and off a copy
+# of the netlist. The folder is written again on every run, so that a check never reads the copy of an
+# earlier netlist. Set ROUTED_bf_part or ROUTED_bf_top to check another netlist.
+ROUTED_bf_part ?= $(BUILD)/bf_part/11_eco.v
+ROUTED_bf_top ?= $(BUILD)/bf_top/11_eco.v
+DROP_SCAN_OUT := s{^(module\s+\w+\s*\()(.*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}se \
+	or die "no module header\n"; s{^(\s*)output(\s.*?\bscan_out\s*;)}{$$1wire$$2}m or die "no scan_out output\n";
+
+.PHONY: eqcheck-part-routed eqcheck-top-routed
+
+eqcheck-part-routed: $(ROUTED_bf_part)
+eqcheck-top-routed: $(ROUTED_bf_top)
+eqcheck-part-routed eqcheck-top-routed: eqcheck-%-routed: tools/eqcheck_bf_%_routed.yaml
+	@rm -rf $(BUILD)/bf_$*/eqcheck_routed
+	@mkdir -p $(BUILD)/bf_$*/eqcheck_routed/in
+	@echo "eqcheck: reference of bf_$* without scan_out"
+	set -o pipefail; $(SYNTH) ref --top bf_$* $(if $(filter top,$*),--blackbox bf_part) \
+		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --threads $(THREADS) --remove-port scan_out \
+		-o $(BUILD)/bf_$*/eqcheck_routed/in/ref.v --findings $(BUILD)/bf_$*/eqcheck_routed/in/ref.findings \
+		$(RTL_SOURCES) 2>&1 | tee $(BUILD)/bf_$*/eqcheck_routed/ref.log
+	@echo "eqcheck: copy of $(ROUTED_bf_$*) without scan_out"
+	perl -0777 -pe '$(DROP_SCAN_OUT)' $(ROUTED_bf_$*) > $(BUILD)/bf_$*/eqcheck_routed/in/routed.v
+	cp -r $(BUILD)/bf_$*/stages $(BUILD)/bf_$*/eqcheck_routed/in/stages
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck_bf_$*_routed.yaml \
+		> $(BUILD)/bf_$*/eqcheck_routed/job.yaml
+	@echo "eqcheck: bf_$* routed netlist against its RTL"
+	set -o pipefail; cd $$(realpath $(BUILD))/bf_$*/eqcheck_routed && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+
 # Netlist simulation with the kit's cell models: run without their specify blocks
 SIM_GATE_OPTS ?= -nospecify

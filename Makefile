@@ -45,9 +45,9 @@ PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(BUILD)/bf_top/11_eco.v
 
 test: cases-check delay-error function xcheck power-cycle
-	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part eqcheck-part
+	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part eqcheck-part eqcheck-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
-	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top flat-timing
+	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top eqcheck-top-routed flat-timing
 	@# A failing own check passes CI only while signoff/pending lists it by its key
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL) \
 	  || { grep -q '^scan-shift-top ' signoff/pending && echo "test: scan-shift of bf_top fails, a listed miss"; }
@@ -55,9 +55,9 @@ test: cases-check delay-error function xcheck power-cycle
 
 # Whole sign-off of both levels from a clean checkout, then the project's own scripts
 signoff:
-	$(MAKE) route-part gds-part views-part
+	$(MAKE) route-part gds-part views-part eqcheck-part-routed
 	$(SIGNOFF) run signoff/bf_part.toml
-	$(MAKE) route-top gds-top
+	$(MAKE) route-top gds-top eqcheck-top-routed
 	$(SIGNOFF) run signoff/bf_top.toml
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)

@@ -101,8 +101,8 @@ module bf_scan_shift_tb;
       compared[c] = 0;
       errors[c] = 0;
     end
-    $display("scan-shift: %s, %0d chains, longest %0d flops, shifting %0d bits at %0.0f ns", LEVEL, CHAINS,
-             longest, shifts, SHIFT_PERIOD);
+    $display("scan-shift: %s, %0d chains (%0d inverted), longest %0d flops, shifting %0d bits at %0.0f ns", LEVEL,
+             CHAINS, CHAIN_INVERTED.sum() with (int'(item)), longest, shifts, SHIFT_PERIOD);
 
     // Sample each output before the rising edge, then drive the next input bit.
     for (int t = 0; t < shifts; t++) begin
@@ -115,8 +115,8 @@ module bf_scan_shift_tb;
           if (scan_out[c] !== expected) begin
             errors[c]++;
             if (errors[c] <= 3)
-              $display("scan-shift: chain %0d, shift %0d: scan_out is %b, bit %0d sent was %b", c, t, scan_out[c],
-                       t - CHAIN_LENGTH[c], expected);
+              $display("scan-shift: chain %0d, shift %0d: scan_out is %b, expected %b for bit %0d", c, t, scan_out[c],
+                       expected, t - CHAIN_LENGTH[c]);
           end
         end
         scan_in[c] = pattern[c][t];

@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
-"""Scan chains of a netlist, traced from each scan_in bit to its scan_out bit."""
+"""Scan chain tracer"""
 
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
+# Cell classes of the IHP library
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
-BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlygate4sd\d)_?\d*")
+BUFFER = re.compile(r"sg13g2_buf_\d+")
+DELAY = re.compile(r"sg13g2_dlygate4sd\d_\d+")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
 CLAMP = re.compile(r"sg13g2_and2_\d+")
-# Gates that a chain may pass, with their input and output pins
-PASS_PINS = {"buffer": (("A",), "X", False), "inverter": (("A",), "Y", True), "clamp": (("A", "B"), "X", False)}
-# Repair after placement can leave a scan input deep in the buffer tree of
-# the flop output before it, so the search goes far beyond a few gates.
-PASS_DEPTH = 64
+TIE = re.compile(r"sg13g2_tie(hi|lo)")
+OUTPUT_PIN = re.compile(r"X|Y|Z|Q|Q_N|GCLK|L_HI|L_LO|A_DOUT\[\d+\]")
+
+# Input pin of the cells that a chain may pass
+PASS_PINS = {"buffer": "A", "delay": "A", "inverter": "A"}
 
 TOKEN = re.compile(
     r"""\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)
@@ -214,13 +216,12 @@ class Parser:
 
 
 class Level:
-    """One module flattened to bit nets, with the loads of each net."""
+    """One module flattened to bit nets, with the driver and loads of each net."""
 
     def __init__(self, module, blocks):
         self.module = module
         self.blocks = blocks
         self.parent = {}
-        self.loads = defaultdict(list)
         self.cells = {}
         self.connections = {}
 
@@ -247,21 +248,27 @@ class Level:
                         pins[blocks[cell].bit_name(pin, offset)] = bit
                 elif len(bits) == 1:
                     pins[pin] = bits[0]
-                elif bits:
+                else:
                     for offset, bit in enumerate(bits):
                         pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
             self.connections[name] = pins
 
+        # Sort every pin into the driver or the loads of its net
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
         for name, pins in self.connections.items():
             for pin, bit in pins.items():
-                self.loads[self.find(bit)].append((name, pin))
+                if self.is_output(self.cells[name], pin):
+                    self.drivers[self.find(bit)].append((name, pin))
+                else:
+                    self.loads[self.find(bit)].append((name, pin))
 
-        # An output bit can be joined to another net by an assign, so it is
-        # found by the root of its net.
-        self.outputs = defaultdict(list)
-        if "scan_out" in module.directions:
-            for bit in self.port_bits("scan_out"):
-                self.outputs[self.find(bit)].append(bit)
+        # Name each input port bit by the root of its net
+        self.inputs = {}
+        for port, direction in module.directions.items():
+            if direction == "input":
+                for bit in self.port_bits(port):
+                    self.inputs[self.find(bit)] = bit
 
     def bits(self, expression):
         bits = []
@@ -313,7 +320,12 @@ class Level:
             raise NetlistError(f"{self.module.name} has no port {port}")
         return [self.bit_name(port, offset) for offset in range(self.width(port))]
 
-    def kind(self, cell, name=""):
+    def is_output(self, cell, pin):
+        if cell in self.blocks:
+            return self.blocks[cell].module.directions.get(pin.split("[")[0]) == "output"
+        return OUTPUT_PIN.fullmatch(pin) is not None
+
+    def kind(self, cell):
         if SCAN_FLOP.match(cell):
             return "flop"
         if cell in self.blocks:
@@ -322,94 +334,172 @@ class Level:
             return "inverter"
         if BUFFER.fullmatch(cell):
             return "buffer"
-        if CLAMP.fullmatch(cell) and "_clamp." in name:
+        if DELAY.fullmatch(cell):
+            return "delay"
+        if CLAMP.fullmatch(cell):
             return "clamp"
+        if TIE.fullmatch(cell):
+            return "tie"
         return "other"
 
-    def targets(self, net):
-        """Scan inputs reached from a net through buffers, inverters and
-        clamps, each as (depth, kind, where, inverted)."""
-        found = []
-        frontier = [(self.find(net), False)]
+    def source(self, bit):
+        """Walk back from a scan input to the scan output that drives it.
+        Returns the source and a count of the cells passed, by kind."""
+        net = self.find(bit)
+        passed = Counter()
         seen = set()
-        for depth in range(PASS_DEPTH + 1):
-            following = []
-            for current, inverted in frontier:
-                if current in seen:
-                    continue
-                seen.add(current)
-                for port in self.outputs.get(current, []):
-                    found.append((depth, "port", port, inverted))
-                for instance, pin in self.loads[current]:
-                    kind = self.kind(self.cells[instance], instance)
-                    if kind == "flop" and pin == "SCD":
-                        found.append((depth, "flop", instance, inverted))
-                    elif kind == "block" and re.fullmatch(r"scan_in(\[\d+\])?", pin):
-                        found.append((depth, "block", (instance, pin), inverted))
-                    elif kind in PASS_PINS and pin in PASS_PINS[kind][0]:
-                        output = self.connections[instance].get(PASS_PINS[kind][1])
-                        if output is not None:
-                            following.append((self.find(output), inverted ^ PASS_PINS[kind][2]))
-            frontier = following
-        return found
+        while True:
+            if net in seen:
+                raise NetlistError(f"fed by net {net}, which lies on a loop of buffers")
+            seen.add(net)
+            if net.startswith("const:"):
+                raise NetlistError(f"tied to {net[6:]}")
+            if net in self.inputs:
+                return ("port", self.inputs[net]), passed
+            drivers = self.drivers.get(net, [])
+            if not drivers:
+                raise NetlistError(f"fed by net {net}, which has no driver")
+            if len(drivers) > 1:
+                names = ", ".join(f"{instance}/{pin}" for instance, pin in drivers)
+                raise NetlistError(f"fed by net {net}, which has {len(drivers)} drivers ({names})")
+            instance, pin = drivers[0]
+            cell = self.cells[instance]
+            kind = self.kind(cell)
+            if kind == "flop":
+                passed["inverter"] += pin == "Q_N"
+                return ("flop", instance), passed
+            if kind == "block":
+                return ("block", instance, pin), passed
+            if kind == "clamp":
+                found, before = self.clamp_source(instance)
+                passed["clamp"] += 1
+                return found, passed + before
+            if kind == "tie":
+                raise NetlistError(f"tied by {instance} ({cell})")
+            if kind not in PASS_PINS:
+                raise NetlistError(f"driven through {instance} ({cell}), which a chain may not pass")
+            if PASS_PINS[kind] not in self.connections[instance]:
+                raise NetlistError(f"fed through {instance} ({cell}), whose input is not connected")
+            passed[kind] += 1
+            net = self.find(self.connections[instance][PASS_PINS[kind]])
+
+    def clamp_source(self, instance):
+        """Repair may rename a clamp or swap its inputs, so a clamp is any AND
+        gate with a partition scan output on exactly one of its inputs."""
+        found = []
+        for pin in ("A", "B"):
+            if pin not in self.connections[instance]:
+                continue
+            try:
+                source, passed = self.source(self.connections[instance][pin])
+            except NetlistError:
+                continue
+            if source[0] == "block":
+                found.append((source, passed))
+        if len(found) != 1:
+            raise NetlistError(f"driven through {instance} ({self.cells[instance]}), which takes {len(found)} "
+                               "partition scan outputs where a clamp takes 1")
+        return found[0]
+
+    def sinks(self):
+        """Every scan input of the level: flop SCD pins, block scan_in pins
+        and the level's own scan_out bits, each with its net or None."""
+        for name, cell in self.cells.items():
+            kind = self.kind(cell)
+            if kind == "flop":
+                yield ("flop", name), self.connections[name].get("SCD")
+            elif kind == "block":
+                for bit in self.blocks[cell].port_bits("scan_in"):
+                    yield ("block", name, bit), self.connections[name].get(bit)
+        for bit in self.port_bits("scan_out"):
+            yield ("port", bit), bit
+
+    def link(self):
+        """Map every scan output to the scan inputs that it drives."""
+        self.links = defaultdict(list)
+        errors = []
+        for sink, bit in self.sinks():
+            if bit is None:
+                errors.append(f"{describe_input(sink)} is not connected")
+                continue
+            try:
+                source, passed = self.source(bit)
+            except NetlistError as error:
+                errors.append(f"{describe_input(sink)} is {error}")
+                continue
+            if source[0] == "port" and not source[1].startswith("scan_in"):
+                errors.append(f"{describe_input(sink)} is driven from the input {source[1]}, not from a scan_in bit")
+                continue
+            if source[0] == "block" and not source[2].startswith("scan_out"):
+                errors.append(f"{describe_input(sink)} is driven from {source[1]} pin {source[2]}, "
+                              "not from a scan_out pin")
+                continue
+            self.links[source].append((sink, passed))
+
+        for source, sinks in self.links.items():
+            if len(sinks) > 1:
+                names = ", ".join(describe_input(sink) for sink, _ in sinks)
+                errors.append(f"{describe(source)} forks to {len(sinks)} scan inputs: {names}")
+        if errors:
+            shown = errors[:10] + ([f"and {len(errors) - 10} more"] if len(errors) > 10 else [])
+            raise NetlistError(f"{self.module.name} has {len(errors)} broken scan links:\n  " + "\n  ".join(shown))
 
     def trace(self, start):
-        """Follow one chain from an input bit to an output bit."""
+        """Follow one chain from a scan_in bit to a scan_out bit."""
         flops = []
         blocks = []
-        inverted = False
-        visited = set()
-        net = start
+        passed = Counter()
+        source = ("port", start)
         while True:
-            found = self.targets(net)
-            if not found:
-                raise NetlistError(f"chain from {start} stops after {flops[-1] if flops else start}: "
-                                   "no scan input or scan_out follows")
-            nearest = min(item[0] for item in found)
-            candidates = [item for item in found if item[0] == nearest]
-            if len(candidates) > 1:
-                names = ", ".join(str(item[2]) for item in candidates)
-                raise NetlistError(f"chain from {start} forks after {flops[-1] if flops else start}: {names}")
-            _, kind, where, flip = candidates[0]
-            inverted ^= flip
-            if kind == "port":
-                return {"start": start, "end": where, "flops": flops, "blocks": blocks, "inverted": inverted}
-            if kind == "flop":
-                if where in visited:
-                    raise NetlistError(f"chain from {start} loops at {where}")
-                visited.add(where)
-                flops.append(where)
-                pins = self.connections[where]
-                if "Q" in pins:
-                    net = pins["Q"]
-                elif "Q_N" in pins:
-                    net = pins["Q_N"]
-                    inverted = not inverted
-                else:
-                    raise NetlistError(f"scan flop {where} has no output connected")
+            links = self.links.get(source)
+            if not links:
+                raise NetlistError(f"chain from {start} stops after {describe(source)}: "
+                                   "no scan input follows through buffers and inverters")
+            (sink, cells), = links
+            passed += cells
+            if sink[0] == "port":
+                return {"start": start, "end": sink[1], "flops": flops, "blocks": blocks, "passed": passed,
+                        "inverted": passed["inverter"] % 2 == 1}
+            if sink[0] == "flop":
+                if sink[1] in self.on_chain:
+                    raise NetlistError(f"chain from {start} loops at {sink[1]}")
+                self.on_chain.add(sink[1])
+                flops.append(sink[1])
+                source = sink
                 continue
-            instance, pin = where
-            block = self.blocks[self.cells[instance]]
-            chain = block.chains.get(pin)
-            if chain is None:
-                raise NetlistError(f"{instance} has no chain from its pin {pin}")
+            _, instance, pin = sink
+            chain = self.blocks[self.cells[instance]].chains[pin]
             blocks.append((instance, pin, len(chain["flops"])))
-            inverted ^= chain["inverted"]
+            passed += chain["passed"]
             flops.extend(f"{instance}/{flop}" for flop in chain["flops"])
-            out_pin = chain["end"]
-            net = self.connections[instance].get(out_pin)
-            if net is None:
-                raise NetlistError(f"{instance} pin {out_pin} is not connected")
+            source = ("block", instance, chain["end"])
 
     def chains_from_ports(self):
-        chains = {}
-        for bit in self.port_bits("scan_in"):
-            chains[bit] = self.trace(bit)
-        self.chains = chains
-        return chains
+        self.link()
+        self.on_chain = set()
+        self.chains = {bit: self.trace(bit) for bit in self.port_bits("scan_in")}
+        return self.chains
 
     def scan_flops(self):
         return sorted(name for name, cell in self.cells.items() if self.kind(cell) == "flop")
+
+
+def describe_input(point):
+    kind = point[0]
+    if kind == "flop":
+        return f"SCD of {point[1]}"
+    if kind == "block":
+        return f"{point[1]} pin {point[2]}"
+    return f"output {point[1]}"
+
+
+def describe(point):
+    kind = point[0]
+    if kind == "flop":
+        return point[1]
+    if kind == "block":
+        return f"{point[1]} pin {point[2]}"
+    return f"port {point[1]}"
 
 
 def read_modules(paths):
@@ -435,6 +525,7 @@ def main():
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
+    # Trace the blocks, then the level that holds them
     try:
         modules = read_modules(options.netlists)
         blocks = {}
@@ -443,8 +534,12 @@ def main():
                 raise NetlistError(f"block {name} is in none of the netlists")
             level = Level(modules[name], {})
             level.chains_from_ports()
+            off_chain = [flop for flop in level.scan_flops() if flop not in level.on_chain]
+            if off_chain:
+                raise NetlistError(f"{name} has {len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
             blocks[name] = level
-            print(f"scan-chains: {name}: {len(level.chains)} chains traced")
+            print(f"scan-chains: {name}: {len(level.chains)} chains traced through "
+                  f"{len(level.on_chain)} of {len(level.scan_flops())} scan flops")
         if options.top not in modules:
             raise NetlistError(f"module {options.top} is in none of the netlists")
         top = Level(modules[options.top], blocks)
@@ -453,14 +548,18 @@ def main():
         print(f"scan-chains: FAIL, {error}")
         return 1
 
-    lines = [f"{'chain':<6} {'scan_in':<14} {'scan_out':<14} {'flops':>6}  {'inverted':<9} through"]
+    # Check each chain and tabulate it
+    lines = [f"{'chain':<6} {'scan_in':<12} {'scan_out':<12} {'flops':>5} {'buffers':>7} {'delays':>6} "
+             f"{'inverters':>9}  {'polarity':<8} through"]
     errors = 0
     ordered = [top.bit_name("scan_in", top.width("scan_in") - 1 - i) for i in range(top.width("scan_in"))]
     for index, bit in enumerate(ordered):
         chain = chains[bit]
         through = ", ".join(f"{inst} {pin} ({count})" for inst, pin, count in chain["blocks"]) or "-"
-        inverted = "yes" if chain["inverted"] else "no"
-        lines.append(f"{index:<6} {bit:<14} {chain['end']:<14} {len(chain['flops']):>6}  {inverted:<9} {through}")
+        passed = chain["passed"]
+        polarity = "inverted" if chain["inverted"] else "true"
+        lines.append(f"{index:<6} {bit:<12} {chain['end']:<12} {len(chain['flops']):>5} {passed['buffer']:>7} "
+                     f"{passed['delay']:>6} {passed['inverter']:>9}  {polarity:<8} {through}")
         expected_end = bit.replace("scan_in", "scan_out")
         if chain["end"] != expected_end:
             print(f"scan-chains: chain {index} starts at {bit} and ends at {chain['end']}, not at {expected_end}")
@@ -473,11 +572,15 @@ def main():
     every_flop = len(top.scan_flops()) + sum(
         len(blocks[top.cells[inst]].scan_flops()) for inst in top.cells if top.cells[inst] in blocks)
     lines.append(f"{on_chains} of {every_flop} scan flops on chains, longest chain "
-                 f"{max(len(chain['flops']) for chain in chains.values())}")
+                 f"{max(len(chain['flops']) for chain in chains.values())}, "
+                 f"{sum(chain['inverted'] for chain in chains.values())} inverted")
     print("\n".join(f"scan-chains: {line}" for line in lines))
     if on_chains != every_flop:
-        print(f"scan-chains: {every_flop - on_chains} scan flops are on no chain")
+        off_chain = [flop for flop in top.scan_flops() if flop not in top.on_chain]
+        print(f"scan-chains: {every_flop - on_chains} scan flops are on no chain, such as {off_chain[0]}")
+        errors += 1
 
+    # Write the report and the bench's chain table
     if options.report:
         with open(options.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -491,7 +594,7 @@ def main():
             handle.write(f"localparam bit CHAIN_INVERTED [CHAINS] = '{{{inverted}}};\n")
 
     if errors:
-        print(f"scan-chains: FAIL, {errors} chains wrong")
+        print(f"scan-chains: FAIL, {errors} faults in the chains of {options.top}")
         return 1
     print(f"scan-chains: {len(ordered)} chains traced")
     return 0

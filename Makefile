@@ -48,9 +48,7 @@ test: cases-check delay-error function xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part eqcheck-part eqcheck-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top eqcheck-top-routed flat-timing
-	@# A failing own check passes CI only while signoff/pending lists it by its key
-	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL) \
-	  || { grep -q '^scan-shift-top ' signoff/pending && echo "test: scan-shift of bf_top fails, a listed miss"; }
+	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed or is a listed miss"
 
 # Whole sign-off of both levels from a clean checkout, then the project's own scripts

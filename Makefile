@@ -11,6 +11,7 @@ all: test
 -include model/model.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 -include tests/tests.mk
 -include tools/bench.mk
 

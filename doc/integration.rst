@@ -158,29 +158,74 @@ clamps, so VDD_SA must be on. Raise ``scan_en`` to shift and drive
 ``clk``, ``adc_clk`` and ``ring_clk`` together at 25 MHz. Timing in this
 state is checked in the ``shift`` mode, with its own port delays.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make handoff``, which is to be added to the Makefile, will build every view
-below from a clean checkout.
+``make handoff`` collects the hand-off set of the routed block in
+``build/handoff``. It copies the layouts, netlists, parasitics and
+partition views that the flow has built, writes the top's abstract, timing
+models and constraints from the routed top, and lists every file in
+``manifest.tsv`` with its size, SHA-256 sum and content. The call fails,
+and writes no manifest, when a file of the set is missing or empty or when
+the folder holds a file outside the set. On routed layouts it takes about
+a minute.
 
-=========== ========================================================= ============
-View        Content                                                   Copies
-=========== ========================================================= ============
-GDS         ``bf_top`` with the four partitions merged                1
-LEF         outline, pins, supply taps and obstructions to TopMetal2  1
-Liberty     timing model of ``bf_top``                                per corner
-                                                                      and mode
-Netlist     routed Verilog of ``bf_top`` and ``bf_part``              1
-SPEF        parasitics of ``bf_top`` and ``bf_part``                  per corner
-SDC         constraints of ``bf_top``                                 per mode
-UPF         supplies, the VDD_SA domain and its isolation             1
-=========== ========================================================= ============
+============================ =================================================== ======
+File                         Content                                             Copies
+============================ =================================================== ======
+``bf_top.gds``               layout of ``bf_top`` with the four partitions       1
+                             merged
+``bf_top.lef``               outline, signal pins, supply taps and obstructions  1
+                             over the whole outline up to TopMetal2
+``bf_top.v``                 routed netlist, with ``bf_part`` as a block         1
+``bf_top.spef``              parasitics of the routed top                        1
+``bf_top_MODE_CORNER.lib``   timing model of ``bf_top``                          9
+``bf_top_MODE.sdc``          constraints of ``bf_top``                           3
+``bf_part.gds``              layout of the partition                             1
+``bf_part.lef``              abstract of the partition, up to TopMetal1          1
+``bf_part.v``                routed netlist of the partition                     1
+``bf_part.spef``             parasitics of the routed partition                  1
+``bf_part_CORNER.lib``       timing model of the partition, ``func`` mode        3
+``bf_part_MODE.sdc``         constraints of the partition (``func``, ``shift``)  2
+``bf.upf``                   supplies, the VDD_SA domain and its isolation       1
+``integration.rst``          these notes, with the power sequence                1
+============================ =================================================== ======
 
-The corners are slow (1.08 V, 125 C) and fast. The PDK's fast views of the
-standard cells are at 1.32 V, -40 C and those of the SRAMs at 1.32 V, -55
-C, and the fast corner pairs these two. The modes are ``func``,
-``sa_off`` and ``shift``, so there are six Liberty views.
+MODE is ``func``, ``sa_off`` or ``shift``, and CORNER is one of these:
+
+========== =========================== ===========================
+Corner     Standard cells              SRAMs
+========== =========================== ===========================
+``slow``   1.08 V, 125 C               1.08 V, 125 C
+``typ``    1.20 V, 25 C                1.20 V, 25 C
+``fast``   1.32 V, -40 C               1.32 V, -55 C
+========== =========================== ===========================
+
+The PDK has no fast SRAM view at -40 C, so the fast corner pairs the two
+temperatures.
+
+You integrate ``bf_top`` as a hard macro from its GDS, LEF and timing
+models. The partition's files are needed only to time or check the whole
+block flat. To do so, read ``bf_part.v`` with ``bf_top.v``, and read
+``bf_part.spef`` once for each of ``u_part0`` to ``u_part3`` under that
+instance path.
+
+Each timing model is written in a session with its corner alone, because
+with several corners loaded every model takes the slow corner's clock to
+output. The constraints used for the models have no ``set_driving_cell``,
+which the model would otherwise count into every arc, so you time the
+ports with your own drivers. The bounds between the three clocks are left
+out of the models. They constrain only paths inside the block.
+
+The SDC files are written from the routed layout with all values
+resolved. Port delays count from the clock pin of one register of the
+layout, the one nearest the mean clock arrival of its clock, so the files
+need no script of the project. They keep the ``sg13g2_buf_4`` driver and
+the 10 fF load of the port timing above.
+
+The SPEF files come from the extraction of the layout flow, which has one
+set of RC rules, so each level has one file. The sign-off timing extracts
+every corner itself.
 
 Sign-off status
 ---------------

@@ -1,0 +1,76 @@
+# Hand-off set of the routed block
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES_bf_top := func sa_off shift
+HANDOFF_MODES_bf_part := func shift
+
+HANDOFF_FILES := bf_top.gds bf_top.lef bf_top.v bf_top.spef \
+	$(foreach mode,$(HANDOFF_MODES_bf_top),bf_top_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),bf_top_$(mode)_$(corner).lib)) \
+	bf_part.gds bf_part.lef bf_part.v bf_part.spef $(foreach corner,$(VIEW_CORNERS),bf_part_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES_bf_part),bf_part_$(mode).sdc) \
+	bf.upf integration.rst
+
+.PHONY: handoff
+
+# The manifest is written on every call, and the call fails while any file is missing or empty
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff_manifest.tcl
+	tclsh flow/handoff_manifest.tcl $(HANDOFF) $(HANDOFF_FILES)
+
+# A view session must leave a file with content
+HANDOFF_WRITTEN = @test -s $@ || { echo "handoff: FAIL, $@ is missing or empty"; rm -f $@; exit 1; }
+
+# Copy the finished layouts, netlists, parasitics and partition views
+define copy_rule
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call copy_rule,bf_top.gds,$(BUILD)/bf_top/final.gds))
+$(eval $(call copy_rule,bf_top.v,$(BUILD)/bf_top/11_eco.v))
+$(eval $(call copy_rule,bf_top.spef,$(BUILD)/bf_top/11_eco.spef))
+$(eval $(call copy_rule,bf_part.gds,$(BUILD)/bf_part/final.gds))
+$(eval $(call copy_rule,bf_part.lef,$(BLOCK_VIEWS)/bf_part.lef))
+$(eval $(call copy_rule,bf_part.v,$(BUILD)/bf_part/11_eco.v))
+$(eval $(call copy_rule,bf_part.spef,$(BUILD)/bf_part/11_eco.spef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call copy_rule,bf_part_$(corner).lib,$(BLOCK_VIEWS)/bf_part_$(corner).lib)))
+$(eval $(call copy_rule,bf.upf,constraints/bf.upf))
+$(eval $(call copy_rule,integration.rst,doc/integration.rst))
+
+# The top's abstract, timing models and constraints read the partition's views from the hand-off folder,
+# because abstract.tcl writes its LEF into the folder of the block views that it reads.
+HANDOFF_BLOCK := $(HANDOFF)/bf_part.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bf_part_$(corner).lib)
+
+# Top abstract
+$(HANDOFF)/bf_top.lef: $(BUILD)/bf_top/11_eco.odb flow/abstract.tcl $(HANDOFF_BLOCK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@echo "handoff: abstract of bf_top"
+	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top BLOCK_VIEWS=$(HANDOFF) \
+	  $(PNR) flow/abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/bf_top_abstract.log
+	$(HANDOFF_WRITTEN)
+
+# Top timing models, one mode and corner a session
+define model_rule
+$(HANDOFF)/bf_top_$(1)_$(2).lib: $(BUILD)/bf_top/11_eco.odb $(BUILD)/bf_top/11_eco.spef flow/handoff_views.tcl \
+    constraints/bf_top.tcl constraints/bf_top_$(1).sdc $(HANDOFF_BLOCK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@echo "handoff: timing model of bf_top, $(1) mode, $(2) corner"
+	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top SDC=constraints/bf_top_$(1).sdc MODE=$(1) CORNERS=$(2) \
+	  BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) \
+	  $$(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/bf_top_$(1)_$(2).log
+	$$(HANDOFF_WRITTEN)
+endef
+$(foreach mode,$(HANDOFF_MODES_bf_top),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+
+# Constraints of each level and mode as plain SDC
+define sdc_rule
+$(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/11_eco.spef flow/handoff_sdc.tcl \
+    constraints/$(1).tcl constraints/$(1)_$(2).sdc $(if $(filter bf_top,$(1)),$(HANDOFF_BLOCK))
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@echo "handoff: constraints of $(1), $(2) mode"
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1)_$(2).sdc MODE=$(2) \
+	  BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) \
+	  $$(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_$(2)_sdc.log
+	$$(HANDOFF_WRITTEN)
+endef
+$(foreach level,bf_top bf_part,$(foreach mode,$(HANDOFF_MODES_$(level)),$(eval $(call sdc_rule,$(level),$(mode)))))

@@ -53,11 +53,13 @@ test: cases-check delay-error function xcheck power-cycle
 	@echo "test: every step passed or is a listed miss"
 
 # Whole sign-off of both levels from a clean checkout, then the project's own scripts
+# Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from the two whole runs
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) route-part gds-part views-part eqcheck-part-routed
-	$(SIGNOFF) run signoff/bf_part.toml
+	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
 	$(MAKE) route-top gds-top eqcheck-top-routed
-	$(SIGNOFF) run signoff/bf_top.toml
+	$(SIGNOFF) run signoff/bf_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)

@@ -140,7 +140,9 @@ yet is marked so.
        schedule. Points in flight are delivered, an open image line is
        closed with a zero TLAST beat, and ``STATUS.ABORT`` is set
        (interface, Overrun and aborts).
-     - bench run resets (partition reset during a schedule)
+     - bench run resets, case aborts (a schedule cut by each of the
+       partition reset, the clamps, power good and ``S2_EN``, then exact
+       images and a throughput window)
    * - C2
      - ``adc_valid`` falls after 600 of 1,024 words. No TLAST is sent in
        stage-one mode, and in stage-two mode the slot keeps its written

@@ -170,16 +170,17 @@ def stage_one_line(words, offsets, apodization, shift, length):
 
 
 class Beat:
-    __slots__ = ("data", "last", "droppable", "unspecified")
+    __slots__ = ("data", "last", "droppable", "unspecified", "cut")
 
     def __init__(self, data, last, droppable=False, unspecified=False):
         self.data = int(data) & 0xFFFF
         self.last = bool(last)
         self.droppable = droppable
         self.unspecified = unspecified
+        self.cut = False
 
     def word(self):
-        return self.data | self.last << 16 | self.droppable << 18 | self.unspecified << 19
+        return self.data | self.last << 16 | self.cut << 17 | self.droppable << 18 | self.unspecified << 19
 
 
 class Line:
@@ -216,6 +217,7 @@ class Schedule:
         self.slots = {g: (model.slots[g].samples, model.slots[g].length) for g in active}
         self.leaving = None
         self.aborted = None
+        self.cut = False
         self.count = self.lines * self.points
         self.required = self.count
         self.rendered = None
@@ -229,6 +231,11 @@ class Schedule:
         self.aborted = delivered
         self.count = delivered + (1 if delivered % self.points else 0)
         self.required = self.count
+
+    def cut_short(self):
+        # Only the testbench sees where the abort falls, so every beat stays exact and is marked.
+        self.cut = True
+        self.rendered = None
 
     def offset_index(self, slot, line):
         k = (self.emission - slot) % self.slot_count
@@ -280,6 +287,8 @@ class Schedule:
             beats = [Beat(0, beat.last, unspecified=True) for beat in beats[:self.aborted]]
             if self.aborted % self.points:
                 beats.append(Beat(0, True))
+        for beat in beats:
+            beat.cut = self.cut
         self.rendered = beats
         return beats
 
@@ -473,6 +482,14 @@ class Model:
         if self.schedule is None:
             raise ValueError("no schedule runs")
         self.schedule.abort(delivered)
+        self.status |= ABORT
+        self.schedule = None
+
+    def cut_schedule(self):
+        """Abort the running schedule at a point that only the testbench sees."""
+        if self.schedule is None:
+            raise ValueError("no schedule runs")
+        self.schedule.cut_short()
         self.status |= ABORT
         self.schedule = None
 

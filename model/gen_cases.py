@@ -35,6 +35,7 @@ PLAY = 5
 TREADY = 6
 WINDOW = 7
 END = 8
+JUDGE = 9
 
 # TREADY modes
 HIGH = 0
@@ -173,6 +174,28 @@ class Case:
     def window(self, beats):
         self.wait_output()
         self.command(WINDOW, beats)
+
+    def abort(self, schedule, how, value, settle=400):
+        """Cut the running schedule by a CTRL write or by sa_pgood, then judge its beats."""
+        if self.model.schedule is not schedule or self.items[-1] is not schedule:
+            raise ValueError(f"{self.name}: the schedule to cut is not the latest")
+        self.flush()
+        first = sum(len(item.beats()) for item in self.items[:-1])
+
+        # issue the abort at once, without waiting for the schedule's beats
+        if how == "pgood":
+            self.command(SET_PGOOD, value)
+            self.model.set_pgood(value)
+        else:
+            self.command(WRITE, value, bf.CTRL, write=True)
+            self.model.write(bf.CTRL, value)
+            self.frames += 1
+        self.model.cut_schedule()
+        self.wait(settle)
+        self.command(JUDGE, first)
+        self.waited = self.required
+        self.last_schedule = None
+        self.settle = True
 
     def end(self):
         self.wait_output()
@@ -611,6 +634,67 @@ def power():
     return case
 
 
+def aborts():
+    case = Case("aborts", 700, "Stage-two imaging at L = 4 with N = 512 from 128-sample lines, focus 64, pitch 8 "
+                "samples, Hann weights. Four schedules are cut in mid-line: by CTRL.PART_RST, by closing the "
+                "clamps, by sa_pgood falling and by clearing CTRL.S2_EN. After each cut STATUS.ABORT is read and "
+                "cleared and the partitions or the mode come back, and the images that follow are exact. A "
+                "throughput window covers the last schedule, so credits lost in an abort show.")
+    length, lines, points = 128, 4, 512
+    imaging(case, length, lines, points, 64, bf.geometry_table(8, 64, 1.5, bf.window("hann")), 12)
+    gap = case.gap_for(length, lines, points)
+
+    def images(count):
+        return [case.emission(length, gap) for _ in range(count)]
+
+    # A short gap ends the play long before the schedule, so the abort falls in its second half.
+    def cut(how, value):
+        schedule = case.emission(length, 2)
+        case.abort(schedule, how, value)
+        case.read(bf.STATUS)
+        case.write(bf.STATUS, bf.ABORT)
+        return schedule
+
+    # Partition reset, which clears the slots
+    first = images(4)
+    cuts = [cut("write", bf.S2_EN | bf.PART_RST)]
+    case.read(bf.EMISSION)
+    case.write(bf.CTRL, bf.S2_EN)
+    after_reset = images(3)
+
+    # Clamps, which keep the slots
+    cuts.append(cut("write", bf.S2_EN | bf.CLAMP))
+    case.write(bf.CTRL, bf.S2_EN)
+    after_clamp = images(2)
+
+    # Power good, which resets the partitions and closes the clamps
+    cuts.append(cut("pgood", 0))
+    case.pgood(1)
+    case.wait(100)
+    case.read(bf.STATUS)
+    after_power = images(2)
+
+    # Stage-two mode, with a stage-one line before it is set again
+    cuts.append(cut("write", 0))
+    case.emission(length, 16)
+    case.write(bf.CTRL, bf.S2_EN)
+    images(2)
+    case.window(lines * points)
+    images(1)
+    case.read(bf.EMISSION)
+    case.end()
+
+    first_image_zero(case, first[0])
+    first_image_zero(case, after_reset[0])
+    first_image_zero(case, after_power[0])
+    for schedule in cuts:
+        case.expect(lambda schedule=schedule: any(beat.data for beat in schedule.beats()[:points]),
+                    "a cut schedule has no data before its cut")
+    case.expect(lambda: cuts[1].emission % 16 in after_clamp[0].slots, "closing the clamps lost a slot")
+    case.expect(lambda: len(after_clamp[0].slots) == 4, "images after the clamps miss slots")
+    return case
+
+
 CASES = {
     "s1_lines": s1_lines,
     "s2_l1": s2_l1,
@@ -621,6 +705,7 @@ CASES = {
     "r4_lengths": r4_lengths,
     "power": power,
     "traffic": traffic,
+    "aborts": aborts,
 }
 
 COVERAGE = {

@@ -61,7 +61,7 @@ signoff:
 	$(MAKE) route-top gds-top eqcheck-top-routed
 	$(SIGNOFF) run signoff/bf_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
-	$(MAKE) xcheck power-cycle TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
+	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) handoff

@@ -49,7 +49,7 @@ define run_bench
 	  else echo "$(1): FAIL ($(6), seed $(SEED)), see $(2)/sim.log"; exit 1; fi
 endef
 
-.PHONY: xcheck power-cycle scan-shift
+.PHONY: xcheck power-cycle scan-shift bist-four-state
 
 # Four-state reset check
 XCHECK_DIR := $(TEST_BUILD)/xcheck-$(DESIGN_LABEL)
@@ -69,6 +69,18 @@ power-cycle:
 	$(call need_files,power-cycle,$(DESIGN_FILES) $(KIT_MODELS) $(POWER_BENCH) $(POWER_CASE))
 	$(call file_list,$(POWER_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) $(POWER_BENCH))
 	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power,"BENCH.PASS" "power-cycle:.bench.PASS",$(DESIGN_LABEL))
+
+# Memory BIST from an unknown start: every register begins at X, so an asynchronous reset that is held from
+# time zero still clears registers whose gated clock never runs, as the level-sensitive clear does in silicon
+BIST_DIR := $(TEST_BUILD)/bist-four-state-$(DESIGN_LABEL)
+BIST_BENCH := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
+BIST_CASE := $(addprefix tests/cases/traffic/,meta.hex cmd.hex adc.hex out.hex)
+BIST_OPTIONS ?=
+
+bist-four-state:
+	$(call need_files,bist-four-state,$(DESIGN_FILES) $(KIT_MODELS) $(BIST_BENCH) $(BIST_CASE))
+	$(call file_list,$(BIST_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) $(BIST_BENCH))
+	$(call run_bench,bist-four-state,$(BIST_DIR),bf_tb,$(DESIGN_OPTIONS) +test=bist +period_ns=6.45 $(BIST_OPTIONS),"BENCH.PASS",$(DESIGN_LABEL))
 
 # Scan shift through the chains of a stitched netlist, bf_part alone or bf_top with the partition's netlist
 SCAN_LEVEL ?= bf_part

@@ -50,6 +50,7 @@ test: cases-check delay-error function xcheck power-cycle
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top eqcheck-top-routed flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
+	$(MAKE) bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed or is a listed miss"
 
 # Whole sign-off of both levels from a clean checkout, then the project's own scripts

@@ -40,3 +40,7 @@ top_signoff,2026-12-23,0fdeca0,bf_top,10_finish,0.355,0.000,0.064,,0,682267,
 top_signoff,2026-12-23,0fdeca0,bf_top,11_eco,0.402,0.000,0.080,,0,683957,"setup repaired to 0.4 ns: 10 resized, 223 hold buffers; 4 antenna nets to 0 with 5 diodes"
 top_signoff,2026-12-23,0fdeca0,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.002/+0.067"
 top_signoff,2026-12-23,0fdeca0,bf_top,signoff,0.220,0.000,0.103,,25,683957,"whole sign-off: 27 pass; drc TM2.bR 25 markers, levels (partition FAIL), record missing; mutants open at 80 %"
+final_signoff,2026-12-23,e267d8d,bf_top,11_eco,0.343,0.000,0.090,,0,684279,"TopMetal2 keep-out bands beside the wide straps; route-check pass"
+final_signoff,2026-12-23,e267d8d,bf_part,signoff,0.293,0.000,0.081,,0,366780,"whole sign-off OPEN: 26 pass, mutants open"
+final_signoff,2026-12-23,b8b4e60,bf_top,signoff,0.190,0.000,0.105,,0,684279,"whole sign-off OPEN: 26 pass, drc 0 markers; mutants, gatesim tool row, levels open"
+final_signoff,2026-12-23,b8b4e60,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.108/+0.067"

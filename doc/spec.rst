@@ -366,6 +366,22 @@ for. The build uses 4.
 
 Each partition has 200 pins on its 740 um north edge, 3.7 um of edge a pin.
 
+Partition outline goal
+~~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the routed partition holds 366,785 um2 of standard cells,
+repair and clock tree included, and 372,720 um2 of macros, 739,505 um2 in
+all. At 66 % utilization that needs an outline of
+
+.. code-block:: text
+
+   739,505 / 0.66 = 1,120,462 um2
+
+which the sign-off limits round to a goal of at most 1,120,000 um2. The
+partition outline is 739.2 x 1,477.98 um, 1,092,523 um2, on the cell grid
+nearest below 740 x 1,480 um, so its utilization is 739,505 / 1,092,523 =
+67.7 %.
+
 Top vertical budget
 ~~~~~~~~~~~~~~~~~~~
 

@@ -89,37 +89,53 @@ Power sequence
 
 VDD stays on whenever the block is used. VDD_SA is switched by the power IC,
 which reports it on ``sa_pgood``. Drive ``sa_pgood`` high only while VDD_SA
-is within its operating range, keep it free of glitches, and hold each level
-for at least 4 core cycles (25.8 ns) so that the block sees it.
+is within its operating range.
 
-To remove VDD_SA:
+The sequence below is what you program. Ring accesses are frames of 41
+``ring_clk`` cycles (4.1 us at 10 MHz) each, a read takes two frames, and
+a write takes effect about 6 core cycles after its ``ring_update``. The
+last column gives what the power-cycle simulation (``make power-cycle``,
+the ``power`` case of the testbench on the RTL and on the final top
+netlist) does at the same step.
 
-1. Read ``STATUS`` until ``S2_BUSY`` is 0, then write ``CTRL`` with
-   ``S2_EN = 0`` and its other fields unchanged.
-2. Write ``CTRL`` with ``CLAMP = 1`` and ``PART_RST = 1``. The write takes
-   effect about 6 core cycles after its ``ring_update``. Read ``STATUS`` in
-   the following frames until ``PART_IN_RESET`` is 1.
-3. Let the power IC lower ``sa_pgood`` and remove VDD_SA. Stage one keeps
-   working in stage-one mode, and the block is timed for this state in the
-   ``sa_off`` mode.
+==== ===================================== ============================ ==================================
+Step Action                                Wait before the next step    Power-cycle simulation
+==== ===================================== ============================ ==================================
+1    Read ``STATUS`` until ``S2_BUSY`` is  none                         waits for the last beat and 100
+     0                                                                  ``clk`` cycles, reads ``STATUS``
+2    Write ``CTRL`` with ``S2_EN = 0`` and none                         writes ``CTRL = 0``
+     its other fields unchanged
+3    Write ``CTRL`` with ``CLAMP = 1`` and 6 ``clk`` cycles after the   writes ``CLAMP | PART_RST``
+     ``PART_RST = 1``                      frame, or read ``STATUS``
+                                           until ``PART_IN_RESET`` is 1
+4    The power IC lowers ``sa_pgood`` and  as long as the probe runs    lowers ``sa_pgood``, waits 100
+     removes VDD_SA                        wireless                     ``clk`` cycles, reads ``STATUS``
+                                                                        and ``CTRL``, forces every
+                                                                        partition output unknown, plays
+                                                                        three stage-one lines
+5    The power IC restores VDD_SA and then 35 ``clk`` cycles (226 ns):  raises ``sa_pgood``, waits 100
+     raises ``sa_pgood``                   3 to synchronize, 32 of      ``clk`` cycles, reads ``STATUS``
+                                           partition reset
+6    Read ``STATUS`` until ``PGOOD`` is 1, the 32-cycle hold is over    writes ``CTRL = 0``, waits 64
+     then write ``CTRL`` with              before any later frame ends  ``clk`` cycles, reads ``STATUS``
+     ``CLAMP = 0`` and ``PART_RST = 0``    (41 ``ring_clk`` cycles)
+7    Write ``CTRL`` with ``S2_EN = 1``     none                         writes ``S2_EN``, plays five
+                                                                        stage-two emissions and checks
+                                                                        the images against the model
+==== ===================================== ============================ ==================================
 
-To restore VDD_SA:
-
-4. Let the power IC restore VDD_SA and then raise ``sa_pgood``. The block
-   synchronizes it in at most 3 core cycles and holds the partition reset
-   for 32 more, so the partitions can leave reset about 35 core cycles
-   (226 ns) after ``sa_pgood`` rises.
-5. Read ``STATUS`` until ``PGOOD`` is 1. Then write ``CTRL`` with
-   ``CLAMP = 0`` and ``PART_RST = 0``, and in a further write set
-   ``S2_EN``. Ring updates are at least 41 ring cycles (4.1 us at 10 MHz)
-   apart, so the 32-cycle hold is always over by the time the first of
-   these writes arrives.
+Stage one keeps working from step 3 on, and the block is timed for steps 4
+and 5 in the ``sa_off`` mode. Hold ``sa_pgood`` free of glitches, and hold
+each of its levels for at least 4 core cycles (25.8 ns) so that the block
+sees it. The 32-cycle hold of step 5 is always over by the time the write
+of step 6 arrives, because ring updates are at least 41 ``ring_clk`` cycles
+apart.
 
 Setting ``S2_EN`` clears the slots. The first 15 schedules after it sum
 fewer slots, as given under First images after a clear in the Brachiumo-BF
 interface.
 
-If VDD_SA is lost without steps 1 and 2, the falling ``sa_pgood`` closes
+If VDD_SA is lost without steps 1 to 3, the falling ``sa_pgood`` closes
 the clamps within 4 core cycles (25.8 ns), puts the partitions into reset
 and aborts a running schedule with ``STATUS.ABORT``. To keep unknowns away
 from the top in that case, ``sa_pgood`` must fall at least 25.8 ns before
@@ -143,16 +159,26 @@ block.
 Scan
 ----
 
-================= ========================= ==============================
-Chains            Count                     Domain
-================= ========================= ==============================
-top               ``TOP_CHAINS`` = 12       VDD, one clock domain each
-each partition    ``PART_CHAINS`` = 8       VDD_SA, ``clk``
-================= ========================= ==============================
+=============== ======== ========== ============ =================
+Chains          Count    Domain     Clock        Flops a chain
+=============== ======== ========== ============ =================
+top             10       VDD        ``clk``      577 (one of 568)
+top             1        VDD        ``adc_clk``  390
+top             1        VDD        ``ring_clk`` 124
+each partition  8        VDD_SA     ``clk``      399 (one of 397)
+=============== ======== ========== ============ =================
 
-``scan_in`` and ``scan_out`` are ``SCAN_W`` = 44 bits wide, one bit a chain,
-and each chain has about 500 flops. Hold ``test_mode`` high for the whole
-test. It takes every reset straight from its pin, so hold ``rst_n``,
+``scan_in`` and ``scan_out`` are ``SCAN_W`` = 44 bits wide, one bit a chain
+(``TOP_CHAINS`` = 12 at the top and ``PART_CHAINS`` = 8 in each
+partition). The longest chain sets the shift time, 577 x 40 ns = 23.1 us a
+pattern at 25 MHz. The layout flow shares the top's 12 chains among its
+three clock domains so that the longest chain is as short as it can be,
+and the ``clk`` domain's 5,761 flops then make chains of 577, above the
+figure of about 500 in the specification. Chains of 500 would need 14 top
+chains, a change of the ports. The flop counts come from the stitch step
+of the layout flow (``make route-top``, ``make route-part``).
+
+Hold ``test_mode`` high for the whole test. It takes every reset straight from its pin, so hold ``rst_n``,
 ``adc_rst_n`` and ``ring_rst_n`` high while you shift, and it opens the
 clamps, so VDD_SA must be on. Raise ``scan_en`` to shift and drive
 ``clk``, ``adc_clk`` and ``ring_clk`` together at 25 MHz. Timing in this

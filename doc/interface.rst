@@ -442,6 +442,88 @@ its clamps, so open them before the test (``CLAMP`` resets to 1). While a
 partition's clamps are closed its ``PART_DONE`` and its bits of
 ``BIST_FAIL`` read 0.
 
+Memory and clock activity
+-------------------------
+
+The memory macros and the clock tree draw most of the block's dynamic
+power, and a handheld probe's budget rests on them. The block therefore
+accesses a macro only when a result needs the word, and every unit with an
+idle state stops its clock while it has nothing in flight. The rules below
+hold at the pins of the macros, so you can count a workload's accesses from
+its settings and samples alone. The reference model gives these counts for
+every test case, and the testbench compares them with what the macros see.
+
+Lane memories
+~~~~~~~~~~~~~
+
+Each lane holds four channels in its 256x48 macro. For every word ``t`` of an
+emission that stage one takes (``t < len``), in either mode, each lane writes
+the word once at address ``t mod 256``, and then reads its channels ``c`` in
+the four cycles that follow, one a cycle and channel 0 first. A channel is read only when
+``t >= off[c]``, because below its offset the word was not written in this
+line and its product is forced to 0 without a read. A lane reads at no other
+time, and the zero sample that closes an early end causes no access.
+
+A line of ``len`` words therefore costs ``8 len`` writes and
+
+.. code-block:: text
+
+   sum over t = 0..len-1 of  (number of channels c with off[c] <= t)
+
+reads over the eight lanes, which is ``32 len`` when every offset is 0.
+
+Slot memories
+~~~~~~~~~~~~~
+
+In stage-two mode every word of a line is written once into its slot, the
+last one with ``A_BM`` masking the unused samples, so a line of ``s`` stored
+samples (``len``, or the samples and the zero sample of an early end) costs
+``ceil(s / 4)`` writes. Apart from a core reset, the write inputs of a
+partition (``wr_slot``, ``wr_addr``, ``wr_data``, ``wr_mask``, ``wr_last``)
+change only in a cycle in which its ``wr_en`` is high, and the partition
+passes them on to its macros in the same way. Apart from the clearing and reloading of the input
+registers around a partition reset, the data pins (``A_DIN``, ``A_BM``) of
+a partition's macros change only together with a write into that
+partition, so a line written into one partition does not toggle the long
+write bus and the data pins of the other three.
+
+A slot reads its macro only for points of image lines for which it is in
+the active set. An inactive slot, the slot being written and every slot of
+a partition in reset read nothing. The slot keeps a window of up to two
+consecutive words of its line, and for each point it needs word
+``k = floor(m / 4) mod 256`` and the word after it:
+
+- If the window holds words ``k`` and ``k + 1``, there is no read.
+- Otherwise there is exactly one read. If the window holds word ``k``, the
+  slot reads word ``k + 1`` and the window then holds ``k`` and ``k + 1``.
+  If it does not, the slot reads word ``k`` and the window then holds ``k``
+  alone.
+
+A write into the slot and a BIST start empty the window. A line start does
+not, and no word is read ahead of the point that needs it. A point in the
+depth band or outside the line reads like any other, because the window
+must be full again by the first point after the focus at which the slot
+contributes (Contribution above). Where the index rises by at most one
+sample a point, a slot therefore reads once for each word of samples that
+its points pass over, about one point in four, plus up to two reads after
+each jump of the index, at a line start and at the focus. A slot never
+reads more than once a point.
+
+Memory test and idle time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A BIST run makes ten accesses to every word of every macro it tests, as
+March C- prescribes, so 2,560 a macro and 61,440 for the 24 macros with
+every partition out of reset. It makes them through the test ports and
+makes no functional access.
+
+The level is idle when no schedule runs and its last beat has left, no BIST
+runs, and stage one has taken no ADC word for 64 core cycles. While it is
+idle no macro is accessed and no data pin of a slot macro changes.
+
+The clock gates sit inside the units, so their enables cannot be seen at
+any port and are not specified here.
+
 Power control and clamps
 ------------------------
 

@@ -158,6 +158,46 @@ class Entry:
         return (self.path, self.remainder, self.weight, self.band)
 
 
+class Window:
+    """The two words that a slot's window holds, as its read logic tracks them."""
+
+    def __init__(self):
+        self.lower = None
+        self.upper = None
+
+    def reads(self, words):
+        """Macro reads for points at these words, one each where the window lacks a word."""
+        count = 0
+        for word in words:
+            following = (word + 1) & 0xFF
+            if self.lower == word and self.upper == following:
+                continue
+            count += 1
+            if word in (self.lower, self.upper):
+                self.lower, self.upper = word, following
+            else:
+                self.lower, self.upper = word, None
+        return count
+
+
+class Activity:
+    """Least and most macro accesses over a case (Memory and clock activity)."""
+
+    NAMES = ("slot_reads", "slot_writes", "lane_reads", "lane_writes")
+
+    def __init__(self):
+        self.bounds = {name: [0, 0] for name in self.NAMES}
+        self.partition_resets = 0
+
+    def add(self, name, least, most=None):
+        self.bounds[name][0] += least
+        self.bounds[name][1] += least if most is None else most
+
+    def loosen(self, name, less, more=0):
+        self.bounds[name][0] = max(0, self.bounds[name][0] - less)
+        self.bounds[name][1] += more
+
+
 def stage_one_line(words, offsets, apodization, shift, length):
     """Line samples y[t] for t < min(words, length)."""
     count = min(len(words), length)
@@ -221,21 +261,34 @@ class Schedule:
         self.count = self.lines * self.points
         self.required = self.count
         self.rendered = None
+        self.reads = {g: 0 for g in active}
+        for line in range(self.lines):
+            for g in sorted(active):
+                self.reads[g] += model.slot_reads(self, g, line)
+        model.activity.add("slot_reads", sum(self.reads.values()))
 
     def leave(self, slot, exact_from):
         # Points before exact_from may hold either emission in the slot.
         if slot in self.slots:
             self.leaving = (slot, exact_from)
+            self.model.activity.loosen("slot_reads", self.reads[slot])
 
     def abort(self, delivered):
+        self.give_up_reads()
         self.aborted = delivered
         self.count = delivered + (1 if delivered % self.points else 0)
         self.required = self.count
 
     def cut_short(self):
         # Only the testbench sees where the abort falls, so every beat stays exact and is marked.
+        self.give_up_reads()
         self.cut = True
         self.rendered = None
+
+    def give_up_reads(self):
+        # The points after the abort are not issued, and the windows are left where the abort found them.
+        self.model.activity.loosen("slot_reads", sum(self.reads.values()))
+        self.model.uncertain.update(self.slots)
 
     def offset_index(self, slot, line):
         k = (self.emission - slot) % self.slot_count
@@ -300,6 +353,9 @@ class Model:
         self.paths = {}
         self.coverage = {}
         self.pgood = True
+        self.activity = Activity()
+        self.windows = [Window() for _ in range(self.slot_count)]
+        self.uncertain = set()
         self.reset()
 
     # Reset and clear
@@ -333,6 +389,8 @@ class Model:
         self.pgood = bool(value)
         if not was and self.partitions_in_reset():
             self.clear()
+        if was != self.partitions_in_reset():
+            self.activity.partition_resets += 1
 
     # Settings
     def length(self):
@@ -358,6 +416,8 @@ class Model:
                 self.clear()
             if not in_reset and self.partitions_in_reset():
                 self.clear()
+            if in_reset != self.partitions_in_reset():
+                self.activity.partition_resets += 1
         elif address == S1_CFG:
             self.s1_cfg = data & 0x000F03FF
         elif address == S2_CFG:
@@ -429,6 +489,7 @@ class Model:
         samples = stage_one_line(words, self.offsets, self.apodization, self.s1_shift(), length)
         early = len(words) < length
         lost = early and end == "adc_reset"
+        self.lane_accesses(min(len(words), length), lost)
         if early:
             samples = np.append(samples, 0)
             self.status |= SHORT_LINE
@@ -468,6 +529,12 @@ class Model:
             item = Schedule(self, emission, active)
             self.schedule = item
 
+        # Every word of the line is written once, and the first write empties the slot's window.
+        taken = min(len(words), length)
+        self.activity.add("slot_writes", (taken - lost + early + 3) // 4, (taken + early + 3) // 4)
+        self.windows[slot] = Window()
+        self.uncertain.discard(slot)
+
         # Store the line, and keep the slot unwritten after an early end
         stored = Slot()
         if not early:
@@ -493,7 +560,24 @@ class Model:
         self.status |= ABORT
         self.schedule = None
 
+    def lane_accesses(self, taken, lost):
+        """One write per lane and one read per channel whose offset the sample has reached."""
+        reads = [sum(offset <= t for offset in self.offsets) for t in range(taken)]
+        self.activity.add("lane_writes", 8 * (taken - lost), 8 * taken)
+        self.activity.add("lane_reads", sum(reads) - (reads[-1] if lost and taken else 0), sum(reads))
+
     # Stage two
+    def slot_reads(self, schedule, slot, line):
+        entry = schedule.entries[schedule.offset_index(slot, line)]
+        x16 = self.path(entry, schedule.focus, schedule.points)[3]
+        words = [int(word) for word in (x16 >> 6) & 0xFF]
+        reads = self.windows[slot].reads(words)
+        if slot in self.uncertain:
+            # A window left by an abort may save or cost the first two reads.
+            self.activity.loosen("slot_reads", 2, 2)
+            self.uncertain.discard(slot)
+        return reads
+
     def path(self, entry, focus, points):
         key = (entry.path, entry.remainder, focus, points)
         if key not in self.paths:

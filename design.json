@@ -64,6 +64,7 @@
   "bench": {
     "top": "bf_tb",
     "files": [
+      "tb/bf_tb_activity.sv",
       "tb/bf_tb_axis_sink.sv",
       "tb/bf_tb_ring_device.sv",
       "tb/bf_tb.sv"

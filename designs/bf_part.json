@@ -43,6 +43,7 @@
       "rtl/bf_s2_sum.sv",
       "rtl/bf_sram_256x48.sv",
       "rtl/bf_top.sv",
+      "tb/bf_tb_activity.sv",
       "tb/bf_tb_axis_sink.sv",
       "tb/bf_tb_ring_device.sv",
       "tb/bf_tb.sv"

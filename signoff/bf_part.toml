@@ -7,14 +7,17 @@ synth = "build/bf_part/synth.v"
 def = "build/bf_part/final.def"
 gds = "build/bf_part/final.gds"
 
-# The slot memories carry a fault that the bist run plants by plusarg, and none in every other run
+# The slot memories carry a fault that the bist run plants by plusarg, and none in every other run, and
+# count their pin activity for the testbench
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = "tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 
-# The top's bench, which tests the partition where it stands, holds the lanes' memories
+# The top's bench, which tests the partition where it stands, holds the lanes' memories, whose model
+# counts their pin activity for it
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 
 [[mode]]
 name = "func"

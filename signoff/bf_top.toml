@@ -7,11 +7,14 @@ synth = "build/bf_top/synth.v"
 def = "build/bf_top/final.def"
 gds = "build/bf_top/final.gds"
 
+# Both memory models count their pin activity for the testbench, and carry a fault only where a plusarg plants one
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 
 [[macro]]
 name = "bf_part"

@@ -3,12 +3,12 @@
 TEST_BUILD := $(BUILD)/tests
 SEED ?= 1
 
-# Kit models for the cells and macros that the RTL instantiates
+# Kit models for the cells, and for the macros the models of tb/faulty, which
+# count their pin activity for the testbench and plant no fault without a plusarg
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+	tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
 TEST_RTL := rtl/bf_pkg.sv $(filter-out rtl/bf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -61,7 +61,7 @@ xcheck:
 
 # Power cycle: the testbench plays the model's power case while the partition outputs are forced unknown
 POWER_DIR := $(TEST_BUILD)/power-cycle-$(DESIGN_LABEL)
-POWER_BENCH := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv tests/power_cycle/bf_clamp_check.sv \
+POWER_BENCH := tb/bf_tb_activity.sv tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv tests/power_cycle/bf_clamp_check.sv \
 	tests/power_cycle/bf_power_cycle.sv
 POWER_CASE := $(addprefix tests/cases/power/,meta.hex cmd.hex adc.hex out.hex)
 
@@ -73,7 +73,7 @@ power-cycle:
 # Memory BIST from an unknown start: every register begins at X, so an asynchronous reset that is held from
 # time zero still clears registers whose gated clock never runs, as the level-sensitive clear does in silicon
 BIST_DIR := $(TEST_BUILD)/bist-four-state-$(DESIGN_LABEL)
-BIST_BENCH := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
+BIST_BENCH := tb/bf_tb_activity.sv tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
 BIST_CASE := $(addprefix tests/cases/traffic/,meta.hex cmd.hex adc.hex out.hex)
 BIST_OPTIONS ?=
 

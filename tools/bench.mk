@@ -1,11 +1,12 @@
 # Testbench runs in the simulator
 
-BENCH_SOURCES := tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
+BENCH_SOURCES := tb/bf_tb_activity.sv tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
 BENCH_RUNS := s1_lines s2_l1 s2_l2 s2_l4 workload backpressure r4_lengths power resets reset_all bist ring
 BENCH_SEED ?= 1
 BENCH_DIR := $(BUILD)/bench
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog
+FAULTY_MODELS := tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
 # lane, and partition and slot, whose macros get the stuck bit in bist-fault
 BIST_FAULT_LANE ?= 3
@@ -17,16 +18,17 @@ BENCH_RUN = $(SIM) $(SIM_GATE_OPTS) -f $(1) --top bf_tb --seed $(BENCH_SEED) +pe
 
 .PHONY: bench bist-fault
 
-# Write a file list: $(call bench_list,FILE,256x48 MODEL,256x64 MODEL)
+# Write a file list: $(call bench_list,FILE,MEMORY MODELS)
 define bench_list
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' -DFUNCTIONAL $(2) $(3) \
+	@printf '%s\n' -DFUNCTIONAL $(2) \
 		$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS)/sg13g2_udp.v \
 		"-v $(CELL_MODELS)/sg13g2_stdcell.v" $(RTL_SOURCES) $(BENCH_SOURCES) > $(1)
 endef
 
+# The bench counts memory activity in the models of tb/faulty, which plant no fault without a plusarg.
 bench:
-	$(call bench_list,$(BENCH_DIR)/files.f,$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v,$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+	$(call bench_list,$(BENCH_DIR)/files.f,$(FAULTY_MODELS))
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 		echo "bench: $$run"; \
@@ -44,7 +46,7 @@ bench:
 
 # The bist run must report the stuck bit, and must fail when it is not told to expect it.
 bist-fault:
-	$(call bench_list,$(BENCH_DIR)/fault_files.f,tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v,tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+	$(call bench_list,$(BENCH_DIR)/fault_files.f,$(FAULTY_MODELS))
 	@echo "bist-fault: lane $(BIST_FAULT_LANE) with a stuck bit, BIST_FAIL bit $(BIST_FAULT_LANE) expected"
 	$(call BENCH_RUN,$(BENCH_DIR)/fault_files.f) +test=bist '+fault_scope=g_lane[$(BIST_FAULT_LANE)].' \
 		+fault_addr=77 +fault_bit=29 +bist_fail_bit=$(BIST_FAULT_LANE) > $(BENCH_DIR)/bist_fault.log 2>&1

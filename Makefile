@@ -66,3 +66,4 @@ signoff:
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) handoff
+	$(MAKE) handoff-check

@@ -9,7 +9,7 @@ HANDOFF_FILES := bf_top.gds bf_top.lef bf_top.v bf_top.spef \
 	$(foreach mode,$(HANDOFF_MODES_bf_top),bf_top_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),bf_top_$(mode)_$(corner).lib)) \
 	bf_part.gds bf_part.lef bf_part.v bf_part.spef $(foreach corner,$(VIEW_CORNERS),bf_part_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES_bf_part),bf_part_$(mode).sdc) \
-	bf.upf integration.rst
+	bf.upf bf_top.upf integration.rst
 
 .PHONY: handoff
 
@@ -62,6 +62,14 @@ $(HANDOFF)/bf_top_$(1)_$(2).lib: $(BUILD)/bf_top/11_eco.odb $(BUILD)/bf_top/11_e
 endef
 $(foreach mode,$(HANDOFF_MODES_bf_top),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
+# Power intent of the routed netlist, whose clamp enable has a netlist name of its own
+$(HANDOFF)/bf_top.upf: $(BUILD)/bf_top/11_eco.odb flow/handoff_upf.tcl constraints/bf.upf $(HANDOFF_BLOCK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@echo "handoff: power intent of the routed bf_top"
+	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) \
+	  $(PNR) flow/handoff_upf.tcl 2>&1 | tee $(HANDOFF_WORK)/bf_top_upf.log
+	$(HANDOFF_WRITTEN)
+
 # Constraints of each level and mode as plain SDC
 define sdc_rule
 $(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/11_eco.spef flow/handoff_sdc.tcl \
@@ -74,3 +82,63 @@ $(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/11_eco.spef flo
 	$$(HANDOFF_WRITTEN)
 endef
 $(foreach level,bf_top bf_part,$(foreach mode,$(HANDOFF_MODES_$(level)),$(eval $(call sdc_rule,$(level),$(mode)))))
+
+# Checks of the hand-off set, each view read by the tool that an integrator would read it with
+HANDOFF_CHECK := $(BUILD)/handoff_check
+TIMER := openroad -no_splash -threads $(THREADS) -exit
+PORT_TOLERANCE := 0.020
+HANDOFF_CHECK_ENV = HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECK)
+CHECK_LOG = @mkdir -p $(HANDOFF_CHECK); set -o pipefail;
+
+.PHONY: handoff-check handoff-check-manifest handoff-check-models handoff-check-gds handoff-check-sdc \
+	handoff-check-upf handoff-check-ports
+
+handoff-check: handoff-check-manifest handoff-check-models handoff-check-gds handoff-check-sdc handoff-check-upf \
+    handoff-check-ports
+	@echo "handoff-check: PASS, every view of $(HANDOFF) read"
+
+handoff-check-manifest: flow/handoff_check_manifest.tcl flow/handoff_files.tcl
+	$(CHECK_LOG) $(HANDOFF_CHECK_ENV) tclsh flow/handoff_check_manifest.tcl 2>&1 | tee $(HANDOFF_CHECK)/manifest.log
+
+# Abstract and timing model of each level in a wrapper netlist, one model a session
+define check_model_rule
+.PHONY: handoff-check-model-$(1)-$(2)
+handoff-check-models: handoff-check-model-$(1)-$(2)
+handoff-check-model-$(1)-$(2): flow/handoff_check_model.tcl flow/handoff_files.tcl
+	$$(CHECK_LOG) $$(HANDOFF_CHECK_ENV) LEVEL=$(3) MODE=$(1) CORNER=$(2) $$(TIMER) flow/handoff_check_model.tcl 2>&1 \
+	  | tee $$(HANDOFF_CHECK)/model_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES_bf_top),$(foreach corner,$(VIEW_CORNERS),$(eval $(call check_model_rule,$(mode),$(corner),bf_top))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call check_model_rule,bf_part,$(corner),bf_part)))
+
+# Layouts of both levels in the layout viewer
+handoff-check-gds: flow/handoff_check_gds.py
+	$(CHECK_LOG) $(HANDOFF_CHECK_ENV) klayout -b -r flow/handoff_check_gds.py 2>&1 | tee $(HANDOFF_CHECK)/gds.log
+
+# Constraints of each level and mode on the routed netlist, with its parasitics
+define check_sdc_rule
+.PHONY: handoff-check-sdc-$(1)-$(2)
+handoff-check-sdc: handoff-check-sdc-$(1)-$(2)
+handoff-check-sdc-$(1)-$(2): flow/handoff_check_sdc.tcl flow/handoff_files.tcl
+	$$(CHECK_LOG) $$(HANDOFF_CHECK_ENV) LEVEL=$(1) MODE=$(2) $$(TIMER) flow/handoff_check_sdc.tcl 2>&1 \
+	  | tee $$(HANDOFF_CHECK)/sdc_$(1)_$(2).log
+endef
+$(foreach level,bf_top bf_part,$(foreach mode,$(HANDOFF_MODES_$(level)),$(eval $(call check_sdc_rule,$(level),$(mode)))))
+
+# Power intent with the routed top, in the layout tool, which reads more of the UPF than the timer
+handoff-check-upf: flow/handoff_check_upf.tcl flow/handoff_files.tcl
+	$(CHECK_LOG) $(HANDOFF_CHECK_ENV) $(PNR) flow/handoff_check_upf.tcl 2>&1 | tee $(HANDOFF_CHECK)/upf.log
+
+# Port arcs at the slow corner, from each timing model and from the routed netlist
+define check_ports_rule
+.PHONY: handoff-ports-$(1)-$(2)
+handoff-check-ports: handoff-ports-$(1)-$(2)
+handoff-ports-$(1)-$(2): flow/handoff_ports.tcl flow/handoff_files.tcl
+	$$(CHECK_LOG) $$(HANDOFF_CHECK_ENV) MODE=$(1) SOURCE=$(2) $$(TIMER) flow/handoff_ports.tcl 2>&1 \
+	  | tee $$(HANDOFF_CHECK)/ports_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES_bf_top),$(foreach source,model netlist,$(eval $(call check_ports_rule,$(mode),$(source)))))
+
+handoff-check-ports: flow/handoff_port_table.tcl
+	$(CHECK_LOG) tclsh flow/handoff_port_table.tcl $(HANDOFF_CHECK) $(PORT_TOLERANCE) $(HANDOFF_MODES_bf_top) 2>&1 \
+	  | tee $(HANDOFF_CHECK)/ports.log

@@ -37,7 +37,8 @@ proc describe {name} {
     bf_part.lef {return "abstract of bf_part: outline, pins, supply pins, obstructions up to TopMetal1"}
     bf_part.v {return "routed netlist of bf_part"}
     bf_part.spef {return "parasitics of the routed bf_part, from the flow's extraction"}
-    bf.upf {return "power intent: supplies VDD, VDD_SA and VSS, the VDD_SA domain and its isolation"}
+    bf.upf {return "power intent for the RTL: supplies VDD, VDD_SA and VSS, the VDD_SA domain and its isolation"}
+    bf_top.upf {return "power intent for the routed netlist bf_top.v, with the clamp enable named as in the netlist"}
     integration.rst {return "integration notes: supplies, clocks, port timing, resets, power sequence, scan"}
   }
   return ""

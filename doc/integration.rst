@@ -156,6 +156,17 @@ supplies have the same voltage, and the UPF has no level shifter, no
 retention and no power switch, because VDD_SA is switched outside the
 block.
 
+Two UPF files are handed off. ``bf.upf`` names the clamps and the
+isolation signal by the RTL hierarchy (``g_port[0]/u_psum_valid_clamp``,
+``u_power_ctl/clamp_en``), and goes with the RTL. In the flat routed
+netlist the enable has no net of its own, because synthesis merged the OR
+of ``test_mode`` and the clamp register into a NOR gate whose output is
+high while the partitions are clamped. ``bf_top.upf`` goes with
+``bf_top.v``. ``make handoff`` writes it from ``bf.upf``, with that NOR
+output as the isolation signal and the sense set to high. The script finds
+the net by following the B input of every clamp gate back through buffers
+and inverters, and it fails unless all 188 gates reach the same net.
+
 Scan
 ----
 
@@ -213,7 +224,10 @@ File                         Content                                            
 ``bf_part.spef``             parasitics of the routed partition                  1
 ``bf_part_CORNER.lib``       timing model of the partition, ``func`` mode        3
 ``bf_part_MODE.sdc``         constraints of the partition (``func``, ``shift``)  2
-``bf.upf``                   supplies, the VDD_SA domain and its isolation       1
+``bf.upf``                   supplies, the VDD_SA domain and its isolation, for  1
+                             the RTL
+``bf_top.upf``               the same for ``bf_top.v``, with the netlist's clamp 1
+                             enable
 ``integration.rst``          these notes, with the power sequence                1
 ============================ =================================================== ======
 
@@ -252,6 +266,75 @@ the 10 fF load of the port timing above.
 The SPEF files come from the extraction of the layout flow, which has one
 set of RC rules, so each level has one file. The sign-off timing extracts
 every corner itself.
+
+Standard cells at the west and east ends of the rows extend NWell and pSD
+up to 0.24 um beyond the outline of each abstract. Keep neighbouring layout
+clear of that strip, or cover it with the DRC of the chip.
+
+``make handoff-check`` reads the set back as you would, after it has
+matched the size and SHA-256 sum of each file with the manifest. The timer
+(OpenROAD) links every timing model with its abstract as a macro in a
+small wrapper netlist, and reads each SDC with its routed netlist and SPEF,
+where any object that it does not find fails the check. KLayout reads both
+GDS files and compares them with their abstracts, and the layout tool reads
+the UPF with ``bf_top.v``. With ``make -j6`` the check takes about a minute.
+
+Port timing from the views
+--------------------------
+
+The table gives the port arcs of ``bf_top`` at the slow corner in the
+``func`` mode, once from the timing model ``bf_top_func_slow.lib`` and once
+from the routed netlist with its SPEF and the partition's views. Both are
+timed with the same constraints: the clocks of the SDC at the ports and
+propagated, without uncertainty, the port delays of the SDC without their
+reference pins, no driver, a 10 fF load and the 5 % derate of the SDC.
+Setup and hold give how long an input must be stable before and after the
+clock edge at the port, and clock to output runs from that edge to the
+port. Each figure is the worst over the ports of its group, and the
+difference is the model's figure less the netlist's. The table was
+made by ``make handoff-check`` on the hand-off set of commit ``7eb2e24``.
+
+============== ========== ==================== ===== ======= ======= ====
+Ports          Clock      Arc                  Ports Model   Netlist Diff
+                                                     (ns)    (ns)    (ps)
+============== ========== ==================== ===== ======= ======= ====
+sample bus     adc_clk    setup                  385   0.985   0.985    0
+sample bus     adc_clk    hold                   385   0.198   0.199   -1
+stream ready   clk        setup                    1   0.240   0.240    0
+stream ready   clk        hold                     1   1.642   1.642    0
+stream output  clk        max clock to output     18   3.527   3.526    1
+stream output  clk        min clock to output     18   2.751   2.750    1
+ring input     ring_clk   setup                    2   5.190   5.189    1
+ring input     ring_clk   hold                     2  -0.904  -0.904    0
+ring output    ring_clk   max clock to output      1   2.723   2.722    1
+ring output    ring_clk   min clock to output      1   2.260   2.261   -1
+scan input     clk        setup                   42   0.040   0.040    0
+scan input     clk        hold                    42   1.683   1.684   -1
+scan output    clk        max clock to output     42   4.466   4.463    3
+scan output    clk        min clock to output     42   2.710   2.709    1
+============== ========== ==================== ===== ======= ======= ====
+
+The two scan chains on ``adc_clk`` and ``ring_clk`` agree within 3 ps as
+well. The ``sa_off`` and ``shift`` models give the same figures, except
+that in ``sa_off`` only 21 scan outputs are timed on ``clk``, because the
+mode holds the partition clamps closed. No arc differs by more than 3 ps.
+
+The agreement holds only when you time the model as above:
+
+- Propagate the clocks into the macro. The model holds the insertion delay
+  of each clock tree (about 2.4 ns on ``clk``) in its clock tree arcs, which
+  the timer adds only to a propagated clock. With ideal clocks the stream
+  output comes out at 1.15 ns instead of 3.53 ns, and the hold time of
+  ``m_axis_tready`` at -0.73 ns instead of 1.64 ns.
+- Apply your on-chip variation derate to the macro. Its clock-to-output
+  arcs are written without the 5 % derate, while its setup and hold arcs
+  already contain it. Without a derate the stream output is 167 ps early
+  at 3.36 ns, and its minimum is 146 ps late at 2.90 ns, which would hide
+  hold violations in the logic that you connect.
+
+The hold times above 1.6 ns at ``m_axis_tready`` and ``scan_in`` come from
+the same insertion delay, because the registers behind those pins see the
+clock edge about 2.4 ns after the port does.
 
 Sign-off status
 ---------------

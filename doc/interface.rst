@@ -608,23 +608,95 @@ Port                        Dir     Function
 ``pt_valid``                in      one point
 ``pt_line_start``           in      the first point of a line (depth 0)
 ``pt_line_end``             in      the last point of a line
-``psum_valid``              out     ``PSUM_LATENCY`` cycles after ``pt_valid``
+``psum_valid``              out     ``PSUM_LATENCY`` (14) cycles after ``pt_valid``
 ``psum_last``               out     with the point of ``pt_line_end``
 ``psum_data[31:0]``         out     sum of the slots' contributions
 ``bist_start``              in      one-cycle pulse
-``bist_done``               out     low while the test runs
-``bist_fail[S-1:0]``        out     one bit per slot
+``bist_done``               out     1 from the end of a test to the next start
+``bist_fail[S-1:0]``        out     one bit per slot, valid while ``bist_done``
+                                    is 1
 =========================== ======= ==================================================
+
+Cycles at these ports are counted in rising edges of ``clk``. An input is
+in cycle ``k`` when the rising edge that ends cycle ``k`` samples it, and
+an output changes at the start of its cycle. ``wr_slot`` and
+``setup_slot`` must be below ``S``.
 
 A setup for a slot must arrive after the ``pt_line_start`` of the line
 before the one it serves and at least 40 cycles before the
 ``pt_line_start`` of its own line. A later setup for the same slot
 replaces an earlier one. Points normally run back to back, in lines of at
 least 64 points, but ``pt_valid`` may be low inside a line, and the delay
-generator steps only on points.
+generator steps only on points. ``pt_line_start`` and ``pt_line_end`` are
+read only with ``pt_valid``.
+
+``psum_last`` is 1 only together with ``psum_valid``. ``psum_data`` is
+defined only with ``psum_valid``, and after a reset (see Partition reset).
 
 A write to a slot at the pins in cycle ``w``, or a ``bist_start``, removes
 the slot from every point at the pins in cycle ``w - 6`` or later. Points
 up to cycle ``w - 7`` contain its previous data. The slot stays out for
 the rest of the current line, and a later line contains it again only if
-a setup for the slot arrives at the pins after cycle ``w``.
+a setup for the slot arrives at the pins after cycle ``w``. A setup in the
+same cycle as a write to its slot therefore leaves the slot out.
+
+A ``bist_start`` in cycle ``k`` starts a memory test unless one is
+running, in which case it is ignored. ``bist_done`` falls in cycle
+``k + 2`` and rises in cycle ``k + 2,565``, when ``bist_fail`` shows the
+result: bit ``s`` is 1 when a read of slot ``s`` differed from the March
+C- pattern, so with sound memories it stays 0. While a test runs, send no
+write and no setup. Points may run, and every slot contributes 0 to them.
+The test overwrites every word, so write each line again before you use
+the slot.
+
+Partition reset
+~~~~~~~~~~~~~~~
+
+The partition has no reset synchronizer. ``rst_n`` clears every partition
+register asynchronously as soon as it falls. It must rise within 2.5 ns
+after a rising edge of ``clk``, which holds when the top drives it from a
+register in the ``clk`` domain (in ``test_mode`` the top's ``rst_n`` pin
+drives it directly). Hold it low for at least one core cycle (6.45 ns).
+No clock edge is needed while it is low, because nothing in the partition
+is cleared by a clock.
+
+While ``rst_n`` is low every input is ignored. The outputs read as
+follows:
+
+=============== ================ ===============================================
+Output          While ``rst_n``  After ``rst_n`` rises
+                is low
+=============== ================ ===============================================
+``psum_valid``  0                0 until the first point accepted after the
+                                 reset, ``PSUM_LATENCY`` cycles after it
+``psum_last``   0                0 until that point, then as stated above
+``psum_data``   0                0 until that point
+``bist_done``   0                0 until a test started after the reset ends
+``bist_fail``   0                0 until that test ends
+=============== ================ ===============================================
+
+Points in flight when ``rst_n`` falls are lost, and none of them appears at
+the outputs after it rises. A test that is running stops, and ``bist_done``
+stays 0 until you start another one.
+
+The first rising edge of ``clk`` after ``rst_n`` rises takes every input.
+A write, setup, point or ``bist_start`` in the cycle in which ``rst_n``
+rises therefore takes effect as in any later cycle.
+
+After the reset every slot is empty:
+
+- Its line length is 0, so it contributes 0 to every point, whatever its
+  memory holds, until a word with ``wr_last`` is written into it. Words
+  written without ``wr_last`` do not make a line.
+- It has no start state, so it contributes only to a line for which a
+  setup with ``active`` set has arrived since the reset.
+
+A setup counts only for a slot that holds a line, and a write to the slot
+cancels it. After a reset you therefore write a slot's line, ending with
+its ``wr_last`` word, and then send its setup. A setup that arrives before
+that last word, even one that marks the slot active, adds nothing.
+
+The reset does not clear the memories, and every word keeps its contents
+through it, except a word written on the last rising edge before
+``rst_n`` falls and every word of a test that the reset stopped. Those
+words hold values that are not specified until they are written again.

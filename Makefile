@@ -45,7 +45,7 @@ $(foreach level,bf_part bf_top,$(eval $(call level_checks,$(level))))
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(BUILD)/bf_top/11_eco.v
 
-test: cases-check delay-error function xcheck power-cycle
+test: cases-check delay-error function part-bench xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part eqcheck-part eqcheck-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top eqcheck-top-routed flat-timing

@@ -19,6 +19,23 @@ model = "tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 
+# The partition on its own, at its ports, with inputs that the top never drives.
+# It counts for the mutant and coverage checks, but not at a release.
+[[extra_bench]]
+top = "bf_part_tb"
+files = ["tb/bf_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=lines +seed=1",
+  "+test=lines +seed=2",
+  "+test=lines +seed=3",
+  "+test=no_line",
+  "+test=resets",
+  "+test=writes",
+  "+test=bist",
+  "+test=bist +fault64_scope=g_slot[2]. +fault64_addr=77 +fault64_bit=21 +fault64_value=1 +bist_fail_bit=2",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bf_part_func.sdc"]

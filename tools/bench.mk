@@ -62,3 +62,41 @@ bist-fault:
 		+fault64_addr=200 +fault64_bit=7 +fault64_value=1 +bist_fail_bit=$(BIST_FAULT_PART_BIT) > $(BENCH_DIR)/bist_fault_part.log 2>&1
 	@grep -q '^BENCH PASS$$' $(BENCH_DIR)/bist_fault_part.log
 	@echo "bist-fault: passed"
+
+# Partition testbench runs in the simulator, each as name:plusargs with commas for spaces
+PART_BENCH_DIR := $(BUILD)/part_bench
+PART_BENCH_RTL := rtl/bf_pkg.sv rtl/bf_sync.sv rtl/bf_reset_sync.sv rtl/bf_clock_gate.sv rtl/bf_sram_256x64.sv \
+	rtl/bf_bist.sv rtl/bf_fraction_table.sv rtl/bf_delay_gen.sv rtl/bf_slot.sv rtl/bf_part.sv
+PART_BENCH_RUNS := lines_1:+test=lines,+seed=1 lines_2:+test=lines,+seed=2 lines_3:+test=lines,+seed=3 \
+	no_line:+test=no_line resets:+test=resets writes:+test=writes bist:+test=bist \
+	bist_fault:+test=bist,+fault64_scope=g_slot[2].,+fault64_addr=77,+fault64_bit=21,+fault64_value=1,+bist_fail_bit=2
+
+# The same runs again from a random two-state start of the partition's registers
+PART_BENCH_RANDOM := --two-state=random:$(BENCH_SEED) --two-state-module bf_part
+
+.PHONY: part-bench
+
+part-bench:
+	@mkdir -p $(PART_BENCH_DIR)
+	@printf '%s\n' -DFUNCTIONAL tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(CELL_MODELS)/sg13g2_udp.v \
+		"-v $(CELL_MODELS)/sg13g2_stdcell.v" $(PART_BENCH_RTL) tb/bf_part_tb.sv > $(PART_BENCH_DIR)/files.f
+	@passed=0; failed=0; \
+	for start in unknown random; do \
+		for entry in $(PART_BENCH_RUNS); do \
+			run=$${entry%%:*}; args=$${entry#*:}; \
+			options=; [ $$start = random ] && options="$(PART_BENCH_RANDOM)"; \
+			log=$(PART_BENCH_DIR)/$$run.$$start.log; \
+			echo "part-bench: $$run, $$start start"; \
+			$(SIM) -f $(PART_BENCH_DIR)/files.f --top bf_part_tb --seed $(BENCH_SEED) $$options \
+				$${args//,/ } +period_ns=6.45 > $$log 2>&1; \
+			if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log; then \
+				passed=$$((passed + 1)); \
+			else \
+				failed=$$((failed + 1)); \
+				echo "part-bench: $$run failed from the $$start start, see $$log"; \
+				grep -m 3 'BENCH FAIL' $$log; \
+			fi; \
+		done; \
+	done; \
+	echo "part-bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -10,8 +10,11 @@ C6. Each row gives the failing case, its severity, the fix as it now stands
 in the Brachiumo-BF interface or the Brachiumo-BF design specification, and
 the test or run that covers it. In the table, "interface" stands for the
 Brachiumo-BF interface and "specification" for the Brachiumo-BF design
-specification, each cited by section. A covering test that is not written
-yet is marked so.
+specification, each cited by section. A bench run is one of the twelve
+runs of the testbench, which sign-off's bench and gatesim checks run on
+the RTL and on both netlists of each level. Every covering run passes in
+the release run recorded in ``runs/release_1.0.rst``, which also names
+the record of each layout run below.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +54,7 @@ yet is marked so.
      - The table is indexed by the absolute offset in quarter pitches, and
        its 32 entries serve L = 1, 2 and 4, the only values of
        ``S2_CFG.LINES`` (interface, Geometry).
-     - runs s2_l1, s2_l2 and s2_l4
+     - bench runs s2_l1, s2_l2 and s2_l4
    * - R4
      - A 1,023-sample line leaves samples 1,020 to 1,022 in the pack
        register, and its last sample leaves stage one about 12 cycles after
@@ -61,7 +64,7 @@ yet is marked so.
      - Every sample carries its slot number and a last flag. The pack
        register is cleared at each line start, and the partial last word
        is written with ``wr_mask`` (interface, Partition ports).
-     - run r4_lengths
+     - bench run r4_lengths
    * - R5
      - After reset a channel with offset 255 reads 255 unwritten words,
        and the first schedule reads 15 unwritten slots. A zero weight still
@@ -71,7 +74,9 @@ yet is marked so.
        that are not written, in the band and outside the line. The first
        images after a clear are specified (interface, First images after a
        clear).
-     - run s2_l1, and the four-state simulation (not yet written)
+     - bench run s2_l1, and the four-state simulation ``make xcheck`` on
+       the RTL and the final top netlist (no unknown at a top output after
+       reset)
    * - R6
      - After an odd number of samples the ADC toggle is 1. ``adc_rst_n``
        alone clears it while the core's reference is 1, and the core loads
@@ -81,7 +86,7 @@ yet is marked so.
      - The receiver reloads its reference while either side's reset is
        seen and while its synchronizer refills, as amended by C4
        (specification, Resets).
-     - runs resets and reset_all
+     - bench runs resets and reset_all
    * - R7
      - Every IHP scan flop has an asynchronous reset. Registered partition
        controls, the reset synchronizers and the power-good counter sit on
@@ -92,8 +97,9 @@ yet is marked so.
        partition does not register ``rst_n``, ``test_mode``, ``scan_en`` or
        ``scan_in``, and the shift constraints have their own port delays
        (specification, Resets).
-     - scan shift simulation (not yet written), and timing in the
-       ``shift`` mode
+     - ``make scan-shift`` on the final netlists of both levels (every
+       chain shifts clean with resets held by their pins), and sign-off
+       timing in the ``shift`` mode
    * - R8
      - At L = 4, N = 1,024 and 1,024-sample emissions a schedule takes
        4,176 of 7,936 cycles. A TREADY stall of over 3,760 cycles lets the
@@ -103,7 +109,7 @@ yet is marked so.
      - A schedule starts only when the sequencer is idle, and skips,
        overruns and FIFO drops have defined outcomes (interface, Overrun
        and aborts, and Stage-one output).
-     - run backpressure
+     - bench run backpressure
    * - R9
      - Above the partitions the top has 2,236 - 1,480 = 756 um. A 730 um
        macro band left 26 um for the clamps, the adders, the bus copies and
@@ -111,7 +117,9 @@ yet is marked so.
      - medium
      - The band is about 480 um and the strip about 270 um
        (specification, Top vertical budget).
-     - the top's placement run (record under runs/)
+     - the top's placement and routing (``runs/placement_trial.rst``,
+       ``runs/top_routed.rst``), and sign-off's placement and routing
+       checks of the top
    * - R10
      - After rotation, the roughly 200 Metal4 supply stripes of a 256x64
        macro run east-west like Metal5, so Metal5 over the strips is not
@@ -120,8 +128,9 @@ yet is marked so.
      - TopMetal1 straps reach the stripes by stacked vias, and east-west
        signals run in the partition's north region (specification, Power
        grid).
-     - the partition's grid check and global-route congestion (routing
-       not yet run)
+     - the partition's global route and routing
+       (``runs/part_global_route.rst``, ``runs/part_routed.rst``), and
+       sign-off's grid and routing checks of the partition
    * - R11
      - Taking the fraction as the remainder over (2n + 1) misses 1/16
        sample near the virtual source. At n = 1, r = 1 it gives 5/16
@@ -130,7 +139,8 @@ yet is marked so.
      - medium
      - The fraction for n under 4 comes from a table (interface, Delay
        generator).
-     - the model's delay-error sweep, and run s2_l4
+     - the model's delay-error sweep (``make delay-error``), and bench
+       run s2_l4
    * - C1
      - A partition reset or a closing clamp in the middle of a schedule
        swallows the points in flight. Their credits never return, and
@@ -152,7 +162,7 @@ yet is marked so.
        zero last sample, sets ``SHORT_LINE`` and leaves the slot unwritten
        (interface, Line samples).
      - bench run s1_lines (stage-one early ends), and the stage-two
-       short-line case
+       short line of bench run s2_l2
    * - C3
      - Schedule e runs while emission e is written. With L N near its
        limit, the line of emission e is complete before the schedule ends,
@@ -173,7 +183,7 @@ yet is marked so.
        last. The sample synchronizer and the answer toggle reset only with
        their sender, so a core reset leaves both sides in step
        (specification, Resets).
-     - runs resets and reset_all
+     - bench runs resets and reset_all
    * - C5
      - VDD_SA is off with the clamps closed, and a core reset clears
        ``CLAMP``. The clamps open and unknowns from the unpowered
@@ -189,7 +199,7 @@ yet is marked so.
      - medium
      - A slot contributes only for ``0 <= m <= len - 2`` (interface,
        Contribution).
-     - run s2_l4
+     - bench run s2_l4
 
 Review of the window change
 ---------------------------
@@ -218,7 +228,7 @@ the fixes as they now stand.
      - The receiver keeps reloading its reference for the synchronizer's
        refill time after the sender's synchronized reset ends, as after
        its own (interface, Resets).
-     - runs resets and reset_all
+     - bench runs resets and reset_all
    * - W2
      - The host stalls TREADY for 200 points of a 1,024-point line. The
        credits stop the issue, so ``pt_valid`` falls inside the line, which
@@ -244,7 +254,7 @@ the fixes as they now stand.
      - medium
      - An active slot keeps its window following the index inside the band
        and outside the line (specification, Stage two).
-     - run s2_l4
+     - bench run s2_l4
    * - W5
      - The credit loop was budgeted at 32 cycles, which ignores the entry
        kept for a closing beat and the cycle a point spends in its entry,
@@ -296,4 +306,5 @@ the fixes as they now stand.
      - low
      - ``q`` has 5 bits (0 to 16) and carries into the index (interface,
        Delay generator; specification, Stage two).
-     - model delay-error sweep, run s2_l4
+     - the model's delay-error sweep (``make delay-error``), and bench
+       run s2_l4

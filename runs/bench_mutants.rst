@@ -164,3 +164,14 @@ outputs to their reset values, which would show 105. The interface does
 not state either outcome for the partition, so that would still leave the
 partition under 85 %. The aborts case cuts schedules only with TREADY
 high, so the FIFO holds few beats at each cut.
+
+Later runs
+----------
+
+Mutant 10 proved reachable at the partition's ports after all: with
+``F = 3 mod 4``, a squared lateral offset of 6 and a band of 3 the window
+advances at two points in a row just before the focus, and the mutant
+leaves a stale lower word that the first contributing points below the
+focus read. The partition's own bench catches it (``runs/partition_bench.rst``).
+Mutants 13 and 19 of the partition and 12, 31 and 32 of the top are caught
+by the memory activity checks (``runs/activity_mutants.rst``).

@@ -7,7 +7,7 @@ bf_part,excepted_endpoints,0
 bf_part,exceptions,2
 bf_part,hold_slack_ns,0.080835
 bf_part,period_ns,6.45
-bf_part,power_mw,10.7093
+bf_part,power_mw,10.6823
 bf_part,setup_slack_ns,0.293388
 bf_part,synth_cells,16920
 bf_part,timed_endpoints,17760
@@ -21,7 +21,7 @@ bf_top,exceptions,11
 bf_top,hold_slack_ns,0.105131
 bf_top,max_delays_ns,46.45
 bf_top,period_ns,6.45
-bf_top,power_mw,69.5196
+bf_top,power_mw,69.3836
 bf_top,setup_slack_ns,0.189862
 bf_top,synth_cells,28252
 bf_top,timed_endpoints,51545

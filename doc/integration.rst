@@ -336,8 +336,21 @@ The hold times above 1.6 ns at ``m_axis_tready`` and ``scan_in`` come from
 the same insertion delay, because the registers behind those pins see the
 clock edge about 2.4 ns after the port does.
 
-Sign-off status
----------------
+Known limits
+------------
 
-The block is not signed off yet. Its sign-off status, with every open item,
-is kept in the README.
+- The partition is signed off. The top ends SIGNOFF OPEN on one
+  gate-level bist simulation that the sign-off command cannot run
+  correctly, and a four-state simulation of the same test on the routed
+  netlists passes in its place. The README lists the open items with their
+  figures, and ``runs/release_1.0.rst`` records the release run.
+- A scan pattern takes 23.1 us to shift at 25 MHz, because the longest
+  chains hold 577 flops (Scan above).
+- The IR drop figures are static, at 1.25 times full-imaging power, with
+  the drops of the two levels added: 2.30 mV on VDD and 2.90 mV on VDD_SA,
+  against 21.6 mV. No dynamic drop was analysed.
+- Only the slow-corner port arcs of the timing models were compared with
+  the routed netlist. The typical and fast models were loaded and linked
+  but not compared.
+- In the ``sa_off`` constraints 15 upsized clamps stay timed, which is
+  pessimistic.

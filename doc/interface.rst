@@ -58,7 +58,7 @@ is captured. An emission starts with the first valid word after
 ``adc_valid`` was low, or with the first word that the core accepts after
 ``adc_rst_n`` or ``rst_n`` was released, even if ``adc_valid`` stayed
 high.
-Within an emission, valid words are numbered ``t = 0, 1, 2, ...``; gaps
+Within an emission, valid words are numbered ``t = 0, 1, 2, ...``. Gaps
 (``adc_valid`` low for a cycle) end the emission, so an emission is one
 unbroken run of valid words.
 
@@ -103,7 +103,7 @@ In stage-one mode each line sample becomes one AXI4-Stream beat
 The output FIFO holds 32 beats. A sample that is not last is written only
 while two or more entries are free, and once a sample of a line is dropped
 the rest of that line is dropped too, except its last sample. A last sample
-is written while one or more entries are free; otherwise it is dropped with
+is written while one or more entries are free. Otherwise it is dropped with
 the rest of its line, so a line of which no beat fits is not sent. Each drop
 sets ``STATUS.FIFO_OVF``. A line that is sent therefore has fewer beats but
 always ends with a TLAST beat. A stage-two point and a stage-one sample
@@ -160,7 +160,7 @@ Geometry
 
 Slot ``g`` holds emission ``e - k`` with ``k = (e - g) mod T``, 1 to
 ``T - 1``. Image line ``l`` of the schedule started by emission ``e`` lies
-between emissions ``e - T/2`` and ``e - T/2 + 1``; its offset to the
+between emissions ``e - T/2`` and ``e - T/2 + 1``. Its offset to the
 virtual source of slot ``g``, in quarter pitches, is
 
 .. code-block:: text
@@ -181,15 +181,15 @@ BAND   10       ``b``, depth band half-width, at least 3
 
 With ``F = FOCUS`` (0 to 1,023) the squared lateral offset that the entry
 stands for is ``q2 = n0^2 + r0 - F^2`` (the host computes the entry from its
-geometry; the hardware never forms ``q2``). Each entry must satisfy
-``0 <= r0 <= 2 n0`` and ``q2 >= 0``; points that use another entry are not
+geometry, and the hardware never forms ``q2``). Each entry must satisfy
+``0 <= r0 <= 2 n0`` and ``q2 >= 0``. Points that use another entry are not
 specified.
 
 Delay generator
 ~~~~~~~~~~~~~~~
 
 For the point at depth ``z`` let ``h = |z - F|``. The squared path length is
-``D2 = q2 + h^2``; the hardware tracks ``n = floor(sqrt(D2))`` and
+``D2 = q2 + h^2``. The hardware tracks ``n = floor(sqrt(D2))`` and
 ``r = D2 - n^2`` by one step per point, exactly, from ``(n0, r0)``:
 
 .. code-block:: text
@@ -226,7 +226,7 @@ index into the slot's line, in sixteenths, is
 so the index rises with depth on both sides and jumps at ``z = F``. Its
 integer part is ``m = floor(x16 / 16)`` and its fraction ``p = x16 mod 16``.
 The error of ``dq / 16`` against ``sqrt(D2)`` is at most 1/16 sample for
-every table entry and depth; the model measures it.
+every table entry and depth, as the model measures.
 
 Contribution
 ~~~~~~~~~~~~
@@ -365,7 +365,7 @@ between 3 and 7 core cycles after the update edge gives either outcome.
 Register map
 ~~~~~~~~~~~~
 
-Every register is 32 bits; fields not listed read 0.
+Every register is 32 bits, and fields not listed read 0.
 
 ======== ============ ========= ======= ================================================
 Address  Register     Bits      Reset   Function
@@ -436,7 +436,7 @@ through the macros' own BIST ports at the core clock. The test writes and
 reads every word with all-zero and all-one data (about 2,600 cycles), then
 sets ``TOP_DONE`` and each ``PART_DONE``, and reports each failing macro in
 ``BIST_FAIL``. The test overwrites the memories, so start it with no
-emission in progress and ``S2_EN`` clear; it clears the slots. A start
+emission in progress and ``S2_EN`` clear. It clears the slots. A start
 while a test runs is ignored. A partition's result reaches the top through
 its clamps, so open them before the test (``CLAMP`` resets to 1). While a
 partition's clamps are closed its ``PART_DONE`` and its bits of
@@ -567,7 +567,7 @@ Reset           Effect
                 sent, dropped or answered as Frames states.
 ``adc_rst_n``   Capture stops. A line in progress ends as an early end
                 (Line samples above). A word captured on the last
-                ``adc_clk`` edge before the reset may be lost; every
+                ``adc_clk`` edge before the reset may be lost. Every
                 earlier word is delivered. No sample is invented.
 ``ring_rst_n``  The shift register clears and ``ring_out`` is 0. A request
                 in flight is dropped. Registers keep their values.

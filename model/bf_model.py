@@ -164,15 +164,30 @@ class Window:
     def __init__(self):
         self.lower = None
         self.upper = None
+        self.chained = []
 
     def reads(self, words):
         """Macro reads for points at these words, one each where the window lacks a word."""
         count = 0
+        advanced = False
+        chained = False
+        self.chained = []
         for word in words:
             following = (word + 1) & 0xFF
             if self.lower == word and self.upper == following:
+                advanced = False
+                self.chained.append(chained)
                 continue
             count += 1
+
+            # Mark the points whose lower word came in by the second of two advances in a row.
+            if word == self.upper:
+                chained = advanced
+                advanced = True
+            else:
+                chained = chained and word == self.lower
+                advanced = False
+            self.chained.append(chained)
             if word in (self.lower, self.upper):
                 self.lower, self.upper = word, following
             else:
@@ -569,9 +584,18 @@ class Model:
     # Stage two
     def slot_reads(self, schedule, slot, line):
         entry = schedule.entries[schedule.offset_index(slot, line)]
-        x16 = self.path(entry, schedule.focus, schedule.points)[3]
+        h, _, _, x16 = self.path(entry, schedule.focus, schedule.points)
         words = [int(word) for word in (x16 >> 6) & 0xFF]
         reads = self.windows[slot].reads(words)
+
+        # count contributing points that use a word loaded by back-to-back advances
+        m = x16 >> 4
+        length = schedule.slots[slot][1]
+        take = (h >= entry.band) & (m >= 0) & (m <= length - 2)
+        chained = int((take & np.array(self.windows[slot].chained, dtype=bool)).sum())
+        if chained:
+            self.count("window_double_advance", chained)
+            self.count(f"window_double_advance_slot_{slot}", chained)
         if slot in self.uncertain:
             # A window left by an abort may save or cost the first two reads.
             self.activity.loosen("slot_reads", 2, 2)

@@ -434,6 +434,16 @@ def imaging(case, length, lines, points, focus, entries, shift, s1_shift=7):
     return entries
 
 
+def near_focus_table(focus, rng):
+    """Entries whose squared lateral offsets run from 4 to 9, with random weights and the least band."""
+    entries = []
+    for i in range(bf.TABLE_ENTRIES):
+        total = focus * focus + 4 + i % 6
+        path = math.isqrt(total)
+        entries.append(bf.Entry(path, total - path * path, 1 + rng.below(255), 3))
+    return entries
+
+
 def first_image_zero(case, schedule):
     case.expect(lambda: not any(beat.data for beat in schedule.beats()), "the first image after a clear is not zero")
 
@@ -490,13 +500,25 @@ def s2_l4():
     case = Case("s2_l4", 204, "Stage-two imaging at L = 4 from a clear through 18 emissions of 160 samples, "
                 "N = 200, focus 100, pitch 4 samples (offsets 0 to 31 samples), Hann weights. It covers the "
                 "focus crossing with small and large offsets, points at path lengths under four samples, and "
-                "indices at len - 2 (interpolated) and len - 1 (not contributing).")
+                "indices at len - 2 (interpolated) and len - 1 (not contributing). Two more emissions image "
+                "with focus 103 and a table of squared offsets 4 to 9 with band 3 and random weights, in "
+                "which every slot's window advances at two points in a row at the focus.")
     length, lines, points = 160, 4, 200
     imaging(case, length, lines, points, 100, bf.geometry_table(4, 100, 1.0, bf.window("hann")), 12)
     gap = case.gap_for(length, lines, points)
     schedules = [case.emission(length, gap) for _ in range(18)]
+
+    # With F = 3 mod 4 and q2 of 6 to 8, m is F - 4, F - 3 and F + 2 at depths F - 2, F - 1 and F.
+    # The window then advances twice in a row, and the first points outside the band use the second word.
+    focus = 103
+    case.stage_two(near_focus_table(focus, case.rng), lines, points, 12, focus)
+    near_focus = [case.emission(length, gap) for _ in range(2)]
     case.end()
     first_image_zero(case, schedules[0])
+    case.expect(lambda: all(case.model.coverage.get(f"window_double_advance_slot_{slot}", 0)
+                            for slot in range(case.model.slot_count)),
+                "a slot's window never advances twice in a row before a contributing point")
+    case.expect(lambda: all(saturated(schedule) < 8 for schedule in near_focus), "the images near the focus saturate")
     return case
 
 
@@ -722,7 +744,7 @@ CASES = {
 
 COVERAGE = {
     "s2_l4": ("near_source", "near_source_remainder", "focus_crossing_small", "focus_crossing_large",
-              "index_last", "index_past", "index_low", "band_excluded"),
+              "index_last", "index_past", "index_low", "band_excluded", "window_double_advance"),
     "workload": tuple(f"refill_phase_{phase}" for phase in range(4)) + tuple(f"fraction_{p}" for p in range(16)),
     "backpressure": ("leaving_after",),
 }

@@ -34,7 +34,9 @@ the record of each layout run below.
        and plus it below. Each per-offset entry has a depth band of at
        least 3 in which the slot contributes nothing and its window
        refills (interface, Contribution).
-     - bench run s2_l4 (focus crossing with a small and a large offset)
+     - bench run s2_l4 (focus crossing with a small and a large offset,
+       and images in which every slot's window advances at two points in a
+       row at the focus)
    * - R2
      - A line starting at index 203 needs words 50 and 51 in its first
        cycle. With 15 slots, 1 - 0.75^15 = 98.7 % of line starts need a

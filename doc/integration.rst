@@ -293,7 +293,7 @@ clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
 made by ``make handoff-check`` on the hand-off set of commit ``7eb2e24``,
-and the release run of commit ``1e0ff22`` gave the same figures.
+and the release run of commit ``3fe7f77`` gave the same figures.
 
 ============== ========== ==================== ===== ======= ======= ====
 Ports          Clock      Arc                  Ports Model   Netlist Diff

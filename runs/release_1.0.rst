@@ -2,13 +2,16 @@ Release 1.0
 ===========
 
 Release 1.0 was built and judged in one run from a clean clone of commit
-``1e0ff22``, placed where the sign-off command finds the locked limits, so
+``3fe7f77``, placed where the sign-off command finds the locked limits, so
 that its lock check compared them::
 
    git clone REPOSITORY rel && cd rel
    make signoff SIGNOFF_ARGS=--record
 
-The run took 54 minutes. It synthesized, placed, routed and streamed both
+A first run of the same command at ``1e0ff22`` gave the same verdicts and
+figures. The testbench then gained a case at the focus that catches one
+more partition mutant with the top's bench alone, and the run was repeated
+at ``3fe7f77``, which is the run recorded here. It took 54 minutes. It synthesized, placed, routed and streamed both
 levels, proved both routed netlists equal to the RTL, ran the whole
 sign-off of the partition and then of the top, and then the project's own
 scripts and the hand-off set with its read-back check. Every step passed
@@ -25,16 +28,16 @@ Verdicts
 
    signoff 1.6d: bf_part (block, ihp-sg13g2); logs in build/signoff/bf_part
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  mutants      2 of 2 items passed, 401 s
-   PASS  drc          3 of 3 items passed, 615 s
+   PASS  mutants      2 of 2 items passed, 405 s
+   PASS  drc          3 of 3 items passed, 667 s
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS bf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
    signoff 1.6d: bf_top (block, ihp-sg13g2); logs in build/signoff/bf_top
-   OPEN  gatesim      23 of 24 items passed, 316 s
-   PASS  lvs          11 of 11 items passed, 569 s
-   PASS  mutants      2 of 2 items passed, 607 s
-   PASS  drc          3 of 3 items passed, 1976 s
+   OPEN  gatesim      23 of 24 items passed, 326 s
+   PASS  lvs          11 of 11 items passed, 758 s
+   PASS  mutants      2 of 2 items passed, 786 s
+   PASS  drc          3 of 3 items passed, 2166 s
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF OPEN bf_top (not signed off): 29 passed; open: gatesim; not applicable: frozen, rebuilt, faults, record
 
@@ -127,18 +130,21 @@ bf_part      90 % (27 of 30)    85 % (17 of 20)    100 %, 99.4 %
 bf_top       90 % (27 of 30)    80 % (16 of 20)    99.5 %, 98.1 %
 ============ ================== ================== ==================
 
-At the partition, three of the catches come from its own bench, an extra
-bench of its configuration. The sign-off command counts such a bench for
-this run but not for a release run (``--release``), where the partition's
-own runs under the top's bench give 83.3 % over all modules and 75 % in
-control logic.
+At the partition, one mutant over all modules and two in control logic
+are caught only by the partition's own bench, an extra bench of its
+configuration. The sign-off command counts such a bench for this run but
+not for a release run, where the top's bench alone catches 86.7 % (26 of
+30) over all modules and 75 % (15 of 20) in control logic, both above
+their bars. A release run of the partition on the same build passed::
+
+   signoff run signoff/bf_part.toml --release --out build/so_release_part
+   SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Not run
 -------
 
-- ``signoff run --release`` was not run, because the top is open on its
-  tool row and nothing may be open there. The partition's mutant figure
-  under the release bars is given above.
+- ``signoff run --release`` was not run for the top, because the top is
+  open on its tool row and nothing may be open there.
 - The sign-off DRC left out density (its note), and power was taken from a
   run without cell delays, so glitch power is not included.
 - The layout picture above is the routed top of ``runs/final_signoff.rst``.

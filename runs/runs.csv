@@ -44,6 +44,8 @@ final_signoff,2026-12-23,e267d8d,bf_top,11_eco,0.343,0.000,0.090,,0,684279,"TopM
 final_signoff,2026-12-23,e267d8d,bf_part,signoff,0.293,0.000,0.081,,0,366780,"whole sign-off OPEN: 26 pass, mutants open"
 final_signoff,2026-12-23,b8b4e60,bf_top,signoff,0.190,0.000,0.105,,0,684279,"whole sign-off OPEN: 26 pass, drc 0 markers; mutants, gatesim tool row, levels open"
 final_signoff,2026-12-23,b8b4e60,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.108/+0.067"
-release_1.0,2026-12-23,1e0ff22,bf_part,signoff,0.293,0.000,0.081,,0,366785,"make signoff from a clean clone: SIGNOFF PASS, 29 checks pass"
-release_1.0,2026-12-23,1e0ff22,bf_top,signoff,0.190,0.000,0.105,,0,684279,"same run: SIGNOFF OPEN, 29 pass, gatesim tool row open"
-release_1.0,2026-12-23,1e0ff22,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.108/+0.067"
+release_candidate,2026-12-23,1e0ff22,bf_part,signoff,0.293,0.000,0.081,,0,366785,"make signoff from a clean clone: SIGNOFF PASS, 29 checks pass; repeated at 3fe7f77 after the mutant-10 case"
+release_candidate,2026-12-23,1e0ff22,bf_top,signoff,0.190,0.000,0.105,,0,684279,"same run: SIGNOFF OPEN, 29 pass, gatesim tool row open"
+release_1.0,2026-12-23,3fe7f77,bf_part,signoff,0.293,0.000,0.081,,0,366785,"make signoff from a clean clone: SIGNOFF PASS, 29 checks pass; --release also PASS"
+release_1.0,2026-12-23,3fe7f77,bf_top,signoff,0.190,0.000,0.105,,0,684279,"same run: SIGNOFF OPEN, 29 pass, gatesim tool row open"
+release_1.0,2026-12-23,3fe7f77,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.108/+0.067"

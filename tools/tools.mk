@@ -25,7 +25,7 @@ RTL_SOURCES := rtl/bf_pkg.sv $(filter-out rtl/bf_pkg.sv,$(sort $(wildcard rtl/*.
 PART_LIB ?=
 export PART_LIB
 
-.PHONY: synth synth-part synth-top eqcheck-part eqcheck-top
+.PHONY: synth synth-part synth-top equiv-part equiv-top
 
 synth: synth-part synth-top
 synth-part: $(BUILD)/bf_part/synth.v
@@ -51,7 +51,7 @@ $(BUILD)/%/eqcheck/job.yaml: $(BUILD)/%/synth.v tools/eqcheck_%.yaml
 	cp -r $(BUILD)/$*/stages $(@D)/in/stages
 	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck_$*.yaml > $@
 
-eqcheck-part eqcheck-top: eqcheck-%: $(BUILD)/bf_%/eqcheck/job.yaml
+equiv-part equiv-top: equiv-%: $(BUILD)/bf_%/eqcheck/job.yaml
 	@echo "eqcheck: bf_$* synthesized netlist against its RTL"
 	set -o pipefail; cd $$(realpath $(BUILD))/bf_$*/eqcheck && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 
@@ -64,11 +64,11 @@ ROUTED_bf_top ?= $(BUILD)/bf_top/11_eco.v
 DROP_SCAN_OUT := s{^(module\s+\w+\s*\()(.*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}se \
 	or die "no module header\n"; s{^(\s*)output(\s.*?\bscan_out\s*;)}{$$1wire$$2}m or die "no scan_out output\n";
 
-.PHONY: eqcheck-part-routed eqcheck-top-routed
+.PHONY: equiv-part-routed equiv-top-routed
 
-eqcheck-part-routed: $(ROUTED_bf_part)
-eqcheck-top-routed: $(ROUTED_bf_top)
-eqcheck-part-routed eqcheck-top-routed: eqcheck-%-routed: tools/eqcheck_bf_%_routed.yaml
+equiv-part-routed: $(ROUTED_bf_part)
+equiv-top-routed: $(ROUTED_bf_top)
+equiv-part-routed equiv-top-routed: equiv-%-routed: tools/eqcheck_bf_%_routed.yaml
 	@rm -rf $(BUILD)/bf_$*/eqcheck_routed
 	@mkdir -p $(BUILD)/bf_$*/eqcheck_routed/in
 	@echo "eqcheck: reference of bf_$* without scan_out"

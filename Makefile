@@ -46,9 +46,9 @@ PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(BUILD)/bf_top/11_eco.v
 
 test: cases-check delay-error function part-bench xcheck power-cycle
-	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part eqcheck-part eqcheck-part-routed
+	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
-	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top eqcheck-top eqcheck-top-routed flat-timing
+	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top equiv-top equiv-top-routed flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed or is a listed miss"
@@ -57,9 +57,9 @@ test: cases-check delay-error function part-bench xcheck power-cycle
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from the two whole runs
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) route-part gds-part views-part eqcheck-part-routed
+	$(MAKE) route-part gds-part views-part equiv-part-routed
 	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
-	$(MAKE) route-top gds-top eqcheck-top-routed
+	$(MAKE) route-top gds-top equiv-top-routed
 	$(SIGNOFF) run signoff/bf_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)

@@ -87,7 +87,7 @@ Script                          Result
 ``make bist-fault``             PASS (lane 3 and partition 2 slot 3)
 ``make bist-four-state``        PASS on both routed netlists
 ``make scan-shift``             PASS at both levels (8 and 44 chains)
-``make eqcheck-*-routed``       both routed netlists equal to the RTL
+``make equiv-*-routed``       both routed netlists equal to the RTL
 ``make ir-drop``                at 1.25 times workload power: VDD 2.30
                                 mV, VDD_SA 2.91 mV (partition 2.06 plus
                                 top 0.84), limit 21.6 mV

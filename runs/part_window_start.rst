@@ -14,7 +14,7 @@ from a clean export of commit ``6f874ac`` and the new RTL at ``5f3893e``::
 
    make synth-part THREADS=4 BUILD=SCRATCH      # in the export
    make synth-part THREADS=4
-   make eqcheck-part THREADS=4
+   make equiv-part THREADS=4
 
 The synthesis summary of the new partition reads::
 

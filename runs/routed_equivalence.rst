@@ -3,8 +3,8 @@ Equivalence of the routed netlists
 
 The routed, scan-stitched netlists ``build/bf_part/11_eco.v`` and
 ``build/bf_top/11_eco.v`` of the layouts at commit ``43732de`` were proved
-equal to the RTL with ``make eqcheck-part-routed`` and
-``make eqcheck-top-routed`` (4 threads). The checks hold ``scan_en`` at 0
+equal to the RTL with ``make equiv-part-routed`` and
+``make equiv-top-routed`` (4 threads). The checks hold ``scan_en`` at 0
 and compare a copy of each netlist without ``scan_out``, because the
 stitched chains drive that port and the RTL ties it low. ``test_mode`` is
 left free.
@@ -30,7 +30,7 @@ bf_top   copy with B and A_N of ``_22575_``           not equal at ``m_axis_tval
          (``sg13g2_nand2b_1``) swapped
 ======== ============================================ ================================== ======
 
-The verdict lines are kept in ``tools/logs/eqcheck_routed.txt``.
+The verdict lines are kept in ``tools/logs/equivalence_routed.txt``.
 
 Not covered
 -----------

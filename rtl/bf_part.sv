@@ -54,32 +54,64 @@ module bf_part
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en_pin <= 1'b0;
-      wr_slot_pin <= '0;
-      wr_addr_pin <= '0;
-      wr_data_pin <= '0;
-      wr_mask_pin <= '0;
-      wr_last_pin <= 1'b0;
       setup_valid_pin <= 1'b0;
-      setup_slot_pin <= '0;
-      setup_data_pin <= '0;
       pt_valid_pin <= 1'b0;
       pt_line_start_pin <= 1'b0;
       pt_line_end_pin <= 1'b0;
       bist_start_pin <= 1'b0;
     end else begin
       wr_en_pin <= wr_en;
+      setup_valid_pin <= setup_valid;
+      pt_valid_pin <= pt_valid;
+      pt_line_start_pin <= pt_line_start;
+      pt_line_end_pin <= pt_line_end;
+      bist_start_pin <= bist_start;
+    end
+  end
+
+  // The write and setup words are taken only with their valid, so their pin registers are gated by it.
+  logic write_gclk;
+  logic setup_gclk;
+
+  bf_clock_gate u_write_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (wr_en),
+    .test_en(scan_en),
+    .gclk   (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_slot_pin <= '0;
+      wr_addr_pin <= '0;
+      wr_data_pin <= '0;
+      wr_mask_pin <= '0;
+      wr_last_pin <= 1'b0;
+    end else begin
       wr_slot_pin <= wr_slot;
       wr_addr_pin <= wr_addr;
       wr_data_pin <= wr_data;
       wr_mask_pin <= wr_mask;
       wr_last_pin <= wr_last;
-      setup_valid_pin <= setup_valid;
+    end
+  end
+
+  bf_clock_gate u_setup_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (setup_valid),
+    .test_en(scan_en),
+    .gclk   (setup_gclk)
+  );
+
+  always_ff @(posedge setup_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_slot_pin <= '0;
+      setup_data_pin <= '0;
+    end else begin
       setup_slot_pin <= setup_slot;
       setup_data_pin <= setup_data;
-      pt_valid_pin <= pt_valid;
-      pt_line_start_pin <= pt_line_start;
-      pt_line_end_pin <= pt_line_end;
-      bist_start_pin <= bist_start;
     end
   end
 
@@ -96,6 +128,7 @@ module bf_part
 
   bf_clock_gate u_bist_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (bist_start_pin || bist_en),
     .test_en(scan_en),
     .gclk   (bist_gclk)
@@ -177,6 +210,7 @@ module bf_part
 
   bf_clock_gate u_sum_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (|flight_valid),
     .test_en(scan_en),
     .gclk   (sum_gclk)

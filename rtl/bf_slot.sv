@@ -42,6 +42,7 @@ module bf_slot
 
   bf_clock_gate u_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (enable),
     .test_en(scan_en),
     .gclk   (gclk)
@@ -74,48 +75,73 @@ module bf_slot
   logic [7:0]  shadow_weight;
   logic [9:0]  shadow_band;
   logic        shadow_active;
+  logic        shadow_gclk;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  bf_clock_gate u_shadow_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (setup_en),
+    .test_en(scan_en),
+    .gclk   (shadow_gclk)
+  );
+
+  always_ff @(posedge shadow_gclk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_focus <= '0;
       shadow_path <= '0;
       shadow_rem <= '0;
       shadow_weight <= '0;
       shadow_band <= '0;
-      shadow_active <= 1'b0;
     end else begin
-      if (setup_en) begin
-        shadow_focus <= setup_focus;
-        shadow_path <= setup_path;
-        shadow_rem <= setup_rem;
-        shadow_weight <= setup_weight;
-        shadow_band <= setup_band;
-      end
-      if (kill) begin
-        shadow_active <= 1'b0;
-      end else if (setup_en) begin
-        shadow_active <= setup_active;
-      end
+      shadow_focus <= setup_focus;
+      shadow_path <= setup_path;
+      shadow_rem <= setup_rem;
+      shadow_weight <= setup_weight;
+      shadow_band <= setup_band;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_active <= 1'b0;
+    end else if (kill) begin
+      shadow_active <= 1'b0;
+    end else if (setup_en) begin
+      shadow_active <= setup_active;
     end
   end
 
   // start the current line
+  logic       line_start;
   logic       line_active;
   logic [7:0] line_weight;
+  logic       line_gclk;
+
+  assign line_start = pt_valid && pt_line_start;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       line_active <= 1'b0;
+    end else if (kill) begin
+      line_active <= 1'b0;
+    end else if (line_start) begin
+      line_active <= shadow_active;
+    end
+  end
+
+  bf_clock_gate u_line_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (line_start),
+    .test_en(scan_en),
+    .gclk   (line_gclk)
+  );
+
+  always_ff @(posedge line_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       line_weight <= '0;
     end else begin
-      if (kill) begin
-        line_active <= 1'b0;
-      end else if (pt_valid && pt_line_start) begin
-        line_active <= shadow_active;
-      end
-      if (pt_valid && pt_line_start) begin
-        line_weight <= shadow_weight;
-      end
+      line_weight <= shadow_weight;
     end
   end
 
@@ -136,10 +162,20 @@ module bf_slot
     endcase
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic last_gclk;
+
+  bf_clock_gate u_last_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (wr_en && wr_last),
+    .test_en(scan_en),
+    .gclk   (last_gclk)
+  );
+
+  always_ff @(posedge last_gclk or negedge rst_n) begin
     if (!rst_n) begin
       last_index <= -12'sd2;
-    end else if (wr_en && wr_last) begin
+    end else begin
       last_index <= mask_tail[2] ? {word_before, mask_tail[1:0]} : {2'b00, wr_addr, mask_tail[1:0]};
     end
   end
@@ -313,9 +349,19 @@ module bf_slot
   end
 
   // DOUT goes straight into the capture register, because clock-to-DOUT takes most of the cycle.
+  // Its clock runs only in the cycle after a read and while the memory test runs.
   logic [63:0] capture;
+  logic        capture_gclk;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  bf_clock_gate u_capture_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable ((window_op_read != WINDOW_KEEP) || bist_en),
+    .test_en(scan_en),
+    .gclk   (capture_gclk)
+  );
+
+  always_ff @(posedge capture_gclk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else begin
@@ -409,19 +455,36 @@ module bf_slot
     endcase
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  // The window words and tags change only when a captured word arrives.
+  logic window_gclk;
+
+  bf_clock_gate u_window_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (window_op_capture != WINDOW_KEEP),
+    .test_en(scan_en),
+    .gclk   (window_gclk)
+  );
+
+  always_ff @(posedge window_gclk or negedge rst_n) begin
     if (!rst_n) begin
       window0 <= '0;
       window1 <= '0;
       window_tag0 <= '0;
       window_tag1 <= '0;
-      window_valid0 <= 1'b0;
-      window_valid1 <= 1'b0;
     end else begin
       window0 <= next0;
       window1 <= next1;
       window_tag0 <= next_tag0;
       window_tag1 <= next_tag1;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid0 <= 1'b0;
+      window_valid1 <= 1'b0;
+    end else begin
       window_valid0 <= next_valid0 && !kill;
       window_valid1 <= next_valid1 && !kill;
     end
@@ -525,10 +588,20 @@ module bf_slot
   logic signed [23:0] product_high;
   logic               valid_product;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic weight_gclk;
+
+  bf_clock_gate u_weight_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (start_step),
+    .test_en(scan_en),
+    .gclk   (weight_gclk)
+  );
+
+  always_ff @(posedge weight_gclk or negedge rst_n) begin
     if (!rst_n) begin
       product_weight <= '0;
-    end else if (start_step) begin
+    end else begin
       product_weight <= line_weight;
     end
   end

@@ -107,8 +107,10 @@ module bf_adc_capture (
   // load the held word into the core register
   logic word_gclk;
 
+  // The word has no reset, so its gate stays shut during one.
   bf_clock_gate u_word_gate (
     .clk    (clk),
+    .rst_n  (1'b1),
     .enable (accept),
     .test_en(scan_en),
     .gclk   (word_gclk)

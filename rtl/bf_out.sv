@@ -76,8 +76,10 @@ module bf_out (
 
     assign write_here = (first_write && (write_ptr == 5'(i))) || (second_write && (write_ptr_next == 5'(i)));
 
+    // Entries have no reset, so their gates stay shut during one.
     bf_clock_gate u_gate (
       .clk    (clk),
+      .rst_n  (1'b1),
       .enable (write_here),
       .test_en(scan_en),
       .gclk   (gclk)

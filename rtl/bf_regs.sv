@@ -4,6 +4,7 @@ module bf_regs
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
   input  logic                                       req_valid,
   input  logic                                       req_write,
   input  logic [7:0]                                 req_addr,
@@ -21,6 +22,7 @@ module bf_regs
   output logic [LINE_W-1:0]                          focus,
   output logic [CHANNELS*8-1:0]                      offsets,
   output logic [CHANNELS*8-1:0]                      apod,
+  input  logic                                       table_read,
   input  logic [OFFSET_W-1:0]                        table_index,
   output logic [BAND_W+WEIGHT_W+REM_W+PATH_W-1:0]    table_entry,
   output logic                                       bist_start,
@@ -107,47 +109,114 @@ module bf_regs
   // clamp short image lines
   assign points_written = (req_wdata[17:8] < POINTS_MIN_M1) ? POINTS_MIN_M1 : req_wdata[17:8];
 
+  // The registers hold still while the block images, so each group written
+  // by one ring address has its own clock gate, enabled by that write.
+  logic ctrl_gclk;
+  logic s1_cfg_gclk;
+  logic s2_cfg_gclk;
+  logic focus_gclk;
+  logic shift_gclk;
+  logic status_gclk;
+  logic skip_gclk;
+  logic read_gclk;
+
+  bf_clock_gate u_ctrl_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (write_ctrl),
+    .test_en(scan_en),
+    .gclk   (ctrl_gclk)
+  );
+
+  bf_clock_gate u_s1_cfg_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (write_s1_cfg),
+    .test_en(scan_en),
+    .gclk   (s1_cfg_gclk)
+  );
+
+  bf_clock_gate u_s2_cfg_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (write_s2_cfg),
+    .test_en(scan_en),
+    .gclk   (s2_cfg_gclk)
+  );
+
+  bf_clock_gate u_focus_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (write_focus),
+    .test_en(scan_en),
+    .gclk   (focus_gclk)
+  );
+
   // mode and geometry registers
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_clear <= 1'b0;
+    end else begin
+      s2_clear <= write_ctrl & req_wdata[0] & ~s2_en;
+    end
+  end
+
+  always_ff @(posedge ctrl_gclk or negedge rst_n) begin
     if (!rst_n) begin
       s2_en <= 1'b0;
       clamp_req <= 1'b1;
       part_rst_req <= 1'b0;
-      s2_clear <= 1'b0;
+    end else begin
+      s2_en <= req_wdata[0];
+      clamp_req <= req_wdata[1];
+      part_rst_req <= req_wdata[2];
+    end
+  end
+
+  always_ff @(posedge s1_cfg_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       line_len_m1 <= '1;
       s1_shift <= '0;
+    end else begin
+      line_len_m1 <= req_wdata[9:0];
+      s1_shift <= req_wdata[19:16];
+    end
+  end
+
+  always_ff @(posedge s2_cfg_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       lines_code <= '0;
       points_m1 <= POINTS_MIN_M1;
       s2_shift_reg <= '0;
+    end else begin
+      lines_code <= req_wdata[1:0];
+      points_m1 <= points_written;
+      s2_shift_reg <= req_wdata[28:24];
+    end
+  end
+
+  always_ff @(posedge focus_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       focus <= '0;
     end else begin
-      s2_clear <= write_ctrl & req_wdata[0] & ~s2_en;
-      if (write_ctrl) begin
-        s2_en <= req_wdata[0];
-        clamp_req <= req_wdata[1];
-        part_rst_req <= req_wdata[2];
-      end
-      if (write_s1_cfg) begin
-        line_len_m1 <= req_wdata[9:0];
-        s1_shift <= req_wdata[19:16];
-      end
-      if (write_s2_cfg) begin
-        lines_code <= req_wdata[1:0];
-        points_m1 <= points_written;
-        s2_shift_reg <= req_wdata[28:24];
-      end
-      if (write_focus) begin
-        focus <= req_wdata[9:0];
-      end
+      focus <= req_wdata[9:0];
     end
   end
 
   // Pass S2_SHIFT on only between schedules, because the sum pipeline reads it
   // directly and the sequencer takes the rest of S2_CFG at the schedule start.
-  always_ff @(posedge clk or negedge rst_n) begin
+  bf_clock_gate u_shift_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (!s2_busy),
+    .test_en(scan_en),
+    .gclk   (shift_gclk)
+  );
+
+  always_ff @(posedge shift_gclk or negedge rst_n) begin
     if (!rst_n) begin
       s2_shift <= '0;
-    end else if (!s2_busy) begin
+    end else begin
       s2_shift <= s2_shift_reg;
     end
   end
@@ -155,7 +224,15 @@ module bf_regs
   // sticky status, a set in the cycle of a clear wins
   assign status_events = {psum_err_set, abort_set, short_line_set, fifo_ovf_set, overrun_set};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bf_clock_gate u_status_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (write_status || (|status_events)),
+    .test_en(scan_en),
+    .gclk   (status_gclk)
+  );
+
+  always_ff @(posedge status_gclk or negedge rst_n) begin
     if (!rst_n) begin
       status_sticky <= '0;
     end else if (write_status) begin
@@ -166,12 +243,20 @@ module bf_regs
   end
 
   // skip counter, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  bf_clock_gate u_skip_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (write_skip || skip_inc),
+    .test_en(scan_en),
+    .gclk   (skip_gclk)
+  );
+
+  always_ff @(posedge skip_gclk or negedge rst_n) begin
     if (!rst_n) begin
       skip_count <= '0;
     end else if (write_skip) begin
       skip_count <= {15'd0, skip_inc};
-    end else if (skip_inc && skip_count != 16'hffff) begin
+    end else if (skip_count != 16'hffff) begin
       skip_count <= skip_count + 16'd1;
     end
   end
@@ -185,52 +270,116 @@ module bf_regs
     end
   end
 
-  // offsets and apodization
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int q = 0; q < CHANNEL_WORDS; q++) begin
-        offset_word[q] <= '0;
-        apod_word[q] <= '0;
-      end
-    end else begin
-      if (write_offset) begin
-        offset_word[channel_word] <= req_wdata;
-      end
-      if (write_apod) begin
-        apod_word[channel_word] <= req_wdata;
-      end
-    end
-  end
-
+  // offsets and apodization, one gate a word
   for (genvar q = 0; q < CHANNEL_WORDS; q++) begin : g_channel_word
-    assign offsets[32*q+31:32*q] = offset_word[q];
-    assign apod[32*q+31:32*q] = apod_word[q];
-  end
+    logic        offset_gclk;
+    logic        apod_gclk;
+    logic [31:0] offset_value;
+    logic [31:0] apod_value;
 
-  // per-offset table
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < OFFSETS; i++) begin
-        table_path[i] <= '0;
-        table_rem[i] <= '0;
-        table_weight[i] <= '0;
-        table_band[i] <= '0;
-      end
-    end else if (write_table) begin
-      if (!req_addr[0]) begin
-        table_path[write_entry] <= req_wdata[PATH_W-1:0];
-        table_rem[write_entry] <= req_wdata[16+REM_W-1:16];
+    bf_clock_gate u_offset_gate (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (write_offset && channel_word == 3'(q)),
+      .test_en(scan_en),
+      .gclk   (offset_gclk)
+    );
+
+    always_ff @(posedge offset_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_value <= '0;
       end else begin
-        table_weight[write_entry] <= req_wdata[WEIGHT_W-1:0];
-        table_band[write_entry] <= req_wdata[16+BAND_W-1:16];
+        offset_value <= req_wdata;
       end
     end
+
+    bf_clock_gate u_apod_gate (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (write_apod && channel_word == 3'(q)),
+      .test_en(scan_en),
+      .gclk   (apod_gclk)
+    );
+
+    always_ff @(posedge apod_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        apod_value <= '0;
+      end else begin
+        apod_value <= req_wdata;
+      end
+    end
+
+    assign offset_word[q] = offset_value;
+    assign apod_word[q] = apod_value;
+    assign offsets[32*q+31:32*q] = offset_value;
+    assign apod[32*q+31:32*q] = apod_value;
+  end
+
+  // per-offset table, one gate for each half of an entry
+  for (genvar i = 0; i < OFFSETS; i++) begin : g_entry
+    logic                path_gclk;
+    logic                weight_gclk;
+    logic [PATH_W-1:0]   path;
+    logic [REM_W-1:0]    rem;
+    logic [WEIGHT_W-1:0] weight;
+    logic [BAND_W-1:0]   band;
+
+    bf_clock_gate u_path_gate (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (write_table && write_entry == ENTRY_W'(i) && !req_addr[0]),
+      .test_en(scan_en),
+      .gclk   (path_gclk)
+    );
+
+    always_ff @(posedge path_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        path <= '0;
+        rem <= '0;
+      end else begin
+        path <= req_wdata[PATH_W-1:0];
+        rem <= req_wdata[16+REM_W-1:16];
+      end
+    end
+
+    bf_clock_gate u_weight_gate (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (write_table && write_entry == ENTRY_W'(i) && req_addr[0]),
+      .test_en(scan_en),
+      .gclk   (weight_gclk)
+    );
+
+    always_ff @(posedge weight_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight <= '0;
+        band <= '0;
+      end else begin
+        weight <= req_wdata[WEIGHT_W-1:0];
+        band <= req_wdata[16+BAND_W-1:16];
+      end
+    end
+
+    assign table_path[i] = path;
+    assign table_rem[i] = rem;
+    assign table_weight[i] = weight;
+    assign table_band[i] = band;
   end
 
   // table read port for the sequencer
   assign table_entry_index = table_index[ENTRY_W-1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entry_gclk;
+
+  bf_clock_gate u_entry_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (table_read),
+    .test_en(scan_en),
+    .gclk   (entry_gclk)
+  );
+
+  always_ff @(posedge entry_gclk or negedge rst_n) begin
     if (!rst_n) begin
       table_entry <= '0;
     end else if (32'(table_index) < OFFSETS) begin
@@ -241,10 +390,18 @@ module bf_regs
   end
 
   // read back the addressed register after the write
-  always_ff @(posedge clk or negedge rst_n) begin
+  bf_clock_gate u_read_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (req_valid),
+    .test_en(scan_en),
+    .gclk   (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_addr <= '0;
-    end else if (req_valid) begin
+    end else begin
       read_addr <= req_addr;
     end
   end

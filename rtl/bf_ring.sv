@@ -10,6 +10,7 @@ module bf_ring (
   input  logic        rst_n,
   input  logic        rst_n_pin,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        req_valid,
   output logic        req_write,
   output logic [7:0]  req_addr,
@@ -165,31 +166,53 @@ module bf_ring (
   assign request_take = (request_toggle_sync != request_toggle_ref) & (core_guard == 2'd0) & ring_rst_core_n;
 
   // load the request into the core domain
+  logic request_gclk;
+  logic answer_gclk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
       answer_load <= 1'b0;
       answer_ready <= 1'b0;
     end else begin
       req_valid <= request_take;
       answer_load <= req_valid;
       answer_ready <= answer_load;
-      if (request_take) begin
-        req_write <= request[40];
-        req_addr <= request[39:32];
-        req_wdata <= request[31:0];
-      end
     end
   end
 
-  // return the answer, word without reset for the same reason as the request
-  always_ff @(posedge clk) begin
-    if (answer_load) begin
-      answer_hold <= resp_rdata;
+  bf_clock_gate u_request_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (request_take),
+    .test_en(scan_en),
+    .gclk   (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_write <= 1'b0;
+      req_addr <= '0;
+      req_wdata <= '0;
+    end else begin
+      req_write <= request[40];
+      req_addr <= request[39:32];
+      req_wdata <= request[31:0];
     end
+  end
+
+  // return the answer
+  // The word has no reset and must survive a core reset, so its gate stays shut during one.
+  bf_clock_gate u_answer_gate (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .enable (answer_load),
+    .test_en(scan_en),
+    .gclk   (answer_gclk)
+  );
+
+  always_ff @(posedge answer_gclk) begin
+    answer_hold <= resp_rdata;
   end
 
   // Reset the answer toggle with the ring alone, so that an answer on its way

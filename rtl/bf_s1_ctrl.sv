@@ -4,6 +4,7 @@ module bf_s1_ctrl
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               word_valid,
   input  logic               word_first,
   input  logic               word_end,
@@ -63,16 +64,10 @@ module bf_s1_ctrl
       in_emission <= 1'b0;
       line_active <= 1'b0;
       count <= '0;
-      length_m1 <= '0;
-      mode_s2 <= 1'b0;
-      slot <= '0;
       zero_pending <= 1'b0;
     end else begin
       if (start) begin
         in_emission <= 1'b1;
-        length_m1 <= line_len_m1;
-        mode_s2 <= s2_en;
-        slot <= emit_slot;
       end else if (end_event) begin
         in_emission <= 1'b0;
       end
@@ -92,21 +87,65 @@ module bf_s1_ctrl
     end
   end
 
+  // take the line settings at its start
+  logic line_gclk;
+
+  bf_clock_gate u_line_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (start),
+    .test_en(scan_en),
+    .gclk   (line_gclk)
+  );
+
+  always_ff @(posedge line_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_m1 <= '0;
+      mode_s2 <= 1'b0;
+      slot <= '0;
+    end else begin
+      length_m1 <= line_len_m1;
+      mode_s2 <= s2_en;
+      slot <= emit_slot;
+    end
+  end
+
   // issue one sample to the lanes
+  logic issue_gclk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue <= 1'b0;
+      since_issue <= 3'd7;
+      short_line_set <= 1'b0;
+    end else begin
+      issue <= take || zero_now;
+      short_line_set <= early_end;
+      if (take || zero_now) begin
+        since_issue <= 3'd0;
+      end else if (since_issue != 3'd7) begin
+        since_issue <= since_issue + 3'd1;
+      end
+    end
+  end
+
+  bf_clock_gate u_issue_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (take || zero_now),
+    .test_en(scan_en),
+    .gclk   (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_zero <= 1'b0;
       issue_t <= '0;
       issue_last <= 1'b0;
       issue_ok <= 1'b0;
       issue_s2 <= 1'b0;
       issue_slot <= '0;
-      since_issue <= 3'd7;
-      short_line_set <= 1'b0;
     end else begin
-      issue <= take || zero_now;
-      short_line_set <= early_end;
       if (take) begin
         issue_zero <= 1'b0;
         issue_t <= sample_t;
@@ -121,12 +160,6 @@ module bf_s1_ctrl
         issue_ok <= 1'b0;
         issue_s2 <= mode_s2;
         issue_slot <= slot;
-      end
-
-      if (take || zero_now) begin
-        since_issue <= 3'd0;
-      end else if (since_issue != 3'd7) begin
-        since_issue <= since_issue + 3'd1;
       end
     end
   end

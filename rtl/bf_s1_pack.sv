@@ -26,6 +26,7 @@ module bf_s1_pack
 
   bf_clock_gate u_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (sample_valid || wr_valid),
     .test_en(scan_en),
     .gclk   (gclk)

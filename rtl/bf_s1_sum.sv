@@ -49,6 +49,7 @@ module bf_s1_sum
 
   bf_clock_gate u_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (active),
     .test_en(scan_en),
     .gclk   (gclk)

@@ -13,6 +13,7 @@ module bf_s2_seq
   input  logic [1:0]                              lines_code,
   input  logic [LINE_W-1:0]                       points_m1,
   input  logic [LINE_W-1:0]                       focus,
+  output logic                                    table_read,
   output logic [OFFSET_W-1:0]                     table_index,
   input  logic [BAND_W+WEIGHT_W+REM_W+PATH_W-1:0] table_entry,
   input  logic                                    emit_start,
@@ -122,7 +123,17 @@ module bf_s2_seq
   assign count_now = clear ? '0 : emission_count;
   assign emit_slot = slot_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_gclk;
+
+  bf_clock_gate u_count_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (emit_start || clear),
+    .test_en(scan_en),
+    .gclk   (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
       emission_count <= '0;
       next_slot <= '0;
@@ -144,7 +155,17 @@ module bf_s2_seq
 
   // A line counts only when its first write came after the last clear, so
   // that a line cut by a partition reset never looks whole.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flags_gclk;
+
+  bf_clock_gate u_flags_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (clear || slot_first_write || line_done || start),
+    .test_en(scan_en),
+    .gclk   (flags_gclk)
+  );
+
+  always_ff @(posedge flags_gclk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
       filling <= '0;
@@ -166,7 +187,7 @@ module bf_s2_seq
 
   // The active set is taken at the first write of the new emission, which
   // follows the last write of the previous line.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flags_gclk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
     end else if (clear) begin
@@ -179,7 +200,17 @@ module bf_s2_seq
   end
 
   // take the settings at the start
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_gclk;
+
+  bf_clock_gate u_settings_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable ((state == IDLE && emission_take) || start),
+    .test_en(scan_en),
+    .gclk   (settings_gclk)
+  );
+
+  always_ff @(posedge settings_gclk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_slot <= '0;
       schedule_lines <= '0;
@@ -324,6 +355,7 @@ module bf_s2_seq
 
   bf_clock_gate u_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (setup_enable),
     .test_en(scan_en),
     .gclk   (gclk)
@@ -369,18 +401,36 @@ module bf_s2_seq
     end
   end
 
+  assign table_read = index_valid;
+
   // send one slot's setup to its partition
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       setup_out_valid <= 1'b0;
       setup_out_last <= 1'b0;
       setup_part <= '0;
-      setup_local <= '0;
-      setup_word <= '0;
     end else begin
       setup_out_valid <= entry_valid;
       setup_out_last <= entry_valid & (entry_slot == LAST_SLOT);
       setup_part <= entry_valid ? (PARTS'(1) << entry_slot[1:0]) : '0;
+    end
+  end
+
+  logic word_gclk;
+
+  bf_clock_gate u_word_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (entry_valid),
+    .test_en(scan_en),
+    .gclk   (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_local <= '0;
+      setup_word <= '0;
+    end else begin
       setup_local <= SLOT_W'(entry_slot >> 2);
       setup_word <= {active[entry_slot[SLOT_INDEX_W-1:0]], table_entry, schedule_focus};
     end

@@ -59,6 +59,7 @@ module bf_s2_sum
 
   bf_clock_gate u_gate (
     .clk    (clk),
+    .rst_n  (rst_n),
     .enable (pipe_busy),
     .test_en(scan_en),
     .gclk   (gclk)

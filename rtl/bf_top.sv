@@ -70,6 +70,7 @@ module bf_top
     .rst_n         (core_rst_n),
     .rst_n_pin     (rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_write     (req_write),
     .req_addr      (req_addr),
@@ -89,6 +90,7 @@ module bf_top
   logic [LINE_W-1:0]                   focus;
   logic [CHANNELS*8-1:0]               offsets;
   logic [CHANNELS*8-1:0]               apod;
+  logic                                table_read;
   logic [OFFSET_W-1:0]                 table_index;
   logic [TABLE_ENTRY_W-1:0]            table_entry;
   logic                                bist_start;
@@ -111,6 +113,7 @@ module bf_top
   bf_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_write     (req_write),
     .req_addr      (req_addr),
@@ -128,6 +131,7 @@ module bf_top
     .focus         (focus),
     .offsets       (offsets),
     .apod          (apod),
+    .table_read    (table_read),
     .table_index   (table_index),
     .table_entry   (table_entry),
     .bist_start    (bist_start),
@@ -207,6 +211,7 @@ module bf_top
   bf_s1_ctrl u_s1_ctrl (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .word_valid     (word_valid),
     .word_first     (word_first),
     .word_end       (word_end),
@@ -260,6 +265,17 @@ module bf_top
     );
   end
 
+  // gate the engine between tests
+  logic bist_gclk;
+
+  bf_clock_gate u_bist_gate (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (bist_start || bist_en),
+    .test_en(scan_en),
+    .gclk   (bist_gclk)
+  );
+
   // Compare the lanes' own DOUT capture registers, which load on every
   // cycle of the test, instead of a second copy in the engine.
   bf_bist #(
@@ -267,7 +283,7 @@ module bf_top
     .WIDTH  (48),
     .CAPTURE(1'b0)
   ) u_bist (
-    .clk      (clk),
+    .clk      (bist_gclk),
     .rst_n    (core_rst_n),
     .start    (bist_start),
     .done     (top_bist_done),
@@ -368,6 +384,7 @@ module bf_top
     .lines_code      (lines_code),
     .points_m1       (points_m1),
     .focus           (focus),
+    .table_read      (table_read),
     .table_index     (table_index),
     .table_entry     (table_entry),
     .emit_start      (emit_start),
@@ -446,6 +463,7 @@ module bf_top
     // load the data copies only with their valid
     bf_clock_gate u_write_gate (
       .clk    (clk),
+      .rst_n  (core_rst_n),
       .enable (write_here),
       .test_en(scan_en),
       .gclk   (write_gclk)
@@ -469,6 +487,7 @@ module bf_top
 
     bf_clock_gate u_setup_gate (
       .clk    (clk),
+      .rst_n  (core_rst_n),
       .enable (setup_valid[p]),
       .test_en(scan_en),
       .gclk   (setup_gclk)

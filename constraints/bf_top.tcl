@@ -37,8 +37,18 @@ if {$shift} {
 # Paths into the partitions stay timed in sa_off, as in func, so that they
 # are ready when VDD_SA returns. Only the clamps differ between the modes.
 if {$::bf_mode eq "sa_off"} {
+  # Find the clamp gates by their bf_clamp instance names, at any drive strength, because repair upsizes some of them.
+  # Each of the 4 partitions has 47 clamped outputs (psum_valid, psum_last, 32 psum_data, bist_done, 4 bist_fail,
+  # 8 scan_out), and a clamp that is not found would leave its path timed.
+  set clamp_count [expr {4 * 47}]
+  set clamp_enables [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_and2_*" *_clamp.g_bit*.u_and] \
+    -filter "direction == input && name == B"]
+  if {[llength $clamp_enables] != $clamp_count} {
+    error "sa_off: [llength $clamp_enables] clamp enable pins found, $clamp_count expected"
+  }
+
   # Hold every partition clamp closed: VDD_SA is off, so nothing that leaves a partition is valid and the clamps drive 0.
-  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_and2_1" *.u_and] -filter "direction == input && name == B"]
+  set_case_analysis 0 $clamp_enables
 }
 
 # Port drive and load

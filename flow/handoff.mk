@@ -91,10 +91,10 @@ HANDOFF_CHECK_ENV = HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECK)
 CHECK_LOG = @mkdir -p $(HANDOFF_CHECK); set -o pipefail;
 
 .PHONY: handoff-check handoff-check-manifest handoff-check-models handoff-check-gds handoff-check-sdc \
-	handoff-check-upf handoff-check-ports
+	handoff-check-upf handoff-check-ports abstract-check
 
 handoff-check: handoff-check-manifest handoff-check-models handoff-check-gds handoff-check-sdc handoff-check-upf \
-    handoff-check-ports
+    handoff-check-ports abstract-check
 	@echo "handoff-check: PASS, every view of $(HANDOFF) read"
 
 handoff-check-manifest: flow/handoff_check_manifest.tcl flow/handoff_files.tcl
@@ -142,3 +142,22 @@ $(foreach mode,$(HANDOFF_MODES_bf_top),$(foreach source,model netlist,$(eval $(c
 handoff-check-ports: flow/handoff_port_table.tcl
 	$(CHECK_LOG) tclsh flow/handoff_port_table.tcl $(HANDOFF_CHECK) $(PORT_TOLERANCE) $(HANDOFF_MODES_bf_top) 2>&1 \
 	  | tee $(HANDOFF_CHECK)/ports.log
+
+# Outline and pins of both abstracts against release 1.0, so that the block stays a drop-in for the chip.
+# Obstructions follow the layout inside and are not compared.
+ABSTRACT_REFERENCE_bf_part := flow/abstracts/bf_part_1.0.txt
+ABSTRACT_REFERENCE_bf_top := flow/abstracts/bf_top_1.0.txt
+ABSTRACT_LEF_bf_part := $(BLOCK_VIEWS)/bf_part.lef
+ABSTRACT_LEF_bf_top := $(HANDOFF)/bf_top.lef
+
+define check_abstract_rule
+.PHONY: abstract-check-$(1)
+abstract-check: abstract-check-$(1)
+abstract-check-$(1): flow/abstract_compare.py
+	$$(CHECK_LOG) python3 flow/abstract_compare.py --reference $$(ABSTRACT_REFERENCE_$(1)) $$(ABSTRACT_LEF_$(1)) 2>&1 \
+	  | tee $$(HANDOFF_CHECK)/abstract_$(1).log
+endef
+$(foreach level,bf_part bf_top,$(eval $(call check_abstract_rule,$(level))))
+
+abstract-check:
+	@echo "abstract-check: PASS, both abstracts as in release 1.0"

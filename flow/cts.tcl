@@ -8,7 +8,8 @@ load_stage 6_place
 # Build the tree. Liberty allows a fanout of 8, so the leaf clusters hold 8 sinks at most.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew \
+  -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer
 report_clock_skew -digits 3
 
 # Read the constraints again, so that the port budgets count from the built tree's mean arrival

@@ -112,3 +112,14 @@ runs/%_placed.png: $(BUILD)/%/6_place.odb flow/image.tcl
 runs/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
 	LEVEL=$* BLOCK_VIEWS=$(BLOCK_VIEWS) IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(IMAGE)
+
+# Power of a stage's clock tree under the workload, with the activity of the level's last sign-off power run
+CLOCK_POWER_STAGE ?= 7_cts
+define clock_power_rule
+.PHONY: clock-power-$(1)
+clock-power-$(1):
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  STAGE=$$(CLOCK_POWER_STAGE) CORNERS=slow ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl \
+	  $$(PNR) flow/clock_power.tcl 2>&1 | tee $(BUILD)/$(1)/clock_power_$$(CLOCK_POWER_STAGE).log
+endef
+$(foreach level,bf_part bf_top,$(eval $(call clock_power_rule,$(level))))

@@ -53,6 +53,11 @@ set place_density 0.62
 set cts_cluster_size 8
 set cts_buffer_distance 400.0
 set cts_max_skew 0.15
+# Drive each leaf cluster of 8 sinks with a drive-2 buffer and build the rest from drives 2 to 8. The default
+# picks (drive 8 at the leaves, drive 16 above) gave 2.11 mW of tree power under the workload at the tree
+# stage, these 1.82 mW, with the tree's latency 0.3 ns shorter and its skew within the bound.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_leaf_buffer sg13g2_buf_2
 set setup_margin 0.05
 set hold_margin 0.1
 

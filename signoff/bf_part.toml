@@ -85,3 +85,8 @@ output_ns = [0.0, 15.0]
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is part of the partition interface, but the partition has no reset synchronizer or clock mux of its own to bypass, because the top bypasses the partition reset logic in test mode"
+
+# Power goal of release 1.1: 10 % under release 1.0's 10.68 mW in full imaging
+[[goal]]
+figure = "power_mw"
+max = 9.6

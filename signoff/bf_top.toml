@@ -116,3 +116,8 @@ input_ns = [0.0, 10.0]
 name = ["scan_out*", "m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "ring_out"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# Power goal of release 1.1: the block in full imaging, partitions included, 15 % under release 1.0's 69.38 mW
+[[goal]]
+figure = "power_mw"
+max = 59.0

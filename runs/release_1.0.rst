@@ -18,8 +18,14 @@ scripts and the hand-off set with its read-back check. Every step passed
 or ended in the one listed row below. The figures of both levels are in
 ``runs/signoff.csv``, written by this run.
 
-.. image:: bf_top_routed.png
+.. image:: release_1.0_top.png
    :width: 300
+
+The picture is the routed top of release 1.0 itself. It was drawn by
+``make runs/bf_top_routed.png`` in a clean build of commit ``00b2a6d``,
+which gave the same layout and figures as the run at ``3fe7f77``
+(``runs/power_baseline.rst``), and copied to ``runs/release_1.0_top.png``
+beside the partition's (``runs/release_1.0_part.png``).
 
 Verdicts
 --------

@@ -1,12 +1,16 @@
 Brachiumo-BF design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part
-in it. They worked concrete cases through it (area and pins against the
-floorplan, timing budgets, clocks and power, and the design's own hazards)
-and reported only faults that they could show. Findings R1 to R11 come from
-that review, and a second review of the specification found cases C1 to
-C6. Each row gives the failing case, its severity, the fix as it now stands
+The plan was reviewed before any design work in independent passes that
+were given only the requirements and the plan. Each pass looked for one
+kind of failure (area and pins against the floorplan, timing budgets,
+clocks and power, or the design's own hazards), worked concrete cases
+through the plan step by step, and reported only faults that it could show
+with a failing case. Findings R1 to R11 come from those passes, and a
+second set of passes over the specification found cases C1 to C6.
+Release 1.1 adds clock gates under the plan's own rule that every unit
+with an idle state is gated, and changes no unit, port, clock, budget or
+floorplan, so it was not given another pass. Each row gives the failing case, its severity, the fix as it now stands
 in the Brachiumo-BF interface or the Brachiumo-BF design specification, and
 the test or run that covers it. In the table, "interface" stands for the
 Brachiumo-BF interface and "specification" for the Brachiumo-BF design

@@ -66,3 +66,18 @@ ir-drop: $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result flow/i
 route-check-bf_part route-check-bf_top: route-check-%: $(BUILD)/%/11_eco.odb flow/route_check.py signoff/pending
 	@echo "route-check: $* from $(BUILD)/$*"
 	@python3 flow/route_check.py --level $* --build $(BUILD)/$*
+
+# Power of both sign-off runs by unit, cell class and register bank, from the workload's instance tables.
+# POWER_ARGS takes the script's options, such as --banks 10 for a short form.
+POWER_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BLOCK_VIEWS)/bf_part.lef
+POWER_OUTPUT ?= $(BUILD)/power/breakdown.txt
+POWER_ARGS ?=
+
+.PHONY: power-breakdown
+power-breakdown: flow/power_breakdown.py
+	@echo "power-breakdown: bf_part and bf_top from $(BUILD)/signoff"
+	@python3 flow/power_breakdown.py $(foreach lef,$(POWER_LEFS),--lef $(lef)) \
+	  --level bf_part $(BUILD)/signoff/bf_part $(BUILD)/bf_part/final.def \
+	  --level bf_top $(BUILD)/signoff/bf_top $(BUILD)/bf_top/final.def \
+	  --output $(POWER_OUTPUT) $(POWER_ARGS)

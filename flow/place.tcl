@@ -38,6 +38,17 @@ puts "place: $moved capture registers moved beside their SRAM pins"
 # Put a buffer of its own at every input and output port, as sign-off asks
 buffer_ports
 
+# Keep the partition clamps as the plain AND gates of the power intent. Timing repair may otherwise rebuild
+# a clamp into the logic behind it, and the isolation would be gone from the netlist.
+set clamps [get_cells -quiet *_clamp.g_bit*.u_and]
+if {[llength $clamps] != $clamp_count} {
+  error "place: [llength $clamps] clamp gates found, $clamp_count expected"
+}
+if {$clamp_count > 0} {
+  set_dont_touch $clamps
+}
+puts "place: $clamp_count clamp gates kept as they are"
+
 # Place again for timing, from these places
 global_placement -timing_driven -incremental -density $place_density
 

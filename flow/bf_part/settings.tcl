@@ -16,6 +16,8 @@ set spine_gap 10.0
 set north_halo 6.0
 set min_layer Metal2
 set max_layer TopMetal1
+# The partition has no clamps of its own
+set clamp_count 0
 set pin_layer Metal4
 set pin_pitch 2.4
 

@@ -19,6 +19,8 @@ set north_margin 20.0
 set band_channel 200.0
 set min_layer Metal2
 set max_layer TopMetal2
+# Clamps: 47 outputs of each of the four partitions
+set clamp_count 188
 
 # Pins: the sample bus on the north edge over the gaps of the upper macro row, the rest on the east edge
 set north_layer Metal4

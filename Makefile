@@ -61,6 +61,7 @@ signoff:
 	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
 	$(MAKE) route-top gds-top equiv-top-routed
 	$(SIGNOFF) run signoff/bf_top.toml $(SIGNOFF_ARGS)
+	$(MAKE) power-breakdown
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)

@@ -73,3 +73,15 @@ Not checked
 No run was made with more seeds than the four of the check. The design was
 not changed to give the partition reset a falling edge at time zero, since
 that would work round the simulation rather than change the silicon.
+
+Release 1.1
+-----------
+
+Release 1.1 changed the clock gates for power, and each gate now passes
+the clock while the reset of its registers is asserted (the bench's
+register reset values need it, ``runs/power_attempts.rst``). The
+partition registers behind a gate then see clock edges while the partition
+reset is low, so the RTL's clear acts in seed 3 too. In the clean run of
+``37dba4a`` sign-off's gatesim passed all 24 items at the top, bist
+included, and noted that nothing failed under the pending row. The row was
+removed, and ``signoff/pending`` is empty.

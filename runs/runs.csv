@@ -49,3 +49,14 @@ release_candidate,2026-12-23,1e0ff22,bf_top,signoff,0.190,0.000,0.105,,0,684279,
 release_1.0,2026-12-23,3fe7f77,bf_part,signoff,0.293,0.000,0.081,,0,366785,"make signoff from a clean clone: SIGNOFF PASS, 29 checks pass; --release also PASS"
 release_1.0,2026-12-23,3fe7f77,bf_top,signoff,0.190,0.000,0.105,,0,684279,"same run: SIGNOFF OPEN, 29 pass, gatesim tool row open"
 release_1.0,2026-12-23,3fe7f77,bf_top,flat,0.221,0.000,0.067,,,,"flat slow +0.221/+0.198, fast +2.108/+0.067"
+power_baseline,2026-12-24,00b2a6d,bf_part,signoff,0.293,0.000,0.081,,0,366785,"clean make signoff of release 1.0: SIGNOFF PASS, 10.682 mW"
+power_baseline,2026-12-24,00b2a6d,bf_top,signoff,0.190,0.000,0.105,,0,684279,"same run: SIGNOFF OPEN on the gatesim tool row, 69.384 mW"
+clock_tree_power,2026-12-24,7d72ade,bf_part,7_cts,0.226,0.000,0.100,,,,"default tree cells: 596 cells, 2.112 mW of tree under the workload"
+clock_tree_power,2026-12-24,7d72ade,bf_part,7_cts,0.301,0.000,0.100,,,,"drives 2 to 8, drive-2 leaves: 726 cells, 1.822 mW, latency 1.45 to 1.57 ns"
+clock_tree_power,2026-12-24,7d72ade,bf_top,7_cts,0.309,0.000,0.100,,,,"default tree cells: 1,446 cells, 3.931 mW"
+clock_tree_power,2026-12-24,7d72ade,bf_top,7_cts,0.382,0.000,0.100,,,,"drives 2 to 16, drive-2 leaves: 1,871 cells, 3.264 mW, 729 hold buffers"
+power_attempt_1,2026-12-24,7d72ade,bf_part,power,0.205,0.000,0.103,,,,"register banks gated: 7.012 mW (signoff --only power)"
+power_attempt_1,2026-12-24,7d72ade,bf_top,power,0.309,0.000,0.100,,,,"top's own cells 12.669 mW; block 40.72 mW with four partitions"
+power_attempt_2,2026-12-24,37dba4a,bf_part,signoff,0.238,0.000,0.116,,0,356090,"clean make signoff: SIGNOFF PASS, 6.681 mW"
+power_attempt_2,2026-12-24,37dba4a,bf_top,signoff,,,,,,,"same run: sa_off timing stopped, 59 of 188 clamps left after repair; own cells 12.021 mW, block 38.75 mW"
+power_attempt_3,2026-12-24,45087de,bf_top,signoff,0.177,0.000,0.090,,,,"clamps kept: signoff --only slack,electrical PASS in every mode"

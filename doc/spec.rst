@@ -216,8 +216,72 @@ In the ``shift`` mode the tester drives all three clock ports at 25 MHz
 (40 ns). The shift constraints set their own port delays, because the
 ring's 50 ns budget does not fit a 40 ns period.
 
+Clock gating
+------------
+
 Every unit with an idle state is clock-gated through ``bf_clock_gate``
-(``sg13g2_slgcp_1``).
+(``sg13g2_slgcp_1``). A unit that works in bursts has one gate that is
+open while anything is in flight. Inside it, a register bank that loads
+only once a write, a line, a schedule, a setup or a read has a gate of its
+own, whose enable is the bank's load condition. The gate is the bank's
+enable, so the bank has no hold multiplexer.
+
+Every gate passes the clock while ``scan_en`` is high, so that scan shift
+reaches every flop, and while the reset of its registers is asserted. A
+simulation that starts with the reset already low clears a register only
+on a clock edge, and the register file's reset values depend on it. The
+gates in front of the three words without a reset (the ring answer, the
+ADC word and the output FIFO entries) stay shut in reset, because those
+words must keep their value through a core reset.
+
+The tables give each unit's gates and the share of its flops behind a
+gate, as the routed layout of the release-1.1 run has them (``make
+power-breakdown``). A flop counts as gated when its clock pin reaches a
+gate's output through buffers only.
+
+=================== ===== ====== ======= ==================================================
+Top unit            Gates Flops  Gated   Gates and their enables
+=================== ===== ====== ======= ==================================================
+``bf_regs``         89    1,945  99.9 %  one for each ring address and table half-entry,
+                                         enabled by its write, and the table read and
+                                         read-back address
+``bf_s1_lane`` (8)  8     1,240  100 %   one for each lane, open while a sample is in
+                                         flight or the memory test runs
+``bf_adc_capture``  1     780    49.2 %  the core's sample word. The held word on
+                                         ``adc_clk`` loads every edge and is not gated.
+``bf_out``          32    586    92.8 %  one for each FIFO entry, enabled by its write
+top level           8     570    94.7 %  the registered write and setup buses of each
+                                         partition
+``bf_s1_sum``       1     308    100 %   open while a sample is in flight
+``bf_s2_seq``       5     237    84.8 %  setup logic, setup word, emission count, written
+                                         flags and schedule settings
+``bf_ring``         2     206    35.4 %  the request and answer words in the core domain.
+                                         The shift register on ``ring_clk`` is not gated.
+``bf_s2_sum``       1     180    94.4 %  open while a point is in flight
+``bf_s1_pack``      1     134    100 %   open while a line sample or its write is pending
+``bf_s1_ctrl``      2     53     66.0 %  line settings at a line start, the issued sample
+``bf_bist``         1     27     100 %   open while the test runs
+``bf_power_ctl``    0     9      0 %     runs in every cycle
+total               151   6,275  89.2 %
+=================== ===== ====== ======= ==================================================
+
+=================== ===== ====== ======= ==================================================
+Partition unit      Gates Flops  Gated   Gates and their enables
+=================== ===== ====== ======= ==================================================
+``bf_slot`` (4)     28    2,936  100 %   one for each slot, open while a point, setup,
+                                         write or test is in flight, and six more each for
+                                         the shadow state, line weight, product weight,
+                                         last index, DOUT capture and window words
+``bf_part``         3     231    86.1 %  the pin registers of the write and setup words,
+                                         and the slot sum
+``bf_bist``         1     23     100 %   open while the test runs
+total               32    3,190  99.0 %
+=================== ===== ====== ======= ==================================================
+
+In the workload the slot gates are open in about 30 % of the cycles, the
+capture and window gates in 6 %, and the partition's pin registers of the
+write and setup words in under 0.5 %. The register file's gates open only
+for ring writes.
 
 Resets
 ------

@@ -69,11 +69,13 @@ set place_density 0.55
 set cts_cluster_size 8
 set cts_buffer_distance 800.0
 set cts_max_skew 0.4
-# Drive each leaf cluster with a drive-2 buffer, and keep drive 16 for the trunk across the 3 mm die. Against
-# the default picks (drive-4 and drive-8 inverters at the leaves) the tree's power under the workload fell
-# from 3.93 to 3.26 mW at the tree stage, and hold repair needed 729 buffers instead of 836.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_leaf_buffer sg13g2_buf_2
+# Drive each leaf cluster with a drive-4 buffer and build the tree from drives 4 to 16, which the trunk
+# across the 3 mm die needs. Against the default picks (drive-4 and drive-8 inverters at the leaves) the
+# tree's power under the workload fell from 4.01 to 3.68 mW at the tree stage with the same latency, and
+# hold repair needed 688 buffers instead of 902. Drive-2 leaves saved 0.44 mW more but made the tree
+# 0.3 ns later, which every port arc of the timing models would carry.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffer sg13g2_buf_4
 set setup_margin 0.05
 set hold_margin 0.1
 

@@ -72,8 +72,31 @@ drives 2 to 8, drive-2 leaves         1,892  3.278     1.34 - 3.19   +0.368  1,0
 The latency spread at the top includes the partitions' clock pins, whose
 own tree the top balances against, so the figure is not a skew between
 registers. The drive-16 cells are kept for the trunk, which crosses the 3
-mm die. The chosen tree saves 0.67 mW, 17 % of the top's tree, and needs
-107 fewer hold buffers.
+mm die. The drive-2 choice went in at ``3debc4c``.
+
+The clean run of ``fa74f0d`` then showed its cost. The timing models of
+the routed top gave the stream outputs at 4.11 ns after the clock edge at
+the port, against 3.53 ns in release 1.0, because the registers now see
+the clock later. The trees were built again on the placed top of that run,
+with its partition views (whose own tree is now 0.3 ns shorter) and its
+workload activity:
+
+===================================== ====== ========= ============= ======= ======
+Cells (``-buf_list``, leaf)           Cells  Tree (mW) Latency (ns)  Setup   Hold
+                                                                     (ns)    buffers
+===================================== ====== ========= ============= ======= ======
+default (inverters at the leaves)     1,461  4.006     0.92 - 2.51   +0.101  902
+drives 2 to 16, drive-2 leaves        1,891  3.242     1.25 - 2.80   +0.278  835
+drives 2 to 16, drive-4 leaves        1,672  3.545     1.12 - 2.71   +0.416  747
+**drives 4 to 16, drive-4 leaves**    1,699  **3.679** 0.94 - 2.48   +0.367  688
+===================================== ====== ========= ============= ======= ======
+
+Drive-2 leaves make the tree 0.3 ns later than the default, and every port
+arc of the timing models carries that delay to the chip. Drive-4 leaves
+with drives 4 to 16 keep the default's latency, save 0.33 mW (8 % of the
+tree), and need the fewest hold buffers, so the top uses them from
+``76a039e``. The 0.44 mW more that drive-2 leaves would save is 1 % of the
+block's power.
 
 Where the gates sit
 -------------------
@@ -90,6 +113,7 @@ bus. Neither point was changed by a script.
 Result
 ------
 
-Both choices went into the layout settings (``cts_buffers`` and
-``cts_leaf_buffer`` in each level's ``settings.tcl``) at commit
-``3debc4c``. The routed figures are in ``runs/power_attempts.rst``.
+The partition's choice went into its layout settings (``cts_buffers`` and
+``cts_leaf_buffer`` in ``settings.tcl``) at ``3debc4c``, the top's at
+``76a039e``. The routed figures are in ``runs/power_attempts.rst`` and
+``runs/release_1.1.rst``.

@@ -104,8 +104,25 @@ sign-off's electrical check failed on them. After the change the routed
 top holds all 188 clamps, and ``signoff run --only slack,electrical``
 passed with setup +0.177 ns and hold +0.090 ns in every mode.
 
-The figures of this layout are those of the release run
-(``runs/release_1.1.rst``).
+A clean ``make signoff`` of ``fa74f0d`` then signed off both levels
+(SIGNOFF PASS, no pending row), with every script of the run passing:
+
+=================== ============= ============= =============
+Figure              Release 1.0   ``fa74f0d``   Change
+=================== ============= ============= =============
+Partition           10.682 mW     6.681 mW      -37 %
+  flops             6.292 mW      4.036 mW
+  clock tree        3.580 mW      1.788 mW
+Top's own cells     26.654 mW     11.969 mW     -55 %
+  flops             16.392 mW     5.588 mW
+  clock tree        7.376 mW      3.378 mW
+Block               69.384 mW     38.695 mW     -44 %
+=================== ============= ============= =============
+
+Its timing models showed the cost of the top's drive-2 leaves (stream
+outputs 0.58 ns later than in release 1.0), so the top's tree went to
+drive-4 leaves at ``76a039e`` (``runs/clock_tree_power.rst``). The release
+run of that layout is ``runs/release_1.1.rst``.
 
 What was not checked
 --------------------

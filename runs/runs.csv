@@ -60,3 +60,8 @@ power_attempt_1,2026-12-24,7d72ade,bf_top,power,0.309,0.000,0.100,,,,"top's own 
 power_attempt_2,2026-12-24,37dba4a,bf_part,signoff,0.238,0.000,0.116,,0,356090,"clean make signoff: SIGNOFF PASS, 6.681 mW"
 power_attempt_2,2026-12-24,37dba4a,bf_top,signoff,,,,,,,"same run: sa_off timing stopped, 59 of 188 clamps left after repair; own cells 12.021 mW, block 38.75 mW"
 power_attempt_3,2026-12-24,45087de,bf_top,signoff,0.177,0.000,0.090,,,,"clamps kept: signoff --only slack,electrical PASS in every mode"
+release_candidate_1.1,2026-12-24,fa74f0d,bf_part,signoff,0.238,0.000,0.116,,0,356090,"make signoff from a clean clone: SIGNOFF PASS, 6.681 mW"
+release_candidate_1.1,2026-12-24,fa74f0d,bf_top,signoff,0.177,0.000,0.090,,0,647590,"same run: SIGNOFF PASS, 38.695 mW for the block; stream outputs 0.58 ns later in the timing models"
+clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.101,0.000,0.100,,,,"default tree cells: 1,461 cells, 4.006 mW, latency 0.92 to 2.51 ns"
+clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.278,0.000,0.100,,,,"drives 2 to 16, drive-2 leaves: 3.242 mW, latency 1.25 to 2.80 ns"
+clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.367,0.000,0.100,,,,"drives 4 to 16, drive-4 leaves: 3.679 mW, latency 0.94 to 2.48 ns, 688 hold buffers"

@@ -153,6 +153,6 @@ Not run
   open on its tool row and nothing may be open there.
 - The sign-off DRC left out density (its note), and power was taken from a
   run without cell delays, so glitch power is not included.
-- The layout picture above is the routed top of ``runs/final_signoff.rst``.
-  This run rebuilt the same layout from the same scripts, with the same
-  slack, area and wire length figures, and was not drawn again.
+- This run drew no picture. The picture above was drawn later from a clean
+  build of the release commit ``00b2a6d``, which gave the same slack,
+  area, wire length and power figures.

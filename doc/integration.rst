@@ -9,6 +9,32 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a drop-in for release 1.0. The outline, every pin's
+position, shape and layer, and the supply taps of both abstracts are those
+of release 1.0, and ``make abstract-check`` compares them with tables
+taken from the release-1.0 build. No port, register, reset length or
+power-sequence step changed. What changed for you:
+
+- Power. Full imaging draws 39.18 mW in the sustained workload, against
+  69.38 mW, of which each partition takes 6.68 mW, against 10.68 mW. Every
+  register bank that holds still in most cycles is now behind a clock gate
+  (151 gates in the top, 32 in each partition), and both clock trees were
+  built for power. Budget the supplies with the new figures.
+- Timing models. They were written again from the new layout. The clock
+  trees have new cells, so the port arcs moved by up to 0.57 ns (the setup
+  time of the ring input), most of them by less than 0.25 ns (the table
+  under Port timing from the views). The insertion delay of ``clk``
+  is still about 2.4 ns.
+- Netlists. The routed netlists contain the new clock gates and no hold
+  multiplexers for the gated banks. The 188 clamps are the same AND gates.
+  The RTL's UPF is unchanged, and the netlist's differs only in the name of
+  the clamp enable net.
+- The ``sa_off`` constraints now hold all 188 clamps closed, where release
+  1.0's held 173.
+
 Supplies
 --------
 
@@ -292,66 +318,65 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` on the hand-off set of commit ``7eb2e24``,
-and the release run of commit ``3fe7f77`` gave the same figures.
+made by ``make handoff-check`` in the release run of commit ``76a039e``.
 
 ============== ========== ==================== ===== ======= ======= ====
 Ports          Clock      Arc                  Ports Model   Netlist Diff
                                                      (ns)    (ns)    (ps)
 ============== ========== ==================== ===== ======= ======= ====
-sample bus     adc_clk    setup                  385   0.985   0.985    0
-sample bus     adc_clk    hold                   385   0.198   0.199   -1
-stream ready   clk        setup                    1   0.240   0.240    0
-stream ready   clk        hold                     1   1.642   1.642    0
-stream output  clk        max clock to output     18   3.527   3.526    1
-stream output  clk        min clock to output     18   2.751   2.750    1
-ring input     ring_clk   setup                    2   5.190   5.189    1
-ring input     ring_clk   hold                     2  -0.904  -0.904    0
-ring output    ring_clk   max clock to output      1   2.723   2.722    1
-ring output    ring_clk   min clock to output      1   2.260   2.261   -1
-scan input     clk        setup                   42   0.040   0.040    0
-scan input     clk        hold                    42   1.683   1.684   -1
-scan output    clk        max clock to output     42   4.466   4.463    3
-scan output    clk        min clock to output     42   2.710   2.709    1
+sample bus     adc_clk    setup                  385   0.809   0.808    1
+sample bus     adc_clk    hold                   385   0.425   0.425    0
+stream ready   clk        setup                    1   0.016   0.017   -1
+stream ready   clk        hold                     1   1.808   1.807    1
+stream output  clk        max clock to output     18   3.605   3.603    2
+stream output  clk        min clock to output     18   2.861   2.860    1
+ring input     ring_clk   setup                    2   5.761   5.760    1
+ring input     ring_clk   hold                     2  -0.850  -0.850    0
+ring output    ring_clk   max clock to output      1   2.623   2.622    1
+ring output    ring_clk   min clock to output      1   2.202   2.202    0
+scan input     clk        setup                   42  -0.106  -0.106    0
+scan input     clk        hold                    42   1.781   1.781    0
+scan output    clk        max clock to output     42   4.709   4.719  -10
+scan output    clk        min clock to output     42   2.769   2.771   -2
 ============== ========== ==================== ===== ======= ======= ====
 
-The two scan chains on ``adc_clk`` and ``ring_clk`` agree within 3 ps as
-well. The ``sa_off`` and ``shift`` models give the same figures, except
-that in ``sa_off`` only 21 scan outputs are timed on ``clk``, because the
-mode holds the partition clamps closed. No arc differs by more than 3 ps.
+The two scan chains on ``adc_clk`` and ``ring_clk`` agree within 5 ps as
+well. The ``sa_off`` and ``shift`` models give the same figures for every
+port but the scan outputs. In ``sa_off`` only 10 scan outputs are timed on
+``clk``, because the mode holds the partition clamps closed, and in
+``shift`` the scan outputs reach 4.48 ns. No arc differs by more than 10
+ps.
 
 The agreement holds only when you time the model as above:
 
 - Propagate the clocks into the macro. The model holds the insertion delay
   of each clock tree (about 2.4 ns on ``clk``) in its clock tree arcs, which
-  the timer adds only to a propagated clock. With ideal clocks the stream
-  output comes out at 1.15 ns instead of 3.53 ns, and the hold time of
-  ``m_axis_tready`` at -0.73 ns instead of 1.64 ns.
+  the timer adds only to a propagated clock. With ideal clocks the arcs
+  lose that delay. In release 1.0 the stream output then came out at 1.15
+  ns instead of 3.53 ns, and the hold time of ``m_axis_tready`` at -0.73
+  ns instead of 1.64 ns. This was not measured again for release 1.1.
 - Apply your on-chip variation derate to the macro. Its clock-to-output
   arcs are written without the 5 % derate, while its setup and hold arcs
-  already contain it. Without a derate the stream output is 167 ps early
-  at 3.36 ns, and its minimum is 146 ps late at 2.90 ns, which would hide
-  hold violations in the logic that you connect.
+  already contain it. Without a derate, in release 1.0, the stream output
+  was 167 ps early and its minimum 146 ps late, which would hide hold
+  violations in the logic that you connect.
 
-The hold times above 1.6 ns at ``m_axis_tready`` and ``scan_in`` come from
+The hold times above 1.7 ns at ``m_axis_tready`` and ``scan_in`` come from
 the same insertion delay, because the registers behind those pins see the
 clock edge about 2.4 ns after the port does.
 
 Known limits
 ------------
 
-- The partition is signed off. The top ends SIGNOFF OPEN on one
-  gate-level bist simulation that the sign-off command cannot run
-  correctly, and a four-state simulation of the same test on the routed
-  netlists passes in its place. The README lists the open items with their
-  figures, and ``runs/release_1.0.rst`` records the release run.
+- Both levels are signed off. ``runs/release_1.1.rst`` records the
+  release run, and the README lists the weaknesses that stay.
 - A scan pattern takes 23.1 us to shift at 25 MHz, because the longest
   chains hold 577 flops (Scan above).
 - The IR drop figures are static, at 1.25 times full-imaging power, with
-  the drops of the two levels added: 2.30 mV on VDD and 2.90 mV on VDD_SA,
+  the drops of the two levels added: 1.19 mV on VDD and 1.88 mV on VDD_SA,
   against 21.6 mV. No dynamic drop was analysed.
 - Only the slow-corner port arcs of the timing models were compared with
   the routed netlist. The typical and fast models were loaded and linked
   but not compared.
-- In the ``sa_off`` constraints 15 upsized clamps stay timed, which is
-  pessimistic.
+- Power is the slow corner's, from a workload run without cell delays, so
+  glitch power is not included.

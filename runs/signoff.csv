@@ -1,28 +1,28 @@
 name,figure,value
 bf_part,bench_points_per_kcycle,1000
-bf_part,cell_area_um2,366785
+bf_part,cell_area_um2,356087
 bf_part,core_area_um2,1.08693e+06
 bf_part,die_area_um2,1.09252e+06
 bf_part,excepted_endpoints,0
 bf_part,exceptions,2
-bf_part,hold_slack_ns,0.080835
+bf_part,hold_slack_ns,0.116387
 bf_part,period_ns,6.45
-bf_part,power_mw,10.6823
-bf_part,setup_slack_ns,0.293388
-bf_part,synth_cells,16920
-bf_part,timed_endpoints,17760
-bf_part,wire_length_um,992089
+bf_part,power_mw,6.6814
+bf_part,setup_slack_ns,0.238039
+bf_part,synth_cells,16287
+bf_part,timed_endpoints,17812
+bf_part,wire_length_um,993065
 bf_top,bench_points_per_kcycle,1000
-bf_top,cell_area_um2,684279
+bf_top,cell_area_um2,650524
 bf_top,core_area_um2,2.28317e+06
 bf_top,die_area_um2,6.99146e+06
 bf_top,excepted_endpoints,2858
 bf_top,exceptions,11
-bf_top,hold_slack_ns,0.105131
+bf_top,hold_slack_ns,0.093237
 bf_top,max_delays_ns,46.45
 bf_top,period_ns,6.45
-bf_top,power_mw,69.3836
-bf_top,setup_slack_ns,0.189862
-bf_top,synth_cells,28252
-bf_top,timed_endpoints,51545
-bf_top,wire_length_um,3.18873e+06
+bf_top,power_mw,39.1802
+bf_top,setup_slack_ns,0.231014
+bf_top,synth_cells,23447
+bf_top,timed_endpoints,51828
+bf_top,wire_length_um,3.00877e+06

@@ -17,8 +17,9 @@ Brachiumo-BF interface and "specification" for the Brachiumo-BF design
 specification, each cited by section. A bench run is one of the twelve
 runs of the testbench, which sign-off's bench and gatesim checks run on
 the RTL and on both netlists of each level. Every covering run passes in
-the release run recorded in ``runs/release_1.0.rst``, which also names
-the record of each layout run below.
+the release runs recorded in ``runs/release_1.0.rst`` and
+``runs/release_1.1.rst``. The first also names the record of each layout
+run below.
 
 .. list-table::
    :header-rows: 1

@@ -65,3 +65,6 @@ release_candidate_1.1,2026-12-24,fa74f0d,bf_top,signoff,0.177,0.000,0.090,,0,647
 clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.101,0.000,0.100,,,,"default tree cells: 1,461 cells, 4.006 mW, latency 0.92 to 2.51 ns"
 clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.278,0.000,0.100,,,,"drives 2 to 16, drive-2 leaves: 3.242 mW, latency 1.25 to 2.80 ns"
 clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.367,0.000,0.100,,,,"drives 4 to 16, drive-4 leaves: 3.679 mW, latency 0.94 to 2.48 ns, 688 hold buffers"
+release_1.1,2026-12-24,76a039e,bf_part,signoff,0.238,0.000,0.116,,0,356087,"make signoff from a clean clone: SIGNOFF PASS, 6.681 mW"
+release_1.1,2026-12-24,76a039e,bf_top,signoff,0.231,0.000,0.093,,0,650520,"same run: SIGNOFF PASS, 39.180 mW for the block, nothing pending"
+release_1.1,2026-12-24,76a039e,bf_top,flat,0.214,0.000,0.088,,,,"flat slow +0.214/+0.280, fast +2.043/+0.088"

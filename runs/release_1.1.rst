@@ -180,6 +180,20 @@ output that the testbench sees, and the testbench is locked for this
 release, so no case was added for them. They are listed as a weakness in
 the README.
 
+Release bars
+------------
+
+On the same build, each level was run once more with the release bars,
+under which nothing may be open, an extra bench does not count for
+mutants and coverage, and the recorded figures are compared with
+``runs/signoff.csv``::
+
+   signoff run signoff/bf_part.toml --release --out build/so_release_part
+   SIGNOFF PASS bf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/bf_top.toml --release --out build/so_release_top
+   SIGNOFF PASS bf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not run
 -------
 

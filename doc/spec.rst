@@ -281,7 +281,8 @@ total               32    3,190  99.0 %
 In the workload the slot gates are open in about 30 % of the cycles, the
 capture and window gates in 6 %, and the partition's pin registers of the
 write and setup words in under 0.5 %. The register file's gates open only
-for ring writes.
+for ring requests, and the gate of its table read register during line
+setups.
 
 Resets
 ------

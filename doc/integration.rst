@@ -23,8 +23,8 @@ power-sequence step changed. What changed for you:
   register bank that holds still in most cycles is now behind a clock gate
   (151 gates in the top, 32 in each partition), and both clock trees were
   built for power. Budget the supplies with the new figures.
-- Timing models. They were written again from the new layout. The clock
-  trees have new cells, so the port arcs moved by up to 0.57 ns (the setup
+- Timing models. They were written again from the new layout, whose
+  logic and clock trees changed, so the port arcs moved by up to 0.57 ns (the setup
   time of the ring input), most of them by less than 0.25 ns (the table
   under Port timing from the views). The insertion delay of ``clk``
   is still about 2.4 ns.

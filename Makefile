@@ -46,9 +46,9 @@ PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(BUILD)/bf_top/11_eco.v
 
 test: cases-check delay-error function part-bench xcheck power-cycle
-	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part equiv-part equiv-part-routed
+	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
-	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top equiv-top equiv-top-routed flat-timing
+	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed or is a listed miss"
@@ -66,5 +66,6 @@ signoff:
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
+	$(MAKE) floorplan-check spares-bf_part spares-bf_top
 	$(MAKE) handoff
 	$(MAKE) handoff-check

@@ -40,17 +40,23 @@ if {abs($width - $die_width) > 0.01 || abs($height - $die_height) > 0.01} {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set utilization [expr {100.0 * $used / $core_area}]
+set without_spares [expr {100.0 * ($used - $spare_area) / $core_area}]
 lassign $utilization_range low high
 if {$utilization < $low || $utilization > $high} {
   fail "utilization [format %.1f $utilization]% is outside $low to $high%"
 } else {
-  pass "utilization [format %.1f $utilization]%"
+  pass "utilization [format %.2f $utilization]%, [format %.2f $without_spares]% without the spares"
 }
 
 # Check macro and block orientation
@@ -261,8 +267,10 @@ if {$failures == $before} {
 # Check the scan chains: walk each from its scan_in port through SCD and Q to a scan_out port
 set domain_of {}
 set flops {}
+# Spare flops belong to no chain, so the walk below must not find them
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   lappend flops $inst
   dict set domain_of [$inst getName] [clock_port [$inst findITerm CLK]]
 }

@@ -21,12 +21,22 @@ INPUTS_2_scan = flow/scan_swap.tcl
 INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
 INPUTS_4_global = flow/global_place.tcl
 INPUTS_5_stitch = flow/scan_stitch.tcl flow/scan_trace.tcl rtl/bf_pkg.sv
-INPUTS_6_place = flow/place.tcl
+INPUTS_6_place = flow/place.tcl flow/spares.tcl
 INPUTS_7_cts = flow/cts.tcl flow/report.tcl
 INPUTS_8_groute = flow/groute.tcl flow/route_layers.tcl flow/report.tcl $(wildcard flow/$(1)/diodes.tcl)
 INPUTS_9_route = flow/route.tcl
 INPUTS_10_finish = flow/finish.tcl flow/report.tcl
 INPUTS_11_eco = flow/eco.tcl flow/report.tcl $(wildcard eco/$(1).tcl)
+
+# List the spares of a routed level by group and kind, and fail on a spare that is not tied, fixed and kept
+SPARE_STAGE ?= 11_eco
+define spare_rule
+.PHONY: spares-$(1)
+spares-$(1): $(BUILD)/$(1)/$$(SPARE_STAGE).odb flow/spare_list.tcl flow/spares.tcl
+	set -o pipefail; LEVEL=$(1) SPARE_DB=$(BUILD)/$(1)/$$(SPARE_STAGE).odb BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  $$(PNR) flow/spare_list.tcl 2>&1 | tee $(BUILD)/$(1)/spares_$$(SPARE_STAGE).txt
+endef
+$(foreach level,bf_part bf_top,$(eval $(call spare_rule,$(level))))
 
 .PHONY: layout place-part place-top route-part gds-part route-top gds-top views-part part-views floorplan-check floorplan-check-bf_part floorplan-check-bf_top layout-images FORCE
 

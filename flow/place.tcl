@@ -2,6 +2,7 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/libs.tcl
+source flow/spares.tcl
 load_stage 5_stitch
 
 # Start each register that captures an SRAM output beside its pin, since the read takes most of the cycle
@@ -56,7 +57,11 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
+
+# Spread the spare groups over the placed logic, then fix them where the legalizer put them
+spare_insert
 detailed_placement
+spare_fix
 improve_placement
 check_placement -verbose
 

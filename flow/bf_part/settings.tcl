@@ -51,6 +51,19 @@ set async_ports {}
 # Placement
 set place_density 0.62
 
+# Spares: one group holds the kinds that small fixes use, with its inputs tied low by the group's own tie
+# cells. Groups take 1.5 % of the logic area, spread in proportion to it, and none stands in a channel
+# between macros.
+set spare_group {
+  sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 4 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 1
+}
+set spare_tie_fanout 8
+set spare_area_pct 1.5
+set spare_tile 40.0
+set spare_halo 5.0
+set spare_channel 250.0
+
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_buffer_distance 400.0

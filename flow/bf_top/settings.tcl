@@ -62,6 +62,19 @@ set async_ports {sa_pgood}
 # Placement
 set place_density 0.55
 
+# Spares: one group holds the kinds that small fixes use, with its inputs tied low by the group's own tie
+# cells. Groups take 1.5 % of the logic area, spread in proportion to it, and none stands in a channel
+# between macros.
+set spare_group {
+  sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 4 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 1
+}
+set spare_tie_fanout 8
+set spare_area_pct 1.5
+set spare_tile 40.0
+set spare_halo 10.0
+set spare_channel 250.0
+
 # Clock tree and repair
 # Bound the skew at 0.4 ns and let tree buffers stand 800 um apart. At 0.15 ns the clk tree grew to 41
 # levels and 5 ns of latency across the 3 mm die, at 160 um it still took 30 levels, and without a bound

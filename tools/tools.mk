@@ -86,3 +86,28 @@ equiv-part-routed equiv-top-routed: equiv-%-routed: tools/eqcheck_bf_%_routed.ya
 
 # Netlist simulation with the kit's cell models: run without their specify blocks
 SIM_GATE_OPTS ?= -nospecify
+
+# Synthesis of the top from the ECO's patched RTL: the reference of the ECO's sign-off equivalence
+.PHONY: synth-eco equiv-eco-routed
+synth-eco: $(ECO_DIR)/synth.v
+$(ECO_DIR)/synth.v: tools/synth.tcl constraints/bf_top.tcl constraints/bf_top_func.sdc $(ECO_SRC)/patched $(PART_LIB)
+	@mkdir -p $(@D)
+	@echo "synth: bf_top from the ECO's RTL -> $@"
+	set -o pipefail; $(SYNTH) tools/synth.tcl bf_top $(@D) constraints/bf_top_func.sdc $(ECO_RTL) 2>&1 | tee $(@D)/synth.log
+
+# Equivalence of the ECO's routed netlist with the patched RTL, as for the routed levels above
+equiv-eco-routed: $(ECO_FINAL) $(ECO_SRC)/patched tools/eqcheck_bf_top_routed.yaml
+	@rm -rf $(ECO_DIR)/eqcheck_routed
+	@mkdir -p $(ECO_DIR)/eqcheck_routed/in
+	@echo "eqcheck: reference of bf_top from the ECO's RTL without scan_out"
+	set -o pipefail; $(SYNTH) ref --top bf_top --blackbox bf_part \
+		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --threads $(THREADS) --remove-port scan_out \
+		-o $(ECO_DIR)/eqcheck_routed/in/ref.v --findings $(ECO_DIR)/eqcheck_routed/in/ref.findings \
+		$(ECO_RTL) 2>&1 | tee $(ECO_DIR)/eqcheck_routed/ref.log
+	@echo "eqcheck: copy of $(ECO_FINAL) without scan_out"
+	perl -0777 -pe '$(DROP_SCAN_OUT)' $(ECO_FINAL) > $(ECO_DIR)/eqcheck_routed/in/routed.v
+	cp -r $(BUILD)/bf_top/stages $(ECO_DIR)/eqcheck_routed/in/stages
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck_bf_top_routed.yaml \
+		> $(ECO_DIR)/eqcheck_routed/job.yaml
+	@echo "eqcheck: ECO netlist against the patched RTL"
+	set -o pipefail; cd $$(realpath $(ECO_DIR))/eqcheck_routed && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log

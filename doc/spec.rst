@@ -394,6 +394,70 @@ edge. A TopMetal2 and TopMetal1 mesh over the north band and the strip is
 fed by the five VDD taps and three VSS taps of the north edge. Metal5
 straps cross the Metal4 supply stripes of the unrotated top macros.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a small logic
+fix after the base masks are made needs new metal and via masks only. The
+spares stand in groups, and every group holds the same cells:
+
+================================ ===== ==============================================
+Cell                             Count Used for
+================================ ===== ==============================================
+``sg13g2_nand2_1``               4     two-input NAND, and AND or OR with an inverter
+``sg13g2_nor2_1``                4     two-input NOR
+``sg13g2_inv_1``                 4     inverters
+``sg13g2_a21oi_1``               1     AND-OR
+``sg13g2_o21ai_1``               1     OR-AND
+``sg13g2_mux2_1``                1     2:1 mux, or a register's enable
+``sg13g2_xor2_1``                1     XOR, comparators and counters
+``sg13g2_buf_2``                 1     a delay for hold, a buffer
+``sg13g2_buf_8``                 1     a driver for a long wire
+``sg13g2_sdfrbpq_1``             1     a scan flop with reset
+``sg13g2_tiehi``                 1     a constant 1
+``sg13g2_tielo``                 5     ties every spare input low
+================================ ===== ==============================================
+
+A group takes 270 um2 in 25 cells. The five tie-low cells each drive at most
+eight spare inputs, the Liberty fanout limit, and are themselves usable for
+a constant 0. Spare outputs are left open. The spare flop's clock, reset,
+data and scan inputs are tied low too, so it sits in reset, off every clock
+tree and off every scan chain.
+
+The groups take 1.5 % of each level's placed logic area. A fix that is
+worth a metal-only ECO is a few gates to a few tens of gates, and it needs
+each kind within a short wire of the logic it changes. 1 to 2 % is the
+usual allowance for that. Less leaves far gaps between groups, and more
+costs area and utilization for cells that may never be used. At 1.5 % the
+partition gets 19 groups and the top 34 (placed logic 343,000 and 603,000
+um2 at the placement stage).
+
+The placement stage puts the groups in after timing repair, in proportion to
+the placed logic: it cuts the core into 40 um tiles, orders the tiles along
+a Hilbert curve, and takes a tile at each equal step of the accumulated
+standard-cell area, so that groups stand about 160 um apart in both
+directions wherever logic is. No group stands on a macro or its halo, or in
+a channel, which is any space where two macros or partitions face each other
+across less than 250 um. So the band channel and the gaps of the top's
+macro rows, the partition's logic columns between its facing macros and the
+channels between partitions hold no spares, and a fix there takes spares
+from the nearest group outside. The spares are then fixed where the
+legalizer put them and set dont_touch with their tie nets, which keeps them
+out of timing repair, the clock trees and the scan chains.
+
+Every spare is named ``spare_gNN_KIND_I`` (group NN, kind, index), and its
+tie nets ``spare_gNN_tie_I``. ``make spares-bf_part`` and ``make
+spares-bf_top`` list the spares of the routed level by group, with each
+group's centre and its free cells of each kind, and fail on any spare that
+has an open input, an input tied to logic while its output is unused, a
+placement that is not fixed, no dont_touch, or a place in a channel. The
+ECO stage takes its spares through the same procedures.
+
+The spares raise the partition's utilization from 66.76 % to 67.23 % of its
+core, within the unchanged 739.2 x 1,477.98 um outline, and the top's from
+79.83 % to 79.96 %, macros and partitions included (floorplan check of
+release 1.2).
+
 Sizes and margins
 -----------------
 

@@ -7,9 +7,23 @@ BUILD := build
 
 all: test
 
+# The metal-only ECO of release 1.2.1 on release 1.2's routed top. Its RTL and testbench change is a patch
+# that make applies to a copy of the sources, so that the frozen design still rebuilds from rtl/ and tb/.
+ECO_NAME := abort
+ECO_DIR := $(BUILD)/bf_top_$(ECO_NAME)
+ECO_SRC := $(BUILD)/eco_src
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
+ECO_FINAL := $(ECO_DIR)/12_eco.v
+
+# The released top is the ECO's layout, signed off by its own configuration
+TOP_DIR := $(ECO_DIR)
+TOP_STAGE := 12_eco
+TOP_CONFIG := bf_top_eco
+
 -include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include tests/tests.mk
@@ -22,9 +36,9 @@ CI_OUT := $(BUILD)/ci
 # Function checks of each level on the RTL: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function function-bf_part function-bf_top early early-bf_part early-bf_top
+.PHONY: function function-bf_part function-bf_top function-bf_top_eco early early-bf_part early-bf_top
 
-function: function-bf_part function-bf_top
+function: function-bf_part function-$(TOP_CONFIG)
 
 # Constraints and taps of each placed level, before routing
 early: early-bf_part early-bf_top
@@ -39,16 +53,20 @@ early-$(1): $$(BUILD)/$(1)/6_place.odb
 	@echo "early: $(1) on $$(BUILD)/$(1)/6_place.def"
 	$$(SIGNOFF) run signoff/$(1).toml --early $$(BUILD)/$(1)/6_place.def
 endef
-$(foreach level,bf_part bf_top,$(eval $(call level_checks,$(level))))
+$(foreach level,bf_part bf_top bf_top_eco,$(eval $(call level_checks,$(level))))
+
+# The ECO's configuration reads the patched copy of the sources
+function-bf_top_eco: $(ECO_SRC)/patched
 
 # Continuous integration: model, function, project simulations, flow at full size through routing
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
-TOP_FINAL := $(BUILD)/bf_top/11_eco.v
+TOP_FINAL := $(TOP_DIR)/$(TOP_STAGE).v
 
 test: cases-check delay-error function part-bench xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
-	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed flat-timing
+	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed
+	$(MAKE) eco-top route-check-eco eco-case spares-eco equiv-eco-routed flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed or is a listed miss"
@@ -59,13 +77,13 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) route-part gds-part views-part equiv-part-routed
 	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
-	$(MAKE) route-top gds-top equiv-top-routed
-	$(SIGNOFF) run signoff/bf_top.toml $(SIGNOFF_ARGS)
+	$(MAKE) route-top gds-top eco-src eco-top gds-eco synth-eco equiv-eco-routed
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
-	$(MAKE) floorplan-check spares-bf_part spares-bf_top
+	$(MAKE) floorplan-check spares-bf_part spares-bf_top spares-eco eco-case
 	$(MAKE) handoff
 	$(MAKE) handoff-check

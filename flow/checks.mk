@@ -6,8 +6,8 @@ CHECK_BUILD := $(BUILD)/checks
 .PHONY: flat-timing flat-timing-slow flat-timing-fast ir-drop
 
 # Flat timing: both netlists linked, each level's parasitics, one session a corner
-FLAT_INPUTS := $(BUILD)/bf_top/$(FINAL_STAGE).v $(BUILD)/bf_part/$(FINAL_STAGE).v \
-	$(BUILD)/bf_top/$(FINAL_STAGE).spef $(BUILD)/bf_part/$(FINAL_STAGE).spef
+FLAT_INPUTS := $(TOP_DIR)/$(TOP_STAGE).v $(BUILD)/bf_part/$(FINAL_STAGE).v \
+	$(TOP_DIR)/$(TOP_STAGE).spef $(BUILD)/bf_part/$(FINAL_STAGE).spef
 
 flat-timing: flat-timing-slow flat-timing-fast
 	@echo "flat-timing: PASS at the slow and fast corners"
@@ -36,7 +36,11 @@ IR_LIMIT_MV ?= 21.6
 IR_NETS_bf_part := VDD_SA
 IR_NETS_bf_top := VDD VDD_SA
 IR_POWER_TABLE_bf_part ?= $(BUILD)/signoff/bf_part/power/instances.tsv
-IR_POWER_TABLE_bf_top ?= $(BUILD)/signoff/bf_top/power/instances.tsv
+IR_POWER_TABLE_bf_top ?= $(BUILD)/signoff/$(TOP_CONFIG)/power/instances.tsv
+IR_DIR_bf_part := $(BUILD)/bf_part
+IR_STAGE_bf_part := $(FINAL_STAGE)
+IR_DIR_bf_top := $(TOP_DIR)
+IR_STAGE_bf_top := $(TOP_STAGE)
 
 $(BUILD)/signoff/%/power/instances.tsv:
 	@echo "ir-drop: FAIL, $@ is missing; run the power check of the $* sign-off, or set IR_POWER_TABLE_$* empty"
@@ -44,13 +48,13 @@ $(BUILD)/signoff/%/power/instances.tsv:
 
 define ir_rule
 $(CHECK_BUILD)/ir/$(1).result: THREADS = $(LAYOUT_THREADS)
-$(CHECK_BUILD)/ir/$(1).result: flow/ir_drop.tcl flow/libs.tcl flow/$(1)/settings.tcl $(BUILD)/$(1)/$(FINAL_STAGE).odb \
-    $(BUILD)/$(1)/$(FINAL_STAGE).spef $(IR_POWER_TABLE_$(1)) $(2)
+$(CHECK_BUILD)/ir/$(1).result: flow/ir_drop.tcl flow/libs.tcl flow/$(1)/settings.tcl $(IR_DIR_$(1))/$(IR_STAGE_$(1)).odb \
+    $(IR_DIR_$(1))/$(IR_STAGE_$(1)).spef $(IR_POWER_TABLE_$(1)) $(2)
 	@mkdir -p $$(@D)
 	@echo "ir-drop: $(1)"
 	@rm -f $$@
-	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=slow \
-	  IR_STAGE=$(FINAL_STAGE) IR_SPEF=$(BUILD)/$(1)/$(FINAL_STAGE).spef IR_DIR=$$(@D) IR_SCALE=$(IR_SCALE) \
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(IR_DIR_$(1)) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=slow \
+	  IR_STAGE=$(IR_STAGE_$(1)) IR_SPEF=$(IR_DIR_$(1))/$(IR_STAGE_$(1)).spef IR_DIR=$$(@D) IR_SCALE=$(IR_SCALE) \
 	  IR_SUPPLY=$(IR_SUPPLY) IR_NETS="$(IR_NETS_$(1))" IR_POWER_TABLE="$(IR_POWER_TABLE_$(1))" \
 	  IR_BLOCK_RESULT=$(2) $$(PNR) flow/ir_drop.tcl 2>&1 | tee $$(@D)/$(1).log
 	@test -s $$@ || { echo "ir-drop: FAIL, $(1) gave no figures, see $$(@D)/$(1).log"; exit 1; }
@@ -67,6 +71,12 @@ route-check-bf_part route-check-bf_top: route-check-%: $(BUILD)/%/11_eco.odb flo
 	@echo "route-check: $* from $(BUILD)/$*"
 	@python3 flow/route_check.py --level $* --build $(BUILD)/$*
 
+# The same for the spare ECO of the top, whose misses are listed under the top's keys
+.PHONY: route-check-eco
+route-check-eco: $(ECO_DIR)/12_eco.odb flow/route_check.py signoff/pending
+	@echo "route-check: bf_top ECO from $(ECO_DIR)"
+	@python3 flow/route_check.py --level bf_top --build $(ECO_DIR) --stage 12_eco
+
 # Power of both sign-off runs by unit, cell class and register bank, from the workload's instance tables.
 # POWER_ARGS takes the script's options, such as --banks 10 for a short form.
 POWER_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
@@ -76,8 +86,8 @@ POWER_ARGS ?=
 
 .PHONY: power-breakdown
 power-breakdown: flow/power_breakdown.py
-	@echo "power-breakdown: bf_part and bf_top from $(BUILD)/signoff"
+	@echo "power-breakdown: bf_part and bf_top from $(BUILD)/signoff/bf_part and $(BUILD)/signoff/$(TOP_CONFIG)"
 	@python3 flow/power_breakdown.py $(foreach lef,$(POWER_LEFS),--lef $(lef)) \
 	  --level bf_part $(BUILD)/signoff/bf_part $(BUILD)/bf_part/final.def \
-	  --level bf_top $(BUILD)/signoff/bf_top $(BUILD)/bf_top/final.def \
+	  --level bf_top $(BUILD)/signoff/$(TOP_CONFIG) $(TOP_DIR)/final.def \
 	  --output $(POWER_OUTPUT) $(POWER_ARGS)

@@ -20,15 +20,21 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff_manifest.tcl
 # A view session must leave a file with content
 HANDOFF_WRITTEN = @test -s $@ || { echo "handoff: FAIL, $@ is missing or empty"; rm -f $@; exit 1; }
 
+# Final layout of each level: the top's is the one that TOP_DIR and TOP_STAGE name
+FINAL_DIR_bf_part := $(BUILD)/bf_part
+FINAL_STAGE_bf_part := 11_eco
+FINAL_DIR_bf_top := $(TOP_DIR)
+FINAL_STAGE_bf_top := $(TOP_STAGE)
+
 # Copy the finished layouts, netlists, parasitics and partition views
 define copy_rule
 $(HANDOFF)/$(1): $(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(eval $(call copy_rule,bf_top.gds,$(BUILD)/bf_top/final.gds))
-$(eval $(call copy_rule,bf_top.v,$(BUILD)/bf_top/11_eco.v))
-$(eval $(call copy_rule,bf_top.spef,$(BUILD)/bf_top/11_eco.spef))
+$(eval $(call copy_rule,bf_top.gds,$(TOP_DIR)/final.gds))
+$(eval $(call copy_rule,bf_top.v,$(TOP_DIR)/$(TOP_STAGE).v))
+$(eval $(call copy_rule,bf_top.spef,$(TOP_DIR)/$(TOP_STAGE).spef))
 $(eval $(call copy_rule,bf_part.gds,$(BUILD)/bf_part/final.gds))
 $(eval $(call copy_rule,bf_part.lef,$(BLOCK_VIEWS)/bf_part.lef))
 $(eval $(call copy_rule,bf_part.v,$(BUILD)/bf_part/11_eco.v))
@@ -42,20 +48,20 @@ $(eval $(call copy_rule,integration.rst,doc/integration.rst))
 HANDOFF_BLOCK := $(HANDOFF)/bf_part.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/bf_part_$(corner).lib)
 
 # Top abstract
-$(HANDOFF)/bf_top.lef: $(BUILD)/bf_top/11_eco.odb flow/abstract.tcl $(HANDOFF_BLOCK)
+$(HANDOFF)/bf_top.lef: $(TOP_DIR)/$(TOP_STAGE).odb flow/abstract.tcl $(HANDOFF_BLOCK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@echo "handoff: abstract of bf_top"
-	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top BLOCK_VIEWS=$(HANDOFF) \
+	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(TOP_DIR) FINAL_STAGE=$(TOP_STAGE) BLOCK_VIEWS=$(HANDOFF) \
 	  $(PNR) flow/abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/bf_top_abstract.log
 	$(HANDOFF_WRITTEN)
 
 # Top timing models, one mode and corner a session
 define model_rule
-$(HANDOFF)/bf_top_$(1)_$(2).lib: $(BUILD)/bf_top/11_eco.odb $(BUILD)/bf_top/11_eco.spef flow/handoff_views.tcl \
+$(HANDOFF)/bf_top_$(1)_$(2).lib: $(TOP_DIR)/$(TOP_STAGE).odb $(TOP_DIR)/$(TOP_STAGE).spef flow/handoff_views.tcl \
     constraints/bf_top.tcl constraints/bf_top_$(1).sdc $(HANDOFF_BLOCK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@echo "handoff: timing model of bf_top, $(1) mode, $(2) corner"
-	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top SDC=constraints/bf_top_$(1).sdc MODE=$(1) CORNERS=$(2) \
+	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(TOP_DIR) FINAL_STAGE=$(TOP_STAGE) SDC=constraints/bf_top_$(1).sdc MODE=$(1) CORNERS=$(2) \
 	  BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) \
 	  $$(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_WORK)/bf_top_$(1)_$(2).log
 	$$(HANDOFF_WRITTEN)
@@ -63,20 +69,20 @@ endef
 $(foreach mode,$(HANDOFF_MODES_bf_top),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
 # Power intent of the routed netlist, whose clamp enable has a netlist name of its own
-$(HANDOFF)/bf_top.upf: $(BUILD)/bf_top/11_eco.odb flow/handoff_upf.tcl constraints/bf.upf $(HANDOFF_BLOCK)
+$(HANDOFF)/bf_top.upf: $(TOP_DIR)/$(TOP_STAGE).odb flow/handoff_upf.tcl constraints/bf.upf $(HANDOFF_BLOCK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@echo "handoff: power intent of the routed bf_top"
-	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(BUILD)/bf_top BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) \
+	set -o pipefail; LEVEL=bf_top BUILD_DIR=$(TOP_DIR) FINAL_STAGE=$(TOP_STAGE) BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) \
 	  $(PNR) flow/handoff_upf.tcl 2>&1 | tee $(HANDOFF_WORK)/bf_top_upf.log
 	$(HANDOFF_WRITTEN)
 
 # Constraints of each level and mode as plain SDC
 define sdc_rule
-$(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/11_eco.odb $(BUILD)/$(1)/11_eco.spef flow/handoff_sdc.tcl \
+$(HANDOFF)/$(1)_$(2).sdc: $(FINAL_DIR_$(1))/$(FINAL_STAGE_$(1)).odb $(FINAL_DIR_$(1))/$(FINAL_STAGE_$(1)).spef flow/handoff_sdc.tcl \
     constraints/$(1).tcl constraints/$(1)_$(2).sdc $(if $(filter bf_top,$(1)),$(HANDOFF_BLOCK))
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@echo "handoff: constraints of $(1), $(2) mode"
-	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1)_$(2).sdc MODE=$(2) \
+	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(FINAL_DIR_$(1)) FINAL_STAGE=$(FINAL_STAGE_$(1)) SDC=constraints/$(1)_$(2).sdc MODE=$(2) \
 	  BLOCK_VIEWS=$(HANDOFF) HANDOFF_DIR=$(HANDOFF) \
 	  $$(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_$(2)_sdc.log
 	$$(HANDOFF_WRITTEN)

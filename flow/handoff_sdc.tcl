@@ -8,9 +8,15 @@ set mode $::env(MODE)
 # Read the mode's constraints on the final layout
 puts "handoff: constraints of $::env(LEVEL) in $mode mode"
 set ::clock_tree_built 1
-read_db $::env(BUILD_DIR)/11_eco.odb
+
+# Read the final layout: the ECO stage of the level, or the stage that FINAL_STAGE names
+set final_stage 11_eco
+if {[info exists ::env(FINAL_STAGE)] && $::env(FINAL_STAGE) ne ""} {
+  set final_stage $::env(FINAL_STAGE)
+}
+read_db $::env(BUILD_DIR)/$final_stage.odb
 read_sdc $::env(SDC)
-read_spef $::env(BUILD_DIR)/11_eco.spef
+read_spef $::env(BUILD_DIR)/$final_stage.spef
 
 # Write them as plain SDC. The port delays come out against the reference pin that the mean clock arrival
 # chose in this layout, so the file no longer needs the sign-off helper that computed it.

@@ -26,9 +26,15 @@ foreach path [glob [file dirname $::env(SDC)]/$::env(LEVEL)*] {
 # Time the final layout in this mode
 puts "handoff: $::env(LEVEL) in $mode mode at the $corner corner"
 set ::clock_tree_built 1
-read_db $::env(BUILD_DIR)/11_eco.odb
+
+# Read the final layout: the ECO stage of the level, or the stage that FINAL_STAGE names
+set final_stage 11_eco
+if {[info exists ::env(FINAL_STAGE)] && $::env(FINAL_STAGE) ne ""} {
+  set final_stage $::env(FINAL_STAGE)
+}
+read_db $::env(BUILD_DIR)/$final_stage.odb
 read_sdc $sdc_dir/[file tail $::env(SDC)]
-read_spef $::env(BUILD_DIR)/11_eco.spef
+read_spef $::env(BUILD_DIR)/$final_stage.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -35,11 +35,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="11_eco")
     args = parser.parse_args()
 
-    # Take the router report of the last detailed route: the ECO stage routes only when it changed something
-    eco_log = read(os.path.join(args.build, "11_eco.log"))
-    if "eco: nothing to change" in eco_log and "antenna nets after routing" not in eco_log:
+    # Take the router report of the last detailed route: the ECO stage routes only when it changed something,
+    # and a spare ECO stage after it always routes
+    eco_log = read(os.path.join(args.build, f"{args.stage}.log"))
+    if args.stage != "11_eco":
+        report = os.path.join(args.build, f"{args.stage}_drc.rpt")
+    elif "eco: nothing to change" in eco_log and "antenna nets after routing" not in eco_log:
         report = os.path.join(args.build, "9_route_drc.rpt")
     elif "eco: extracted setup slack" in eco_log:
         report = os.path.join(args.build, "11_eco_drc.rpt")

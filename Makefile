@@ -15,10 +15,22 @@ ECO_SRC := $(BUILD)/eco_src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
 ECO_FINAL := $(ECO_DIR)/12_eco.v
 
-# The released top is the ECO's layout, signed off by its own configuration
+# The released top: release 1.2.1 is the ECO's layout, signed off by its own configuration. RELEASE=1.2
+# takes the routed top of release 1.2 instead, as that release was signed off.
+RELEASE ?= 1.2.1
+ifeq ($(RELEASE),1.2)
+TOP_DIR := $(BUILD)/bf_top
+TOP_STAGE := 11_eco
+TOP_CONFIG := bf_top
+TOP_LAYOUT := route-top gds-top equiv-top-routed
+else ifeq ($(RELEASE),1.2.1)
 TOP_DIR := $(ECO_DIR)
 TOP_STAGE := 12_eco
 TOP_CONFIG := bf_top_eco
+TOP_LAYOUT := route-top gds-top eco-src eco-top gds-eco synth-eco equiv-eco-routed
+else
+$(error RELEASE is $(RELEASE); this checkout builds releases 1.2 and 1.2.1, and the README says how to build the older ones)
+endif
 
 -include tools/tools.mk
 -include model/model.mk
@@ -77,13 +89,13 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) route-part gds-part views-part equiv-part-routed
 	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
-	$(MAKE) route-top gds-top eco-src eco-top gds-eco synth-eco equiv-eco-routed
+	$(MAKE) $(TOP_LAYOUT)
 	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown
 	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
-	$(MAKE) floorplan-check spares-bf_part spares-bf_top spares-eco eco-case
+	$(MAKE) floorplan-check spares-bf_part spares-bf_top $(if $(filter 1.2.1,$(RELEASE)),route-check-eco spares-eco eco-case)
 	$(MAKE) handoff
 	$(MAKE) handoff-check

@@ -18,7 +18,9 @@ MEMORY = re.compile(r"^RM_IHPSG13_")
 CLOCK_PIN = re.compile(r"(^|_)clk$", re.IGNORECASE)
 WRAPPER = re.compile(r"^u_(\w+_)?(clamp|gate|sram|sync|reset)$")
 
-CLASSES = ["flops", "clock gates", "clock tree", "macros", "partitions", "logic", "physical"]
+# Spare cells of the layout carry this prefix
+SPARE_PREFIX = "spare_"
+CLASSES = ["flops", "clock gates", "clock tree", "macros", "partitions", "logic", "spares", "physical"]
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
@@ -301,6 +303,10 @@ class Level:
 
     def classify(self):
         self.kind = {name: cell_class(cell, self.masters) for name, cell in self.cells.items()}
+        # Spare cells sit tied off, their flops on no clock, and count as a class and a row of their own
+        for name in self.cells:
+            if name.startswith(SPARE_PREFIX):
+                self.kind[name] = "spares"
         self.unit = {}
         for name, kind in self.kind.items():
             if kind in ("flops", "clock gates", "macros", "partitions") or "." in name or "$" in name:
@@ -374,7 +380,7 @@ class Level:
     # Cells without an RTL name go to the units whose named cells they feed
     def attribute(self):
         progress(f"{self.name}: attributing unnamed cells to the units they feed")
-        fed = {name: frozenset() for name, kind in self.kind.items() if kind == "physical"}
+        fed = {name: frozenset() for name, kind in self.kind.items() if kind in ("physical", "spares")}
         for start in self.cells:
             if start in self.unit or start in fed:
                 continue
@@ -413,6 +419,8 @@ class Level:
                 self.row[name] = self.unit[name]
             elif kind == "physical":
                 self.row[name] = "physical cells"
+            elif kind == "spares":
+                self.row[name] = "spare cells"
             elif len(fed[name]) == 1:
                 self.row[name] = next(iter(fed[name]))
             elif fed[name]:

@@ -127,8 +127,10 @@ netlist) does at the same step.
 ==== ===================================== ============================ ==================================
 Step Action                                Wait before the next step    Power-cycle simulation
 ==== ===================================== ============================ ==================================
-1    Read ``STATUS`` until ``S2_BUSY`` is  none                         waits for the last beat and 100
-     0                                                                  ``clk`` cycles, reads ``STATUS``
+1    To keep the last image whole, read    none                         waits for the last beat and 100
+     ``STATUS`` until ``S2_BUSY`` is 0                                  ``clk`` cycles, reads ``STATUS``
+     (from release 1.2.1 this step is
+     optional)
 2    Write ``CTRL`` with ``S2_EN = 0`` and none                         writes ``CTRL = 0``
      its other fields unchanged
 3    Write ``CTRL`` with ``CLAMP = 1`` and 6 ``clk`` cycles after the   writes ``CLAMP | PART_RST``

@@ -106,9 +106,9 @@ the rest of that line is dropped too, except its last sample. A last sample
 is written while one or more entries are free. Otherwise it is dropped with
 the rest of its line, so a line of which no beat fits is not sent. Each drop
 sets ``STATUS.FIFO_OVF``. A line that is sent therefore has fewer beats but
-always ends with a TLAST beat. A stage-two point and a stage-one sample
-that reach the FIFO in the same cycle, which only happens when a schedule
-is aborted at an emission start, are both written, the point first.
+always ends with a TLAST beat. While the FIFO is held for stage two
+(Overrun and aborts), every stage-one sample that reaches it is dropped by
+the same rule and sets ``STATUS.FIFO_OVF``.
 
 Stage two
 ---------
@@ -298,11 +298,30 @@ points, the points already issued are delivered (their values are not
 specified), and if the current image line has had at least one point
 delivered without its last point, one beat of value 0 with TLAST closes it.
 ``STATUS.ABORT`` is set, and the sequencer is idle for the next emission.
-When ``S2_EN`` is cleared during a schedule, the beats of a stage-one line
-that starts within 64 core cycles of the abort may be interleaved with the
-tail of the aborted image line, and one of them may take the entry kept for
-the closing beat. To avoid it, clear ``S2_EN`` only while ``S2_BUSY`` is 0,
-as the power sequence below does.
+
+The FIFO is held for stage two from the start of a schedule until one core
+cycle after the last beat of the schedule has been written into it: the
+last point of its last image line or, after an abort, the last point issued
+or the closing beat. No stage-one sample enters the FIFO while it is held.
+A stage-one sample that reaches the FIFO in that time is dropped under the
+rule of Stage-one output: it sets ``STATUS.FIFO_OVF``, the rest of its line
+is dropped as well, and the line's last sample is written if it reaches
+the FIFO after the hold has ended and an entry is free. Every line that is
+sent therefore ends with its TLAST beat and holds no beat of another line.
+After an abort the hold ends at most 32 core cycles after the update edge
+of the ring write that clears ``S2_EN`` (for the other causes, 32 core
+cycles after the partitions' reset or the clamp takes effect), whatever
+``m_axis_tready`` does, because the sequencer always keeps a FIFO entry for
+the closing beat. A stage-one line whose first sample reaches the FIFO
+after the hold is sent whole unless the FIFO overflows as in Stage-one
+output.
+
+You may clear ``S2_EN`` at any time. Clearing it during a schedule cuts
+that image short (``STATUS.ABORT``), so wait until ``S2_BUSY`` is 0 first
+if you need the whole image. Release 1.2 and earlier do not hold the FIFO:
+there a stage-one line that starts within 64 core cycles of the abort can
+interleave with the tail of the aborted image line, and you must clear
+``S2_EN`` only while ``S2_BUSY`` is 0.
 
 Register ring
 -------------
@@ -537,7 +556,8 @@ output to 0 inside the top.
 ``CLAMP`` resets to 1, so after every core reset you open the clamps by
 writing ``CTRL``. The power sequence is:
 
-1. Wait until ``S2_BUSY`` is 0, then clear ``S2_EN``.
+1. Clear ``S2_EN``. A schedule that still runs is aborted as in Overrun and
+   aborts.
 2. Write ``CTRL`` with ``CLAMP = 1`` and ``PART_RST = 1``.
 3. The power IC removes VDD_SA and lowers ``sa_pgood``. Stage one keeps
    working in stage-one mode.

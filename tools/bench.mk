@@ -68,7 +68,7 @@ PART_BENCH_DIR := $(BUILD)/part_bench
 PART_BENCH_RTL := rtl/bf_pkg.sv rtl/bf_sync.sv rtl/bf_reset_sync.sv rtl/bf_clock_gate.sv rtl/bf_sram_256x64.sv \
 	rtl/bf_bist.sv rtl/bf_fraction_table.sv rtl/bf_delay_gen.sv rtl/bf_slot.sv rtl/bf_part.sv
 PART_BENCH_RUNS := lines_1:+test=lines,+seed=1 lines_2:+test=lines,+seed=2 lines_3:+test=lines,+seed=3 \
-	no_line:+test=no_line resets:+test=resets writes:+test=writes bist:+test=bist \
+	no_line:+test=no_line resets:+test=resets reset_hold:+test=reset_hold writes:+test=writes bist:+test=bist \
 	bist_fault:+test=bist,+fault64_scope=g_slot[2].,+fault64_addr=77,+fault64_bit=21,+fault64_value=1,+bist_fail_bit=2
 
 # The same runs again from a random two-state start of the partition's registers

@@ -31,6 +31,7 @@ plusargs = [
   "+test=lines +seed=3",
   "+test=no_line",
   "+test=resets",
+  "+test=reset_hold",
   "+test=writes",
   "+test=bist",
   "+test=bist +fault64_scope=g_slot[2]. +fault64_addr=77 +fault64_bit=21 +fault64_value=1 +bist_fail_bit=2",

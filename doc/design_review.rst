@@ -249,10 +249,12 @@ the fixes as they now stand.
        at once. Its first sample reaches the FIFO between the aborted
        points and the closing beat and can take the reserved entry.
      - medium
-     - The outcome is stated: such beats may interleave, and the host
-       clears ``S2_EN`` only while ``S2_BUSY`` is 0, as the power sequence
-       does (interface, Overrun and aborts).
-     - none, host rule
+     - Up to release 1.2 the outcome was stated as a host rule: such beats
+       may interleave, so the host clears ``S2_EN`` only while ``S2_BUSY``
+       is 0. Release 1.2.1 holds the FIFO for stage two until the aborted
+       line's last beat is written and drops stage-one samples meanwhile,
+       and the rule is gone (interface, Overrun and aborts).
+     - bench run resets, case abort_window (release 1.2.1)
    * - W4
      - The design specification forbade reads inside the depth band,
        where the window must refill after the jump at the focus (entry

@@ -13,6 +13,9 @@ DELAY = re.compile(r"sg13g2_dlygate4sd\d_\d+")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
 CLAMP = re.compile(r"sg13g2_and2_\d+")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
+# Spare cells carry this prefix. The specification (Spare cells) keeps spare scan flops out of the chains,
+# with SCE held low by a tie cell, so they are checked for that and not traced.
+SPARE_PREFIX = "spare_"
 OUTPUT_PIN = re.compile(r"X|Y|Z|Q|Q_N|GCLK|L_HI|L_LO|A_DOUT\[\d+\]")
 
 # Input pin of the cells that a chain may pass
@@ -406,7 +409,7 @@ class Level:
         and the level's own scan_out bits, each with its net or None."""
         for name, cell in self.cells.items():
             kind = self.kind(cell)
-            if kind == "flop":
+            if kind == "flop" and not self.is_spare(name):
                 yield ("flop", name), self.connections[name].get("SCD")
             elif kind == "block":
                 for bit in self.blocks[cell].port_bits("scan_in"):
@@ -414,10 +417,31 @@ class Level:
         for bit in self.port_bits("scan_out"):
             yield ("port", bit), bit
 
+    def is_spare(self, name):
+        return name.lstrip("\\").startswith(SPARE_PREFIX)
+
+    def spare_flops(self):
+        return sorted(name for name, cell in self.cells.items() if self.kind(cell) == "flop" and self.is_spare(name))
+
+    def spare_errors(self):
+        """A spare scan flop stays off the chains only with SCE held low by a tie cell."""
+        errors = []
+        for name in self.spare_flops():
+            bit = self.connections[name].get("SCE")
+            if bit is None:
+                errors.append(f"SCE of spare {name} is not connected")
+                continue
+            net = self.find(bit)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) == 1 and self.cells[drivers[0][0]] == "sg13g2_tielo":
+                continue
+            errors.append(f"SCE of spare {name} is not held low by a tie cell (net {net})")
+        return errors
+
     def link(self):
         """Map every scan output to the scan inputs that it drives."""
         self.links = defaultdict(list)
-        errors = []
+        errors = self.spare_errors()
         for sink, bit in self.sinks():
             if bit is None:
                 errors.append(f"{describe_input(sink)} is not connected")
@@ -481,7 +505,7 @@ class Level:
         return self.chains
 
     def scan_flops(self):
-        return sorted(name for name, cell in self.cells.items() if self.kind(cell) == "flop")
+        return sorted(name for name, cell in self.cells.items() if self.kind(cell) == "flop" and not self.is_spare(name))
 
 
 def describe_input(point):
@@ -539,7 +563,8 @@ def main():
                 raise NetlistError(f"{name} has {len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
             blocks[name] = level
             print(f"scan-chains: {name}: {len(level.chains)} chains traced through "
-                  f"{len(level.on_chain)} of {len(level.scan_flops())} scan flops")
+                  f"{len(level.on_chain)} of {len(level.scan_flops())} scan flops; "
+                  f"{len(level.spare_flops())} spare scan flops off the chains with SCE tied low")
         if options.top not in modules:
             raise NetlistError(f"module {options.top} is in none of the netlists")
         top = Level(modules[options.top], blocks)
@@ -574,6 +599,7 @@ def main():
     lines.append(f"{on_chains} of {every_flop} scan flops on chains, longest chain "
                  f"{max(len(chain['flops']) for chain in chains.values())}, "
                  f"{sum(chain['inverted'] for chain in chains.values())} inverted")
+    lines.append(f"{len(top.spare_flops())} spare scan flops of {options.top} off the chains with SCE tied low")
     print("\n".join(f"scan-chains: {line}" for line in lines))
     if on_chains != every_flop:
         off_chain = [flop for flop in top.scan_flops() if flop not in top.on_chain]

@@ -123,6 +123,26 @@ runs/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
 	LEVEL=$* BLOCK_VIEWS=$(BLOCK_VIEWS) IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(IMAGE)
 
+# Pictures of a release's routed levels, spares marked: free ones in white, the ECO's in yellow (flow/image_marks.py).
+# Release 1.2.1 adds a close view of the ECO's cells, 60 um round them, and a small top for the README.
+IMAGE_PYTHON ?= python3
+IMAGE_WORK := $(BUILD)/images
+RELEASE_IMAGES := runs/release_$(RELEASE)_part.png runs/release_$(RELEASE)_top.png \
+  $(if $(filter 1.2.1,$(RELEASE)),runs/release_$(RELEASE)_eco.png runs/release_$(RELEASE)_small.png)
+.PHONY: release-images
+release-images: $(RELEASE_IMAGES)
+define release_image_rule
+runs/release_$$(RELEASE)_$(1).png: $(2) flow/image.tcl flow/image_marks.py
+	mkdir -p $$(IMAGE_WORK)
+	LEVEL=$(3) BLOCK_VIEWS=$$(BLOCK_VIEWS) IMAGE_DEF=$(2) IMAGE_PNG=$$(IMAGE_WORK)/$(1).png \
+	  IMAGE_MARKS=$$(IMAGE_WORK)/$(1).marks IMAGE_AREA=$(5) IMAGE_RESOLUTION=$(4) $$(IMAGE)
+	$$(IMAGE_PYTHON) flow/image_marks.py $$(IMAGE_WORK)/$(1).png $$(IMAGE_WORK)/$(1).marks $(4) $$@
+endef
+$(eval $(call release_image_rule,part,$(BUILD)/bf_part/final.def,bf_part,2.0,))
+$(eval $(call release_image_rule,top,$(TOP_DIR)/final.def,bf_top,3.0,))
+$(eval $(call release_image_rule,eco,$(TOP_DIR)/final.def,bf_top,0.25,used:60))
+$(eval $(call release_image_rule,small,$(TOP_DIR)/final.def,bf_top,5.6,))
+
 # Power of a stage's clock tree under the workload, with the activity of the level's last sign-off power run
 CLOCK_POWER_STAGE ?= 7_cts
 define clock_power_rule

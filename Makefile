@@ -96,6 +96,6 @@ signoff:
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
-	$(MAKE) floorplan-check spares-bf_part spares-bf_top $(if $(filter 1.2.1,$(RELEASE)),route-check-eco spares-eco eco-case)
+	$(MAKE) floorplan-check spares-bf_part spares-bf_top $(if $(filter 1.2.1,$(RELEASE)),route-check-eco spares-eco eco-case mask-diff)
 	$(MAKE) handoff
 	$(MAKE) handoff-check

@@ -44,3 +44,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/stream.py $(STREAM_LEFS_bf_top) 
 spares-eco: $(ECO_DIR)/12_eco.odb flow/spare_list.tcl flow/spares.tcl
 	set -o pipefail; LEVEL=bf_top SPARE_DB=$(ECO_DIR)/12_eco.odb BLOCK_VIEWS=$(BLOCK_VIEWS) \
 	  $(PNR) flow/spare_list.tcl 2>&1 | tee $(ECO_DIR)/spares_12_eco.txt
+
+# The masks that the ECO changes: release 1.2's top GDS against the ECO's, cell by cell (flow/mask_diff.py)
+MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: mask-diff
+mask-diff: $(ECO_DIR)/mask_diff.txt
+$(ECO_DIR)/mask_diff.txt: $(BUILD)/bf_top/final.gds $(ECO_DIR)/final.gds flow/mask_diff.py
+	python3 flow/mask_diff.py --layers $(MASK_LAYERS) $(BUILD)/bf_top/final.gds $(ECO_DIR)/final.gds --report $@

@@ -9,6 +9,52 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in releases 1.2 and 1.2.1
+---------------------------------
+
+Release 1.2.1 is the one to integrate. It is release 1.2 with one logic
+change in the top made as a metal-only ECO, and release 1.2 is release
+1.1's logic with spare cells in both levels. Both keep the outline, every
+pin's position, shape and layer, and the supply taps of release 1.0
+(``make abstract-check``). What changed for you:
+
+- Behaviour. After an abort, the output FIFO is held for stage two until
+  one core cycle after the last beat of the schedule has been written:
+  the last point of its last image line, or the last point issued or the
+  closing beat. A stage-one sample that reaches the FIFO meanwhile is
+  dropped under the Stage-one output rule and sets ``STATUS.FIFO_OVF``;
+  the rest of its line is dropped too, and its last sample is written if
+  it arrives after the hold with an entry free. Every line sent ends with
+  its TLAST beat and holds no beat of another line. The hold ends at most
+  32 core cycles after the update edge of the ring write that clears
+  ``S2_EN`` (Brachiumo-BF interface, Overrun and aborts).
+- Programming rule removed. From release 1.2.1 you may clear ``S2_EN`` at
+  any time; wait for ``S2_BUSY`` = 0 only if you need the whole image.
+  Step 1 of the power sequence is optional. On release 1.2 and earlier the
+  rule stays: clear ``S2_EN`` only while ``S2_BUSY`` is 0.
+- Masks. Release 1.2 changes every layer (new placement with the spares).
+  Release 1.2.1 changes, against release 1.2, only the nine masks Metal1,
+  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5; the base
+  layers and TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.2's.
+  No cell was added, moved or resized: 15 of the top's 850 spare cells
+  were joined to the logic, and 38 nets were routed again.
+- Timing models. They were written again from release 1.2.1's layout.
+  Against release 1.1 the port arcs moved with the new placement by up to
+  0.66 ns (the setup time of the ring input, now 5.10 ns against 5.76 ns,
+  within its 100 ns clock): the stream outputs now reach 4.08 ns after ``clk``
+  (3.61 ns in 1.1), the hold of ``m_axis_tready`` is 2.13 ns (1.81 ns),
+  the sample bus needs 0.92 ns setup and 0.29 ns hold (0.81 and 0.43), and
+  the scan outputs reach 5.28 ns (4.71 ns). The table under Port timing
+  from the views gives every group. The ECO itself moved no port arc: the
+  top's worst slack stayed +0.139 ns setup and +0.088 ns hold.
+- Power. The block draws 38.99 mW in full imaging (39.18 mW in 1.1) and
+  each partition 6.62 mW (6.68 mW). The spares draw no power that the
+  sign-off power run resolves.
+- Netlists. Both routed netlists hold the spare cells, named ``spare_*``,
+  with inputs on tie cells and outputs open; the top's netlist has 15 of
+  them in the logic. The spare scan flops are on no scan chain, with SCE
+  tied low. The UPF is unchanged.
+
 Changes in release 1.1
 ----------------------
 
@@ -320,34 +366,33 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` in the release run of commit ``76a039e``.
+made by ``make handoff-check`` in the release run of release 1.2.1 (commit
+``b55df52``), from the ECO's layout.
 
 ============== ========== ==================== ===== ======= ======= ====
 Ports          Clock      Arc                  Ports Model   Netlist Diff
                                                      (ns)    (ns)    (ps)
 ============== ========== ==================== ===== ======= ======= ====
-sample bus     adc_clk    setup                  385   0.809   0.808    1
-sample bus     adc_clk    hold                   385   0.425   0.425    0
-stream ready   clk        setup                    1   0.016   0.017   -1
-stream ready   clk        hold                     1   1.808   1.807    1
-stream output  clk        max clock to output     18   3.605   3.603    2
-stream output  clk        min clock to output     18   2.861   2.860    1
-ring input     ring_clk   setup                    2   5.761   5.760    1
-ring input     ring_clk   hold                     2  -0.850  -0.850    0
-ring output    ring_clk   max clock to output      1   2.623   2.622    1
-ring output    ring_clk   min clock to output      1   2.202   2.202    0
-scan input     clk        setup                   42  -0.106  -0.106    0
-scan input     clk        hold                    42   1.781   1.781    0
-scan output    clk        max clock to output     42   4.709   4.719  -10
-scan output    clk        min clock to output     42   2.769   2.771   -2
+sample bus     adc_clk    setup                  385   0.923   0.923    0
+sample bus     adc_clk    hold                   385   0.285   0.285    0
+stream ready   clk        setup                    1  -0.168  -0.168    0
+stream ready   clk        hold                     1   2.126   2.126    0
+stream output  clk        max clock to output     18   4.084   4.082    2
+stream output  clk        min clock to output     18   3.238   3.237    1
+ring input     ring_clk   setup                    2   5.098   5.097    1
+ring input     ring_clk   hold                     2  -0.696  -0.696    0
+ring output    ring_clk   max clock to output      1   2.787   2.785    2
+ring output    ring_clk   min clock to output      1   2.342   2.343   -1
+scan input     clk        setup                   42  -0.329  -0.328   -1
+scan input     clk        hold                    42   2.154   2.154    0
+scan output    clk        max clock to output     42   5.279   5.271    8
+scan output    clk        min clock to output     42   3.191   3.194   -3
 ============== ========== ==================== ===== ======= ======= ====
 
 The two scan chains on ``adc_clk`` and ``ring_clk`` agree within 5 ps as
-well. The ``sa_off`` and ``shift`` models give the same figures for every
-port but the scan outputs. In ``sa_off`` only 10 scan outputs are timed on
-``clk``, because the mode holds the partition clamps closed, and in
-``shift`` the scan outputs reach 4.48 ns. No arc differs by more than 10
-ps.
+well. No arc differs by more than 20 ps, which the check requires; the
+largest difference is 8 ps. The ``sa_off`` and ``shift`` models were
+compared the same way in that run; their figures are not repeated here.
 
 The agreement holds only when you time the model as above:
 
@@ -370,7 +415,7 @@ clock edge about 2.4 ns after the port does.
 Known limits
 ------------
 
-- Both levels are signed off. ``runs/release_1.1.rst`` records the
+- Both levels are signed off. ``runs/release_1.2.1.rst`` records the
   release run, and the README lists the weaknesses that stay.
 - A scan pattern takes 23.1 us to shift at 25 MHz, because the longest
   chains hold 577 flops (Scan above).

@@ -68,3 +68,8 @@ clock_tree_power,2026-12-24,fa74f0d,bf_top,7_cts,0.367,0.000,0.100,,,,"drives 4 
 release_1.1,2026-12-24,76a039e,bf_part,signoff,0.238,0.000,0.116,,0,356087,"make signoff from a clean clone: SIGNOFF PASS, 6.681 mW"
 release_1.1,2026-12-24,76a039e,bf_top,signoff,0.231,0.000,0.093,,0,650520,"same run: SIGNOFF PASS, 39.180 mW for the block, nothing pending"
 release_1.1,2026-12-24,76a039e,bf_top,flat,0.214,0.000,0.088,,,,"flat slow +0.214/+0.280, fast +2.043/+0.088"
+release_1.2,2026-12-24,b55df52,bf_part,signoff,0.202,0.000,0.121,,0,361833,"make signoff RELEASE=1.2 from a clean clone: SIGNOFF PASS, 6.624 mW, 475 spares, utilization 67.23 % (66.76 % without)"
+release_1.2,2026-12-24,b55df52,bf_top,signoff,0.139,0.000,0.088,,0,657970,"same run: SIGNOFF PASS, 38.989 mW for the block, 850 spares, top DEF digest a9c6aca6"
+release_1.2,2026-12-24,b55df52,bf_top,flat,0.161,0.000,0.085,,,,"flat slow +0.161/+0.268, fast +1.971/+0.085"
+release_1.2.1,2026-12-24,b55df52,bf_top,eco,0.393,0.000,0.092,,0,,"ECO stage on release 1.2's top: 15 spares joined, 38 nets rerouted, 0 antenna nets"
+release_1.2.1,2026-12-24,b55df52,bf_top,signoff,0.139,0.000,0.088,,0,657967,"make signoff from a clean clone: SIGNOFF PASS bf_top_eco with frozen, 38.990 mW; 9 masks changed (make mask-diff)"

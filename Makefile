@@ -7,30 +7,23 @@ BUILD := build
 
 all: test
 
-# The metal-only ECO of release 1.2.1 on release 1.2's routed top. Its RTL and testbench change is a patch
-# that make applies to a copy of the sources, so that the frozen design still rebuilds from rtl/ and tb/.
-ECO_NAME := abort
-ECO_DIR := $(BUILD)/bf_top_$(ECO_NAME)
-ECO_SRC := $(BUILD)/eco_src
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
-ECO_FINAL := $(ECO_DIR)/12_eco.v
-
-# The released top: release 1.2.1 is the ECO's layout, signed off by its own configuration. RELEASE=1.2
-# takes the routed top of release 1.2 instead, as that release was signed off.
-RELEASE ?= 1.2.1
-ifeq ($(RELEASE),1.2)
+# Release that this checkout builds. Releases 1.2 and 1.2.1 build from their own commit, as the README says.
+RELEASE ?= 1.3
+ifneq ($(RELEASE),1.3)
+$(error RELEASE is $(RELEASE); this checkout builds release 1.3, and the README says how to build the older ones)
+endif
 TOP_DIR := $(BUILD)/bf_top
 TOP_STAGE := 11_eco
 TOP_CONFIG := bf_top
 TOP_LAYOUT := route-top gds-top equiv-top-routed
-else ifeq ($(RELEASE),1.2.1)
-TOP_DIR := $(ECO_DIR)
-TOP_STAGE := 12_eco
-TOP_CONFIG := bf_top_eco
-TOP_LAYOUT := route-top gds-top eco-src eco-top gds-eco synth-eco equiv-eco-routed
-else
-$(error RELEASE is $(RELEASE); this checkout builds releases 1.2 and 1.2.1, and the README says how to build the older ones)
-endif
+
+# A metal-only ECO of the routed top, named by ECO_NAME, reads eco/bf_top_NAME.patch and eco/bf_top_NAME.eco
+# (flow/eco.mk). This release has none.
+ECO_NAME ?=
+ECO_DIR := $(BUILD)/bf_top_$(ECO_NAME)
+ECO_SRC := $(BUILD)/eco_src
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
+ECO_FINAL := $(ECO_DIR)/12_eco.v
 
 -include tools/tools.mk
 -include model/model.mk
@@ -48,7 +41,7 @@ CI_OUT := $(BUILD)/ci
 # Function checks of each level on the RTL: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function function-bf_part function-bf_top function-bf_top_eco early early-bf_part early-bf_top
+.PHONY: function function-bf_part function-bf_top early early-bf_part early-bf_top
 
 function: function-bf_part function-$(TOP_CONFIG)
 
@@ -65,10 +58,7 @@ early-$(1): $$(BUILD)/$(1)/6_place.odb
 	@echo "early: $(1) on $$(BUILD)/$(1)/6_place.def"
 	$$(SIGNOFF) run signoff/$(1).toml --early $$(BUILD)/$(1)/6_place.def
 endef
-$(foreach level,bf_part bf_top bf_top_eco,$(eval $(call level_checks,$(level))))
-
-# The ECO's configuration reads the patched copy of the sources
-function-bf_top_eco: $(ECO_SRC)/patched
+$(foreach level,bf_part bf_top,$(eval $(call level_checks,$(level))))
 
 # Continuous integration: model, function, project simulations, flow at full size through routing
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
@@ -78,7 +68,7 @@ test: cases-check delay-error function part-bench xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed
-	$(MAKE) eco-top route-check-eco eco-case spares-eco equiv-eco-routed flat-timing
+	$(MAKE) flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	@echo "test: every step passed or is a listed miss"
@@ -96,6 +86,6 @@ signoff:
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
-	$(MAKE) floorplan-check spares-bf_part spares-bf_top $(if $(filter 1.2.1,$(RELEASE)),route-check-eco spares-eco eco-case mask-diff)
+	$(MAKE) floorplan-check spares-bf_part spares-bf_top
 	$(MAKE) handoff
 	$(MAKE) handoff-check

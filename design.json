@@ -81,6 +81,7 @@
       "+test=s2_l2",
       "+test=s2_l4",
       "+test=workload",
+      "+test=abort_window",
       "+test=backpressure",
       "+test=r4_lengths",
       "+test=power",

@@ -124,11 +124,11 @@ runs/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
 	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(IMAGE)
 
 # Pictures of a release's routed levels, spares marked: free ones in white, the ECO's in yellow (flow/image_marks.py).
-# Release 1.2.1 adds a close view of the ECO's cells, 60 um round them, and a small top for the README.
+# A small top goes in the README. A release with an ECO adds a close view of the ECO's cells, 60 um round them.
 IMAGE_PYTHON ?= python3
 IMAGE_WORK := $(BUILD)/images
-RELEASE_IMAGES := runs/release_$(RELEASE)_part.png runs/release_$(RELEASE)_top.png \
-  $(if $(filter 1.2.1,$(RELEASE)),runs/release_$(RELEASE)_eco.png runs/release_$(RELEASE)_small.png)
+RELEASE_IMAGES := runs/release_$(RELEASE)_part.png runs/release_$(RELEASE)_top.png runs/release_$(RELEASE)_small.png \
+  $(if $(ECO_NAME),runs/release_$(RELEASE)_eco.png)
 .PHONY: release-images
 release-images: $(RELEASE_IMAGES)
 define release_image_rule

@@ -386,12 +386,16 @@ class Model:
         self.table = [Entry(0, 0, 0, 0) for _ in range(TABLE_ENTRIES)]
         self.schedule = None
         self.latest_emission = 0
+        self.open_status = 0
+        self.skip_open = False
         self.clear()
 
     def clear(self):
         self.slots = [Slot() for _ in range(self.slot_count)]
         self.next_emission = 0
         self.latest_emission = 0
+        self.emission_open = False
+        self.open_emissions = 0
 
     def partitions_in_reset(self):
         return bool(self.ctrl & PART_RST) or not self.pgood
@@ -441,8 +445,10 @@ class Model:
             self.focus = data & 0x3FF
         elif address == STATUS:
             self.status &= ~(data & STICKY)
+            self.open_status &= ~(data & STICKY)
         elif address == SKIP_COUNT:
             self.skip_count = 0
+            self.skip_open = False
         elif address == BIST_CTRL:
             raise NotModelled("memory BIST")
         elif OFFSET <= address < OFFSET + 8 or APOD <= address < APOD + 8:
@@ -475,11 +481,11 @@ class Model:
             value = self.status
             value |= PGOOD if self.pgood else 0
             value |= PART_IN_RESET if self.partitions_in_reset() else 0
-            return value, STATUS_KNOWN
+            return value & ~self.open_status, STATUS_KNOWN & ~self.open_status
         if address == SKIP_COUNT:
-            return self.skip_count, 0xFFFFFFFF
+            return self.skip_count, 0 if self.skip_open else 0xFFFFFFFF
         if address == EMISSION:
-            return self.latest_emission & 0xFFFF, 0xFFFFFFFF
+            return self.latest_emission & 0xFFFF, 0 if self.emission_open else 0xFFFFFFFF
         if OFFSET <= address < OFFSET + 8 or APOD <= address < APOD + 8:
             source = self.offsets if address < APOD else self.apodization
             base = 4 * (address & 7)
@@ -558,6 +564,40 @@ class Model:
             stored.written = True
         self.slots[slot] = stored
         return item
+
+    def held_line(self, words):
+        """Stage-one line that may reach the output FIFO while it is held for stage two.
+
+        The line that is sent is a prefix of its beats and its last beat, or
+        nothing, and no beat of another line comes between them. Only the
+        testbench sees where the hold ends, so the beats are marked cut and
+        droppable, and STATUS.FIFO_OVF is left open.
+        """
+        if self.ctrl & S2_EN:
+            raise ValueError("a held line needs stage-one mode")
+        line = self.emission(words)
+        for beat in line.beats():
+            beat.cut = True
+            beat.droppable = True
+        line.required = 0
+        self.open_status |= FIFO_OVF
+        return line
+
+    def open_mode_line(self, words):
+        """Line that starts too close to the write that clears S2_EN for its mode to be known.
+
+        As a stage-one line it may meet the hold. As a stage-two emission it is
+        an overrun, which goes to the next slot and empties that slot's window.
+        """
+        line = self.held_line(words)
+        taken = min(len(words), self.length())
+        self.activity.add("slot_writes", 0, (taken + 3) // 4)
+        self.uncertain.add((self.next_emission + self.open_emissions) % self.slot_count)
+        self.open_emissions += 1
+        self.open_status |= OVERRUN
+        self.skip_open = True
+        self.emission_open = True
+        return line
 
     def abort(self, delivered):
         """Abort the running schedule after that many points were delivered."""

@@ -25,6 +25,10 @@ MARGIN = 100
 FRAME_CYCLES = 42 * RING_PERIOD / CORE_PERIOD
 SETTLE_CYCLES = 64
 
+# A line whose first word comes within this many core cycles of the update
+# edge of the write that clears S2_EN may start in either mode.
+MODE_GUARD = 8
+
 # Command kinds
 WRITE = 0
 READ = 1
@@ -36,11 +40,14 @@ TREADY = 6
 WINDOW = 7
 END = 8
 JUDGE = 9
+WINDOW_WRITE = 10
+WINDOW_JUDGE = 11
 
 # TREADY modes
 HIGH = 0
 RANDOM = 1
 LOW = 2
+SPARSE = 3
 
 
 class Rng:
@@ -109,6 +116,7 @@ class Case:
         self.tables = []
         self.checks = []
         self.last_schedule = None
+        self.window_classes = {"stage_two": 0, "either": 0, "stage_one": 0}
 
     # Commands
     def command(self, kind, data=0, address=0, mask=0, write=False):
@@ -193,6 +201,88 @@ class Case:
         self.model.cut_schedule()
         self.wait(settle)
         self.command(JUDGE, first)
+        self.waited = self.required
+        self.last_schedule = None
+        self.settle = True
+
+    def window_round(self, offset, block, abort=True):
+        """Clear S2_EN with a block of ADC lines placed around the write's update edge, then judge the round.
+
+        The testbench starts the block on the first ADC edge at or after offset
+        core cycles from the update edge, so each line starts up to one ADC
+        period after its planned offset. block holds (words, gap) per line.
+        """
+        schedule = self.model.schedule
+        if not self.model.ctrl & bf.S2_EN:
+            raise ValueError(f"{self.name}: a window round needs S2_EN set")
+        if abort and (schedule is None or self.items[-1] is not schedule):
+            raise ValueError(f"{self.name}: the schedule to cut is not the latest")
+        if not -400 <= offset < 0x8000 or block[-1][1] < 8:
+            raise ValueError(f"{self.name}: window block at {offset} cannot be played")
+        self.flush()
+        first = sum(len(item.beats()) for item in (self.items[:-1] if abort else self.items))
+        scheduled = len(schedule.beats()) if abort else 0
+
+        # lay out the block, one line per emission
+        start = len(self.adc)
+        planned = []
+        for count, gap in block:
+            words = self.rng.samples(count)
+            planned.append((offset + (len(self.adc) - start) * CYCLES_PER_SAMPLE, words))
+            for samples in words:
+                self.line(samples)
+            self.idle(gap)
+        self.pending_lines = 0
+        self.command(WINDOW_WRITE, 0, bf.CTRL, (offset & 0xFFFF) << 16 | (len(self.adc) - start), write=True)
+        self.frames += 1
+
+        # Lines that surely start before the write are overruns, and those that surely start after it are
+        # stage-one lines that may meet the hold. Every line is written out, because only the testbench
+        # knows where each one starts, and it expects no beat of an overrun.
+        overruns = {}
+        for index, (planned_offset, words) in enumerate(planned):
+            if planned_offset + CYCLES_PER_SAMPLE <= -MODE_GUARD:
+                if not abort:
+                    raise ValueError(f"{self.name}: stage-two line at {planned_offset:.1f} without a schedule")
+                samples = bf.stage_one_line(words, self.model.offsets, self.model.apodization,
+                                            self.model.s1_shift(), self.model.length())
+                self.model.emission(words, during_schedule=True)
+                overruns[index] = bf.Line([bf.Beat(value, t == len(samples) - 1) for t, value in enumerate(samples)])
+                self.window_classes["stage_two"] += 1
+        self.model.write(bf.CTRL, 0)
+        if abort:
+            self.model.cut_schedule()
+        for index, (planned_offset, words) in enumerate(planned):
+            if index in overruns:
+                line = overruns[index]
+                for beat in line.beats():
+                    beat.cut = True
+                    beat.droppable = True
+            elif planned_offset < MODE_GUARD:
+                if not abort:
+                    raise ValueError(f"{self.name}: line at {planned_offset:.1f} of open mode without a schedule")
+                line = self.model.open_mode_line(words)
+                self.window_classes["either"] += 1
+            elif abort:
+                line = self.model.held_line(words)
+                self.window_classes["stage_one"] += 1
+            else:
+                line = self.model.emission(words)
+                for beat in line.beats():
+                    beat.cut = True
+            self.items.append(line)
+
+        # judge once every sample has reached the output
+        self.tready(HIGH)
+        status, _ = self.model.read(bf.STATUS)
+        count = sum(len(item.beats()) for item in self.items) - first
+        if bool(status & bf.ABORT) != abort or (abort and count <= scheduled):
+            raise ValueError(f"{self.name}: window round at {offset} does not hold what it cuts")
+        self.command(WINDOW_JUDGE, first, mask=count << 16 | (status & 0xFFFF))
+        self.model.write(bf.STATUS, bf.STICKY)
+        self.model.write(bf.SKIP_COUNT, 0)
+        self.frames += 4
+        self.required = sum(len(item.beats()) for item in self.items)
         self.waited = self.required
         self.last_schedule = None
         self.settle = True
@@ -729,6 +819,121 @@ def aborts():
     return case
 
 
+def window_sweep(offset, pattern, until=300):
+    """Block of lines from offset to past until core cycles, with (words, gap) taken in turn from pattern."""
+    block = []
+    position = 0
+    while offset + position * CYCLES_PER_SAMPLE <= until:
+        words, gap = pattern[len(block) % len(pattern)]
+        block.append((words, gap))
+        position += words + gap
+    block[-1] = (block[-1][0], 12)
+    return block
+
+
+def abort_window():
+    case = Case("abort_window", 800, "Thirty schedules at L = 2 and N = 1,024 are cut by clearing CTRL.S2_EN while "
+                "stage-one lines start from 100 core cycles before the update edge of that write to 300 after "
+                "it. Lines of 1 and 3 samples, some with words past the line length, follow each other as "
+                "closely as the sample bus allows, and between them the rounds put a line on every ADC edge "
+                "of that span. Lines of 40 and 300 samples start at single offsets. Lines that start before the "
+                "write are overruns, and those within 8 core cycles of it may start in either mode. TREADY is "
+                "held high, random, or high in one cycle of eight. Two more rounds clear S2_EN after the "
+                "schedule has ended, so that no line may be cut, and the first of them gives the testbench the "
+                "stage-one latency. Exact images at L = 1 and exact stage-one lines follow.")
+    rng = case.rng
+    lines, points, focus = 2, 1024, 48
+    case.open_up()
+    case.stage_one([rng.below(2) for _ in range(bf.CHANNELS)], random_apodization(rng), 1, 10)
+    case.stage_two(bf.geometry_table(4, focus, 1.5, bf.window("hann")), lines, points, 12, focus)
+    schedules = []
+
+    # Each round sets S2_EN, which clears the slots, so the cut schedule is
+    # the zero image of emission 0 unless a second emission follows.
+    def cut_round(tready, offset, block, length, images=1):
+        case.tready(tready)
+        case.write(bf.CTRL, bf.S2_EN)
+        if images == 2:
+            case.emission(length, 2)
+            case.wait_output()
+            case.last_schedule = None
+        schedules.append(case.emission(min(length, 16) if images == 1 else length, 2))
+        case.window_round(offset, block)
+
+    def calm_round(tready, offset, block, length):
+        case.tready(tready)
+        case.write(bf.CTRL, bf.S2_EN)
+        case.emission(min(length, 16), 2)
+        case.wait_output()
+        case.wait(64)
+        case.window_round(offset, block, abort=False)
+
+    # One-sample lines, in pairs of rounds one ADC edge apart, so that each edge gets a line
+    case.line_config(1, 10)
+    single = [(1, 1)]
+    calm_round(HIGH, 8, window_sweep(8, single), 1)
+    for tready, pattern in ((HIGH, single), (RANDOM, single), (SPARSE, [(2, 1), (1, 1)])):
+        for offset in (-100, -92):
+            cut_round(tready, offset, window_sweep(offset, pattern), 1)
+
+    # Three-sample lines with words past the line length, four rounds a quarter of the spacing apart
+    case.line_config(3, 10)
+    triple = [(3, 2), (4, 1), (5, 2), (3, 1)]
+    for offset in (-100, -92, -84, -77):
+        cut_round(HIGH, offset, window_sweep(offset, triple), 3)
+    cut_round(RANDOM, -100, window_sweep(-100, triple), 3)
+    cut_round(RANDOM, -84, window_sweep(-84, triple), 3)
+    cut_round(SPARSE, -92, window_sweep(-92, triple), 3)
+
+    # 40-sample lines, two a round; two rounds cut an image of emission 0's line
+    case.line_config(40, 10)
+    pair = [(40, 2), (40, 12)]
+    cut_round(HIGH, -100, pair, 40, images=2)
+    for offset in (-24, -6, 1, 9, 17, 33, 60):
+        cut_round(HIGH, offset, pair, 40)
+    cut_round(RANDOM, -5, pair, 40, images=2)
+    cut_round(RANDOM, 12, pair, 40)
+    cut_round(SPARSE, 0, pair, 40)
+    calm_round(RANDOM, 8, pair, 40)
+
+    # 300-sample lines; emission 0 ends early, so its schedule starts at once
+    case.line_config(300, 10)
+    long_line = [(300, 12)]
+    cut_round(HIGH, -60, long_line, 300)
+    cut_round(HIGH, -3, long_line, 300)
+    cut_round(HIGH, 12, long_line, 300)
+    cut_round(RANDOM, 4, long_line, 300)
+    cut_round(SPARSE, 25, long_line, 300)
+    cut_round(HIGH, 100, long_line, 300)
+
+    # Exact images and stage-one lines again
+    case.tready(HIGH)
+    case.line_config(64, 10)
+    case.write(bf.S2_CFG, (128 - 1) << 8 | 12 << 24)
+    case.write(bf.CTRL, bf.S2_EN)
+    case.tready(RANDOM)
+    gap = case.gap_for(64, 1, 128, rate=3)
+    images = [case.emission(64, gap) for _ in range(5)]
+    case.tready(HIGH)
+    case.wait_output()
+    case.wait(100)
+    case.read(bf.STATUS)
+    case.write(bf.CTRL, 0)
+    case.tready(RANDOM)
+    for _ in range(3):
+        case.emission(64, 8, noise=True)
+    case.tready(HIGH)
+    case.end()
+
+    first_image_zero(case, images[0])
+    case.expect(lambda: all(any(beat.data for beat in image.beats()) for image in images[1:]),
+                "an image after the rounds is zero")
+    case.expect(lambda: any(any(beat.data for beat in schedule.beats()[:600]) for schedule in schedules),
+                "no cut schedule has data before its cut")
+    case.expect(lambda: min(case.window_classes.values()) >= 6, f"too few lines of a class: {case.window_classes}")
+    return case
+
+
 CASES = {
     "s1_lines": s1_lines,
     "s2_l1": s2_l1,
@@ -740,6 +945,7 @@ CASES = {
     "power": power,
     "traffic": traffic,
     "aborts": aborts,
+    "abort_window": abort_window,
 }
 
 COVERAGE = {

@@ -9,6 +9,7 @@ module bf_out (
   input  logic        s2_valid,
   input  logic [15:0] s2_data,
   input  logic        s2_last,
+  input  logic        s1_hold,
   output logic [5:0]  fifo_free,
   output logic        fifo_ovf_set,
   output logic [15:0] m_axis_tdata,
@@ -28,7 +29,9 @@ module bf_out (
   logic        dropping;
 
   // Write stage-two points whenever they come, because the sequencer keeps
-  // an entry for each one in flight. A stage-one sample takes what is left.
+  // an entry for each one in flight. A stage-one sample takes what is left,
+  // and is dropped while stage two still owes beats of an image line, so
+  // that an abort never mixes two lines.
   logic       s2_write;
   logic [5:0] free_after_s2;
   logic       s1_write;
@@ -36,7 +39,7 @@ module bf_out (
 
   assign s2_write = s2_valid && (fifo_free != 6'd0);
   assign free_after_s2 = fifo_free - 6'(s2_write);
-  assign s1_write = s1_valid && (s1_last ? (free_after_s2 != 6'd0) : (!dropping && (free_after_s2 >= 6'd2)));
+  assign s1_write = s1_valid && !s1_hold && (s1_last ? (free_after_s2 != 6'd0) : (!dropping && (free_after_s2 >= 6'd2)));
   assign s1_drop = s1_valid && !s1_write;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -36,7 +36,8 @@ module bf_s2_seq
   output logic                                    overrun_set,
   output logic                                    skip_inc,
   output logic                                    abort_set,
-  output logic                                    s2_busy
+  output logic                                    s2_busy,
+  output logic                                    s2_draining
 );
 
   localparam int T = SLOTS;
@@ -304,6 +305,10 @@ module bf_s2_seq
       in_flight <= in_flight + {5'd0, issue | close_issue} - {5'd0, written_late};
     end
   end
+
+  // Stage two owes the FIFO beats from a schedule start until a cycle after
+  // the last issued point or close beat has been written.
+  assign s2_draining = s2_busy | (in_flight != '0);
 
   // issue and status outputs
   always_ff @(posedge clk or negedge rst_n) begin

@@ -101,6 +101,7 @@ module bf_top
   logic                                psum_err_set;
   logic                                skip_inc;
   logic                                s2_busy;
+  logic                                s2_draining;
   logic                                pgood;
   logic                                part_in_reset;
   logic                                top_bist_done;
@@ -407,7 +408,8 @@ module bf_top
     .overrun_set     (overrun_set),
     .skip_inc        (skip_inc),
     .abort_set       (abort_set),
-    .s2_busy         (s2_busy)
+    .s2_busy         (s2_busy),
+    .s2_draining     (s2_draining)
   );
 
   // Register the buses once per partition, so that each copy can sit at its
@@ -686,6 +688,7 @@ module bf_top
     .s2_valid     (s2_valid),
     .s2_data      (s2_data),
     .s2_last      (s2_last),
+    .s1_hold      (s2_draining),
     .fifo_free    (fifo_free),
     .fifo_ovf_set (fifo_ovf_set),
     .m_axis_tdata (m_axis_tdata),

@@ -1,132 +1,0 @@
-# Brachiumo-BF top-level sign-off of release 1.2.1: the abort-framing fix as a metal-only ECO of release 1.2
-include = "signoff/bf_top.limits.toml"
-design = "designs/bf_top_eco.json"
-
-# The reference netlist is the fixed RTL synthesised again, and the layout is the ECO stage's
-[files]
-synth = "build/bf_top_abort/synth.v"
-def = "build/bf_top_abort/final.def"
-gds = "build/bf_top_abort/final.gds"
-
-# Only metal and via masks up to Metal5 change: every cell, filler, pin and the clock tree stay where release 1.2
-# put them, and the two top metals with their vias are kept
-[frozen]
-start = "build/bf_top/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the fix joins spare cells of release 1.2's base layers, and the router lays the touched nets again on Metal1 to Metal5 and Via1 to Via4 only"
-
-# Both memory models count their pin activity for the testbench, and carry a fault only where a plusarg plants one
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = "tb/faulty/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = "tb/faulty/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-
-[[macro]]
-name = "bf_part"
-lef = "build/bf_part/views/bf_part.lef"
-gds = "build/bf_part/final.gds"
-lib = { slow = "build/bf_part/views/bf_part_slow.lib", typical = "build/bf_part/views/bf_part_typ.lib", fast = "build/bf_part/views/bf_part_fast.lib" }
-report = "build/signoff/bf_part/report.json"
-
-# Supply taps on TopMetal2: VDD and VSS on the north edge, VDD_SA and VSS on the south edge
-[power]
-sources.VDD = [["TopMetal2", 312.96, 2207.98], ["TopMetal2", 938.88, 2207.98], ["TopMetal2", 1564.8, 2207.98],
-  ["TopMetal2", 2190.72, 2207.98], ["TopMetal2", 2816.64, 2207.98]]
-sources.VDD_SA = [["TopMetal2", 312.96, 10.0], ["TopMetal2", 938.88, 10.0], ["TopMetal2", 1564.8, 10.0],
-  ["TopMetal2", 2190.72, 10.0], ["TopMetal2", 2816.64, 10.0]]
-sources.VSS = [["TopMetal2", 521.6, 2177.98], ["TopMetal2", 1564.8, 2177.98], ["TopMetal2", 2608.0, 2177.98],
-  ["TopMetal2", 521.6, 30.0], ["TopMetal2", 1564.8, 30.0], ["TopMetal2", 2608.0, 30.0]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bf_top_func.sdc"]
-
-[[mode]]
-name = "sa_off"
-sdc = ["constraints/bf_top_sa_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bf_top_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout flow"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["sa_pgood"]
-reason = "power good from the power IC, asynchronous to every clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_adc_capture.toggle", "u_ring.request_toggle", "u_ring.answer_toggle"]
-reason = "toggle of a held word (ADC sample, ring request, ring answer), taken by a two-flop synchronizer in the receiving clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage", "u_ring.u_core_rst_ring.stage"]
-reason = "core reset, asserted at once and released by the core's reset synchronizer; the ring's copy tells it that the core is in reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["adc_rst_n"]
-to = ["u_adc_reset.stage", "u_adc_capture.u_sender_reset.stage"]
-reason = "ADC reset, released by its own synchronizer; the core's copy makes the core ignore the sample toggle while the sender is in reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.stage", "u_ring.u_ring_rst_core.stage"]
-reason = "ring reset, released by its own synchronizer; the core's copy makes the core ignore the request toggle while the ring is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_adc_capture.held_data", "u_adc_capture.held_first", "u_adc_capture.held_end"]
-to = ["u_adc_capture.word_data", "u_adc_capture.word_first", "u_adc_capture.word_end"]
-reason = "sample word held for a whole ADC period and loaded by the core after the synchronized sample toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.request"]
-to = ["u_ring.req_addr", "u_ring.req_wdata", "u_ring.req_write"]
-reason = "ring request held until the next frame and loaded by the core after the synchronized request toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.answer_hold"]
-to = ["u_ring.answer_data"]
-reason = "ring answer held until the next request and loaded by the ring after the synchronized answer toggle"
-
-# Scan port budgets, which the specification leaves to the tester
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "sa_off"]
-input_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "sa_off"]
-output_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = ["scan_in*", "adc_data*", "adc_valid", "m_axis_tready", "ring_in", "ring_update"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["scan_out*", "m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "ring_out"]
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-# Power goal of release 1.1: the block in full imaging, partitions included, 15 % under release 1.0's 69.38 mW
-[[goal]]
-figure = "power_mw"
-max = 59.0

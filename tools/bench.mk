@@ -1,7 +1,7 @@
 # Testbench runs in the simulator
 
 BENCH_SOURCES := tb/bf_tb_activity.sv tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
-BENCH_RUNS := s1_lines s2_l1 s2_l2 s2_l4 workload backpressure r4_lengths power resets reset_all bist ring
+BENCH_RUNS := s1_lines s2_l1 s2_l2 s2_l4 workload abort_window backpressure r4_lengths power resets reset_all bist ring
 BENCH_SEED ?= 1
 BENCH_DIR := $(BUILD)/bench
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
@@ -100,23 +100,3 @@ part-bench:
 	done; \
 	echo "part-bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# The ECO's case around aborts, from the patched copy: it must pass on the patched RTL and fail on the
-# frozen RTL of rtl/, which lets stage-one beats into an aborted image line
-ECO_BENCH_SOURCES = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_SOURCES))
-ECO_CASE_RUN = $(call BENCH_RUN,$(1)) +test=abort_window +cases=$(ECO_SRC)/tests/cases/
-
-.PHONY: eco-case
-eco-case: $(ECO_SRC)/patched
-	$(call bench_list,$(BENCH_DIR)/eco_frozen.f,$(FAULTY_MODELS))
-	@sed -i 's|^tb/|$(ECO_SRC)/tb/|' $(BENCH_DIR)/eco_frozen.f
-	@sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(BENCH_DIR)/eco_frozen.f > $(BENCH_DIR)/eco_fixed.f
-	@echo "eco-case: abort_window on the patched RTL"
-	$(call ECO_CASE_RUN,$(BENCH_DIR)/eco_fixed.f) > $(BENCH_DIR)/eco_fixed.log 2>&1
-	@grep -q '^BENCH PASS$$' $(BENCH_DIR)/eco_fixed.log
-	@echo "eco-case: abort_window on the frozen RTL of rtl/, which must fail"
-	@if $(call ECO_CASE_RUN,$(BENCH_DIR)/eco_frozen.f) > $(BENCH_DIR)/eco_frozen.log 2>&1; then \
-		echo "eco-case: the frozen RTL passed the case"; exit 1; fi
-	@grep -q 'BENCH FAIL' $(BENCH_DIR)/eco_frozen.log
-	@grep -m 3 'BENCH FAIL' $(BENCH_DIR)/eco_frozen.log
-	@echo "eco-case: passed"

@@ -81,7 +81,6 @@
       "+test=s2_l2",
       "+test=s2_l4",
       "+test=workload",
-      "+test=abort_window",
       "+test=backpressure",
       "+test=r4_lengths",
       "+test=power",

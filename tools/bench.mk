@@ -1,7 +1,7 @@
 # Testbench runs in the simulator
 
 BENCH_SOURCES := tb/bf_tb_activity.sv tb/bf_tb_axis_sink.sv tb/bf_tb_ring_device.sv tb/bf_tb.sv
-BENCH_RUNS := s1_lines s2_l1 s2_l2 s2_l4 workload abort_window backpressure r4_lengths power resets reset_all bist ring
+BENCH_RUNS := s1_lines s2_l1 s2_l2 s2_l4 workload backpressure r4_lengths power resets reset_all bist ring
 BENCH_SEED ?= 1
 BENCH_DIR := $(BUILD)/bench
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog

@@ -452,14 +452,24 @@ Memory BIST
 Writing 1 to ``BIST_CTRL`` bit 0 starts a March C- test on all eight macros
 of the top and on every macro of each partition that is out of reset,
 through the macros' own BIST ports at the core clock. The test writes and
-reads every word with all-zero and all-one data (about 2,600 cycles), then
-sets ``TOP_DONE`` and each ``PART_DONE``, and reports each failing macro in
-``BIST_FAIL``. The test overwrites the memories, so start it with no
-emission in progress and ``S2_EN`` clear. It clears the slots. A start
-while a test runs is ignored. A partition's result reaches the top through
-its clamps, so open them before the test (``CLAMP`` resets to 1). While a
-partition's clamps are closed its ``PART_DONE`` and its bits of
-``BIST_FAIL`` read 0.
+reads every word with all-zero and all-one data, then sets ``TOP_DONE`` and
+each ``PART_DONE``, and reports each failing macro in ``BIST_FAIL``.
+
+Call ``s`` the core cycle in which the write takes effect, which is the
+first cycle in which bit 0 reads 1. Bit 0 reads 1 up to cycle
+``s + 2,566``, and a write of 1 in that time is ignored. ``TOP_DONE`` and
+the top's bits of ``BIST_FAIL`` read 0 from cycle ``s + 1``, and
+``TOP_DONE`` rises in cycle ``s + 2,567``, when those bits show the result.
+Each partition gets ``bist_start`` in cycle ``s + 1`` and runs as stated
+under Partition ports, so its ``PART_DONE`` rises in cycle ``s + 2,569``.
+
+The test overwrites the memories, so start it with no emission in progress
+and ``S2_EN`` clear. It clears the slots. The lane macros take no
+functional access while the test runs (Memory test and idle time), so the
+samples of an emission that is in progress then are not specified. A
+partition's result reaches the top through its clamps, so open them before
+the test (``CLAMP`` resets to 1). While a partition's clamps are closed its
+``PART_DONE`` and its bits of ``BIST_FAIL`` read 0.
 
 Memory and clock activity
 -------------------------
@@ -535,6 +545,58 @@ A BIST run makes ten accesses to every word of every macro it tests, as
 March C- prescribes, so 2,560 a macro and 61,440 for the 24 macros with
 every partition out of reset. It makes them through the test ports and
 makes no functional access.
+
+The SRAM allows no read, write or write-through on the clock edges next to
+a change of ``A_BIST_EN``, and the block keeps that rule at every lane and
+slot macro. A macro samples its pins on each rising edge of ``clk``, and
+the edge of cycle ``c`` is the one that ends cycle ``c``. A change of
+``A_BIST_EN`` lies between two consecutive edges that sample different
+values of it, the last edge before the change and the first edge after it.
+On both of these edges, where ``A_BIST_EN`` rises and where it falls,
+``A_MEN`` and ``A_BIST_MEN`` are sampled 0. Each edge next to a change at
+which either pin is sampled 1 counts as one break for that macro. With
+``test_mode`` low there is no break from the first reset on, whatever the
+inputs do, except for the reset case below.
+
+A test places the edges as follows, with ``s`` as under Memory BIST and
+``k`` the cycle of ``bist_start`` at the partition's pins. While ``A_MEN``
+is held at 0, an access that a lane or slot would make is not made.
+
+================================ =========================== ===========================
+Edges of cycles                  Lane macros                 Slot macros
+================================ =========================== ===========================
+``A_MEN`` held at 0              ``s + 1`` to ``s + 2,566``  ``k + 2`` to ``k + 2,567``
+``A_BIST_EN`` sampled 1          ``s + 2`` to ``s + 2,565``  ``k + 3`` to ``k + 2,566``
+``A_BIST_MEN`` 1 (test access)   ``s + 3`` to ``s + 2,562``  ``k + 4`` to ``k + 2,563``
+================================ =========================== ===========================
+
+``A_BIST_EN`` and ``A_BIST_MEN`` are 0 on every other edge.
+
+A reset that stops a running test clears its engine asynchronously, so
+``A_BIST_EN`` falls between two edges without warning. For the lane macros
+this reset is ``rst_n``, and for the slot macros it is the partition's
+``rst_n``, which a core reset also asserts. The first edge after the fall
+keeps the rule, because no edge has passed since the reset, so every
+register that drives ``A_MEN`` and ``A_BIST_MEN`` still holds its reset
+value and both pins are 0. The last edge before the fall breaks the rule
+when the test made an access on it.
+That break, with ``A_BIST_MEN`` sampled 1 and ``A_MEN`` 0, is the only one
+the block makes, and it occurs only when a reset stops a test in its
+accesses, at most once for each macro and reset. No result depends on that
+access:
+
+- The reset discards the test's result, and ``TOP_DONE``, ``bist_done``
+  and the failure bits read 0 until another test ends.
+- A stopped test leaves every word of the macros it tested unspecified in
+  any case.
+- After a partition reset every slot is empty and contributes 0 until its
+  line is written again (Partition reset).
+- After a core reset stage one reads only words of the emission in
+  progress, which starts after the reset (Sample capture). A lane reads
+  channel ``c`` of word ``t`` only when ``t >= off[c]``, from word
+  ``t - off[c]`` of the same emission. The lane wrote that word earlier in
+  the emission, and no later word has overwritten it, because ``off[c]``
+  is at most 255.
 
 The level is idle when no schedule runs and its last beat has left, no BIST
 runs, and stage one has taken no ADC word for 64 core cycles. While it is
@@ -660,14 +722,15 @@ the rest of the current line, and a later line contains it again only if
 a setup for the slot arrives at the pins after cycle ``w``. A setup in the
 same cycle as a write to its slot therefore leaves the slot out.
 
-A ``bist_start`` in cycle ``k`` starts a memory test unless one is
-running, in which case it is ignored. ``bist_done`` falls in cycle
-``k + 2`` and rises in cycle ``k + 2,565``, when ``bist_fail`` shows the
-result: bit ``s`` is 1 when a read of slot ``s`` differed from the March
-C- pattern, so with sound memories it stays 0. While a test runs, send no
-write and no setup. Points may run, and every slot contributes 0 to them.
-The test overwrites every word, so write each line again before you use
-the slot.
+A ``bist_start`` in cycle ``k`` starts a memory test when no test runs.
+``bist_done`` falls in cycle ``k + 2`` and rises in cycle ``k + 2,568``,
+when ``bist_fail`` shows the result: bit ``s`` is 1 when a read of slot
+``s`` differed from the March C- pattern, so with sound memories it stays
+0. A ``bist_start`` in cycles ``k + 1`` to ``k + 2,566`` is ignored. Send
+no write and no setup in those cycles. The slot macros take no functional
+access then (Memory test and idle time), so a write in that time is not
+stored. Points may run, and every slot contributes 0 to them. The test
+overwrites every word, so write each line again before you use the slot.
 
 Partition reset
 ~~~~~~~~~~~~~~~
@@ -697,7 +760,8 @@ Output          While ``rst_n``  After ``rst_n`` rises
 
 Points in flight when ``rst_n`` falls are lost, and none of them appears at
 the outputs after it rises. A test that is running stops, and ``bist_done``
-stays 0 until you start another one.
+stays 0 until you start another one. Memory test and idle time gives the
+one edge at which this may break the rule on changing ``A_BIST_EN``.
 
 The first rising edge of ``clk`` after ``rst_n`` rises takes every input.
 A write, setup, point or ``bist_start`` in the cycle in which ``rst_n``

@@ -176,6 +176,20 @@ held word with a synchronized toggle, and the response comes back the same
 way. BIST uses each macro's own BIST port at the core clock. ``A_BIST_CLK``
 and ``A_CLK`` share the clock net, and ``A_DLY`` is tied high.
 
+The SRAM takes no access on the clock edges next to a change of
+``A_BIST_EN``. Each ``bf_bist`` engine therefore drives ``A_BIST_EN`` from
+a register of its own and keeps a ``busy`` register, which is set one cycle
+before ``A_BIST_EN`` rises and cleared one cycle after it falls. The
+wrappers ``bf_sram_256x48`` and ``bf_sram_256x64`` gate the functional
+``A_MEN`` with ``busy``. That adds one gate, driven from a register, to
+the pin path and keeps the functional port idle around both changes,
+whatever the lanes, the slots and the partition pins do. The first test access
+waits one cycle after ``A_BIST_EN`` rises, and ``A_BIST_EN`` falls only
+after the last read has been compared, so the test port is idle around
+both changes too. The edges, and the one break that a reset stopping a
+test can cause, are listed under Memory test and idle time in the
+Brachiumo-BF interface.
+
 ``bf_power_ctl`` synchronizes ``sa_pgood`` and holds the partition reset as
 listed under Power control and clamps in the Brachiumo-BF interface. It
 closes the clamps when ``CTRL.CLAMP`` is 1 or the synchronized power good

@@ -9,6 +9,7 @@ module bf_bist #(
   input  logic                    start,
   output logic                    done,
   output logic [MACROS-1:0]       fail,
+  output logic                    busy,
   output logic                    bist_en,
   output logic                    bist_men,
   output logic                    bist_wen,
@@ -19,7 +20,7 @@ module bf_bist #(
   input  logic [MACROS*WIDTH-1:0] dout
 );
 
-  logic       busy;
+  logic       opening;
   logic       issuing;
   logic [2:0] element;
   logic [7:0] address;
@@ -49,19 +50,31 @@ module bf_bist #(
   assign element_done = last_address && (single_op || phase);
 
   // step through the six march elements
+  // Hold the functional ports off (busy) from the cycle before A_BIST_EN rises to the cycle
+  // after it falls, and leave the first cycle after the rise without a test access. The SRAM
+  // takes no access on the clock edges next to a change of A_BIST_EN.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      opening <= 1'b0;
+      bist_en <= 1'b0;
       issuing <= 1'b0;
       element <= 3'd0;
       address <= 8'd0;
       phase <= 1'b0;
     end else if (start && !busy) begin
       busy <= 1'b1;
-      issuing <= 1'b1;
+      opening <= 1'b1;
       element <= 3'd0;
       address <= 8'd0;
       phase <= 1'b0;
+    end else if (opening) begin
+      if (bist_en) begin
+        opening <= 1'b0;
+        issuing <= 1'b1;
+      end else begin
+        bist_en <= 1'b1;
+      end
     end else if (issuing) begin
       if (!single_op) begin
         phase <= !phase;
@@ -77,12 +90,13 @@ module bf_bist #(
       if ((single_op || phase) && !(element_done && (element == 3'd2 || element == 3'd4))) begin
         address <= descending ? address - 8'd1 : address + 8'd1;
       end
-    end else if (busy && !read_pending && !check_valid) begin
+    end else if (bist_en && !read_pending && !check_valid) begin
+      bist_en <= 1'b0;
+    end else if (busy && !bist_en) begin
       busy <= 1'b0;
     end
   end
 
-  assign bist_en = busy;
   assign bist_men = is_read || is_write;
   assign bist_wen = is_write;
   assign bist_ren = is_read;
@@ -140,7 +154,7 @@ module bf_bist #(
       done <= 1'b0;
     end else if (start && !busy) begin
       done <= 1'b0;
-    end else if (busy && !issuing && !read_pending && !check_valid) begin
+    end else if (busy && !bist_en && !opening) begin
       done <= 1'b1;
     end
   end

@@ -117,6 +117,7 @@ module bf_part
 
   // test the slot macros
   logic                         bist_gclk;
+  logic                         bist_busy;
   logic                         bist_en;
   logic                         bist_men;
   logic                         bist_wen;
@@ -129,7 +130,7 @@ module bf_part
   bf_clock_gate u_bist_gate (
     .clk    (clk),
     .rst_n  (rst_n),
-    .enable (bist_start_pin || bist_en),
+    .enable (bist_start_pin || bist_busy),
     .test_en(scan_en),
     .gclk   (bist_gclk)
   );
@@ -145,6 +146,7 @@ module bf_part
     .start    (bist_start_pin),
     .done     (bist_done),
     .fail     (bist_fail),
+    .busy     (bist_busy),
     .bist_en  (bist_en),
     .bist_men (bist_men),
     .bist_wen (bist_wen),
@@ -173,6 +175,7 @@ module bf_part
       .setup_en     (setup_valid_pin && setup_slot_pin == SLOT_W'(s)),
       .setup_data   (setup_data_pin),
       .bist_start   (bist_start_pin),
+      .bist_busy    (bist_busy),
       .bist_en      (bist_en),
       .bist_men     (bist_men),
       .bist_wen     (bist_wen),

@@ -8,6 +8,7 @@ module bf_sram_256x64 (
   input  logic [63:0] din,
   input  logic [63:0] bm,
   output logic [63:0] dout,
+  input  logic        bist_busy,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -17,9 +18,11 @@ module bf_sram_256x64 (
   input  logic [63:0] bist_bm
 );
 
+  // Block functional accesses while the memory test is busy, because the SRAM takes none
+  // on the clock edges next to a change of A_BIST_EN.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK      (clk),
-    .A_MEN      (men),
+    .A_MEN      (men && !bist_busy),
     .A_WEN      (wen),
     .A_REN      (ren),
     .A_ADDR     (addr),

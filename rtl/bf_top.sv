@@ -109,6 +109,7 @@ module bf_top
   logic [PARTS-1:0]                    part_bist_done;
   logic [PARTS*SLOTS_PER_PART-1:0]     part_bist_fail;
   logic [15:0]                         emission;
+  logic                                bist_busy;
   logic                                bist_en;
 
   bf_regs u_regs (
@@ -145,7 +146,7 @@ module bf_top
     .s2_busy       (s2_busy),
     .pgood         (pgood),
     .part_in_reset (part_in_reset),
-    .top_bist_busy (bist_en),
+    .top_bist_busy (bist_busy),
     .top_bist_done (top_bist_done),
     .top_bist_fail (top_bist_fail),
     .part_bist_done(part_bist_done),
@@ -255,6 +256,7 @@ module bf_top
       .apod      (apod[32*k +: 32]),
       .sum_valid (lane_valid[k]),
       .sum       (lane_sums[22*k +: 22]),
+      .bist_busy (bist_busy),
       .bist_en   (bist_en),
       .bist_men  (bist_men),
       .bist_wen  (bist_wen),
@@ -272,7 +274,7 @@ module bf_top
   bf_clock_gate u_bist_gate (
     .clk    (clk),
     .rst_n  (core_rst_n),
-    .enable (bist_start || bist_en),
+    .enable (bist_start || bist_busy),
     .test_en(scan_en),
     .gclk   (bist_gclk)
   );
@@ -289,6 +291,7 @@ module bf_top
     .start    (bist_start),
     .done     (top_bist_done),
     .fail     (top_bist_fail),
+    .busy     (bist_busy),
     .bist_en  (bist_en),
     .bist_men (bist_men),
     .bist_wen (bist_wen),

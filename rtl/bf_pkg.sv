@@ -29,8 +29,11 @@ package bf_pkg;
   localparam int PSUM_LATENCY = 14;
 
   // scan chains
+  // The partitions' chains keep scan bits 12 to 43, where the chip's first
+  // releases connect them, so the top's own chains take bits 0 to 11 and 44 up.
   localparam int PART_CHAINS = 8;
-  localparam int TOP_CHAINS = 12;
+  localparam int TOP_CHAINS = 14;
+  localparam int PART_SCAN_BASE = 12;
   localparam int SCAN_W = TOP_CHAINS + PARTS * PART_CHAINS;
 
 endpackage

@@ -539,7 +539,7 @@ module bf_top
     bf_clamp #(.WIDTH(PART_CHAINS)) u_scan_clamp (
       .enable(clamp_en),
       .d     (raw_scan_out[p]),
-      .q     (scan_out[TOP_CHAINS + PART_CHAINS*p +: PART_CHAINS])
+      .q     (scan_out[PART_SCAN_BASE + PART_CHAINS*p +: PART_CHAINS])
     );
   end
 
@@ -549,7 +549,7 @@ module bf_top
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[TOP_CHAINS + PART_CHAINS*0 +: PART_CHAINS]),
+    .scan_in      (scan_in[PART_SCAN_BASE + PART_CHAINS*0 +: PART_CHAINS]),
     .scan_out     (raw_scan_out[0]),
     .wr_en        (part_wr_en[0]),
     .wr_slot      (part_wr_slot[0]),
@@ -576,7 +576,7 @@ module bf_top
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[TOP_CHAINS + PART_CHAINS*1 +: PART_CHAINS]),
+    .scan_in      (scan_in[PART_SCAN_BASE + PART_CHAINS*1 +: PART_CHAINS]),
     .scan_out     (raw_scan_out[1]),
     .wr_en        (part_wr_en[1]),
     .wr_slot      (part_wr_slot[1]),
@@ -603,7 +603,7 @@ module bf_top
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[TOP_CHAINS + PART_CHAINS*2 +: PART_CHAINS]),
+    .scan_in      (scan_in[PART_SCAN_BASE + PART_CHAINS*2 +: PART_CHAINS]),
     .scan_out     (raw_scan_out[2]),
     .wr_en        (part_wr_en[2]),
     .wr_slot      (part_wr_slot[2]),
@@ -630,7 +630,7 @@ module bf_top
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[TOP_CHAINS + PART_CHAINS*3 +: PART_CHAINS]),
+    .scan_in      (scan_in[PART_SCAN_BASE + PART_CHAINS*3 +: PART_CHAINS]),
     .scan_out     (raw_scan_out[3]),
     .wr_en        (part_wr_en[3]),
     .wr_slot      (part_wr_slot[3]),
@@ -699,6 +699,7 @@ module bf_top
 
   // The top's own chains are stitched after synthesis, so their outputs
   // stay low in the RTL.
-  assign scan_out[TOP_CHAINS-1:0] = '0;
+  assign scan_out[PART_SCAN_BASE-1:0] = '0;
+  assign scan_out[SCAN_W-1:PART_SCAN_BASE+PARTS*PART_CHAINS] = '0;
 
 endmodule

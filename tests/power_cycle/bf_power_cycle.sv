@@ -18,7 +18,7 @@ module bf_power_cycle;
   wire                             tready = bf_tb.m_axis_tready;
   wire                             tlast = bf_tb.m_axis_tlast;
   wire                             ring_out = bf_tb.ring_out;
-  wire [PARTS*PART_CHAINS-1:0]     part_scan_out = bf_tb.scan_out[TOP_CHAINS +: PARTS*PART_CHAINS];
+  wire [PARTS*PART_CHAINS-1:0]     part_scan_out = bf_tb.scan_out[PART_SCAN_BASE +: PARTS*PART_CHAINS];
 
   // force every output pin of one partition
 `define FORCE_PART(inst) \

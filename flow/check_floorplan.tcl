@@ -342,6 +342,11 @@ foreach port [$block getBTerms] {
     fail "the chain from [$port getName] mixes the clocks $clocks"
   } elseif {[first_stage $last]} {
     fail "the chain from [$port getName] ends on a synchronizer's first stage, [$last getName]"
+  } elseif {$length > $chain_limit} {
+    fail "the chain from [$port getName] holds $length flops, more than $chain_limit"
+  } elseif {[info exists chain_ports] &&
+      [regexp {\[(\d+)\]} [$port getName] -> index] && $index ni [dict get $chain_ports $clocks]} {
+    fail "the $clocks chain from [$port getName] is not on one of the ports that the settings give $clocks"
   } else {
     pass "chain [$port getName] to $end: $length flops on $clocks"
   }

@@ -142,12 +142,46 @@ proc remove_unloaded {net} {
   }
 }
 
+# Give each chain its port pair: the settings may list each domain's ports, west to east, and otherwise the
+# free ports are taken in order.
+set inputs [dict create {*}[concat {*}$heads]]
+set outputs [dict create {*}[concat {*}$tails]]
+set free [lsort -integer [dict keys $inputs]]
+if {$free ne [lsort -integer [dict keys $outputs]]} {
+  error "scan: the free scan_in bits $free and scan_out bits [lsort -integer [dict keys $outputs]] differ"
+}
+if {[llength $chains] != $chain_count} {
+  error "scan: [llength $chains] chains formed, $chain_parameter is $chain_count"
+}
+set indices {}
+if {[info exists chain_ports]} {
+  set taken {}
+  foreach chain $chains {
+    set clock [lindex $chain 0]
+    if {![dict exists $chain_ports $clock]} {
+      error "scan: the settings list no ports for the $clock chains"
+    }
+    set index [lindex [dict get $chain_ports $clock] [dict size [dict filter $taken value $clock]]]
+    if {$index eq ""} {
+      error "scan: $clock has more chains than the [llength [dict get $chain_ports $clock]] ports that the settings list"
+    }
+    dict set taken $index $clock
+    lappend indices $index
+  }
+  set listed [lsort -integer [concat {*}[dict values $chain_ports]]]
+  if {$listed ne $free} {
+    error "scan: the settings list the ports $listed, the free ports are $free"
+  }
+} else {
+  set indices [lrange $free 0 [expr {[llength $chains] - 1}]]
+}
+
 # Link each chain from its scan_in port through Q to SCD, and its last Q to its scan_out port
 set number 0
-foreach chain $chains head $heads tail $tails {
+foreach chain $chains index $indices {
   lassign $chain clock order
-  set in_port [lindex $head 1]
-  set out_port [lindex $tail 1]
+  set in_port [dict get $inputs $index]
+  set out_port [dict get $outputs $index]
   set net [$in_port getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$in_port getName]]

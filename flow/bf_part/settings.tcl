@@ -46,6 +46,7 @@ set supply_pin_length 40.0
 
 # Scan
 set chain_parameter PART_CHAINS
+set chain_limit 500
 set async_ports {}
 
 # Placement

@@ -57,7 +57,15 @@ set tap_length 14.0
 
 # Scan
 set chain_parameter TOP_CHAINS
+set chain_limit 500
 set async_ports {sa_pgood}
+# Keep each domain on the scan ports that it had before release 1.3, and give the two chains that clk gained
+# the ports that release 1.3 added, so that the chip's earlier scan connections stay valid.
+set chain_ports {
+  adc_clk  {0}
+  clk      {1 2 3 4 5 6 7 8 9 10 44 45}
+  ring_clk {11}
+}
 
 # Placement
 set place_density 0.55

@@ -15,8 +15,12 @@ VIEW_CORNERS := slow typ fast
 BLOCK_FILES_bf_part :=
 BLOCK_FILES_bf_top := $(BLOCK_VIEWS)/bf_part.lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEWS)/bf_part_$(corner).lib)
 
+# Pins that the latest release added, which the top places apart from the earlier ones
+ADDED_PINS_bf_part :=
+ADDED_PINS_bf_top := flow/abstracts/bf_top_1.3_added.txt
+
 # Stage script first, then the other inputs of the stage
-INPUTS_1_floorplan = flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(NETLIST_$(1)) $(BLOCK_FILES_$(1))
+INPUTS_1_floorplan = flow/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(ADDED_PINS_$(1)) $(NETLIST_$(1)) $(BLOCK_FILES_$(1))
 INPUTS_2_scan = flow/scan_swap.tcl
 INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
 INPUTS_4_global = flow/global_place.tcl

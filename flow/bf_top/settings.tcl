@@ -28,6 +28,7 @@ set north_pitch 1.44
 set east_layer Metal3
 set east_pitch 2.1
 set east_start 1500.0
+set added_pins_file flow/abstracts/bf_top_1.3_added.txt
 set east_groups {
   scan   {scan_in* scan_out*}
   test   {test_mode scan_en}

@@ -408,7 +408,27 @@ def compare_pin(name, reference, built, places):
     return differences
 
 
-def compare(reference, built, places):
+def read_added(path):
+    """Pin names of an added-pin list, one a line, with # comments."""
+    if not os.path.isfile(path):
+        raise ReadError(f"{path} is missing")
+    names = []
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            name = line.split("#", 1)[0].strip()
+            if not name:
+                continue
+            if len(name.split()) != 1:
+                raise ReadError(f"{path} line {line_number}: '{line.strip()}' is not one pin name")
+            if name in names:
+                raise ReadError(f"{path} line {line_number}: {name} is listed twice")
+            names.append(name)
+    if not names:
+        raise ReadError(f"{path} lists no pin")
+    return names
+
+
+def compare(reference, built, places, added=()):
     differences = []
     if reference.name != built.name:
         differences.append(f"macro {reference.name} in the reference, {built.name} built")
@@ -419,17 +439,29 @@ def compare(reference, built, places):
         if expected != found:
             differences.append(f"{field} {microns(expected, places)} in the reference, {microns(found, places)} built")
     outline = len(differences)
-    changed = 0
-    for name in sorted(set(reference.pins) | set(built.pins), key=natural_key):
-        if name not in built.pins:
+    counts = Counter()
+    for name in sorted(set(reference.pins) | set(built.pins) | set(added), key=natural_key):
+        if name in added:
+            # A listed pin must be new, and must be there
+            if name in reference.pins:
+                pin_differences = [f"pin {name}: listed as added, but the reference has it"]
+            elif name not in built.pins:
+                pin_differences = [f"pin {name}: listed as added, missing from the built LEF"]
+            else:
+                continue
+            kind = "listed"
+        elif name not in built.pins:
             pin_differences = [f"pin {name}: in the reference, missing from the built LEF"]
+            kind = "changed"
         elif name not in reference.pins:
             pin_differences = [f"pin {name}: in the built LEF, not in the reference"]
+            kind = "new"
         else:
             pin_differences = compare_pin(name, reference.pins[name], built.pins[name], places)
-        changed += bool(pin_differences)
+            kind = "changed"
+        counts[kind] += bool(pin_differences)
         differences.extend(pin_differences)
-    return differences, outline, changed
+    return differences, outline, counts
 
 
 def read_lef(path, macro_name, log):
@@ -468,21 +500,33 @@ def check(args):
         raise ReadError(f"{args.reference} is missing")
     reference, reference_dbu = read_table(args.reference)
     print(f"{PREFIX} reference {reference.name}, {len(reference.pins)} pins, {reference.shape_count()} pin shapes")
+    added = []
+    if args.added:
+        added = read_added(args.added)
+        print(f"{PREFIX} {len(added)} added pins listed in {args.added}")
     built, dbu = read_lef(args.lef, args.macro or reference.name, sys.stdout)
     places = max(decimals(dbu), decimals(reference_dbu))
 
     print(f"{PREFIX} comparing size, pins and pin shapes, obstructions left out")
-    differences, outline, changed = compare(reference, built, places)
+    differences, outline, counts = compare(reference, built, places, added)
     for difference in differences:
         print(f"{PREFIX} DIFF {difference}")
     if differences:
         count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
         macro = "outline equal" if outline == 0 else f"{outline} in the outline"
-        print(f"{PREFIX} FAIL {built.name}, {count} ({macro}, {changed} of {len(reference.pins)} pins changed)"
-              f" against {args.reference}")
+        pins = f"{counts['changed']} of {len(reference.pins)} pins changed"
+        if counts["new"]:
+            pins += f", {counts['new']} new pin{'s' if counts['new'] > 1 else ''} not listed"
+        if added:
+            pins += f", {counts['listed']} of {len(added)} listed pins wrong"
+        print(f"{PREFIX} FAIL {built.name}, {count} ({macro}, {pins}) against {args.reference}")
         return 1
-    print(f"{PREFIX} PASS {built.name}, size, {len(built.pins)} pins and {built.shape_count()} pin shapes"
-          f" as in {args.reference}")
+    if added:
+        print(f"{PREFIX} PASS {built.name}, size and {len(reference.pins)} pins as in {args.reference},"
+              f" {len(added)} added pins as listed in {args.added}")
+    else:
+        print(f"{PREFIX} PASS {built.name}, size, {len(built.pins)} pins and {built.shape_count()} pin shapes"
+              f" as in {args.reference}")
     return 0
 
 
@@ -493,6 +537,7 @@ def main():
     action.add_argument("--dump", action="store_true", help="write the LEF's table instead of comparing")
     action.add_argument("--reference", help="reference table to compare the LEF with")
     parser.add_argument("--macro", help="macro to read, when the LEF holds more than one")
+    parser.add_argument("--added", help="list of pins that the built LEF may add to the reference, and must")
     parser.add_argument("--out", default="-", help="table file of --dump (standard output by default)")
     parser.add_argument("--source", help="origin of the LEF, named in the table's first line")
     args = parser.parse_args()

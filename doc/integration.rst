@@ -9,6 +9,40 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a base-layer release that adds two scan chains to the top,
+so ``scan_in`` and ``scan_out`` grow from 44 to 46 bits. The new bits 44
+and 45 carry two of the top's ``clk`` chains. Bits 0 to 43 keep their
+meaning (0 to 11 the top's chains, each on the clock it had, and 12 to 43
+the partitions' chains), and every pin of release 1.2 keeps its position,
+shape and layer (``make abstract-check``). The four new pins are on Metal3
+at the east edge, in the free space between the scan group and
+``test_mode``:
+
+================ ===== =====================================
+Pin              Dir   Pin shape (um)
+================ ===== =====================================
+``scan_in[44]``  in    3128.60 1684.70 3129.60 1684.90
+``scan_in[45]``  in    3128.60 1687.10 3129.60 1687.30
+``scan_out[44]`` out   3128.60 1689.02 3129.60 1689.22
+``scan_out[45]`` out   3128.60 1690.94 3129.60 1691.14
+================ ===== =====================================
+
+What you must redo:
+
+- Connect the four new pins to your scan access, with the same shift
+  timing as the other scan pins. A chain that is left unconnected is not
+  tested.
+- Generate the scan patterns of the top's own chains again. Every top
+  chain was stitched again on the new placement, and the ``clk`` chains
+  now hold at most 481 flops instead of 577 (Scan below). The partitions'
+  layout and chains are those of release 1.2.
+- Take the new abstract, timing models, netlist and GDS. The top was
+  placed and routed again, so its masks all change, while the partitions'
+  layout is that of release 1.2.
+
 Changes in releases 1.2 and 1.2.1
 ---------------------------------
 
@@ -244,24 +278,20 @@ and inverters, and it fails unless all 188 gates reach the same net.
 Scan
 ----
 
-=============== ======== ========== ============ =================
-Chains          Count    Domain     Clock        Flops a chain
-=============== ======== ========== ============ =================
-top             10       VDD        ``clk``      577 (one of 568)
-top             1        VDD        ``adc_clk``  390
-top             1        VDD        ``ring_clk`` 124
-each partition  8        VDD_SA     ``clk``      399 (one of 397)
-=============== ======== ========== ============ =================
+=============== ======== ========== ============ ================= =================
+Chains          Count    Domain     Clock        Flops a chain     Scan bits
+=============== ======== ========== ============ ================= =================
+top             12       VDD        ``clk``      481 (one of 470)  1 to 10, 44, 45
+top             1        VDD        ``adc_clk``  390               0
+top             1        VDD        ``ring_clk`` 124               11
+each partition  8        VDD_SA     ``clk``      399 (one of 397)  12 to 43
+=============== ======== ========== ============ ================= =================
 
-``scan_in`` and ``scan_out`` are ``SCAN_W`` = 44 bits wide, one bit a chain
-(``TOP_CHAINS`` = 12 at the top and ``PART_CHAINS`` = 8 in each
-partition). The longest chain sets the shift time, 577 x 40 ns = 23.1 us a
-pattern at 25 MHz. The layout flow shares the top's 12 chains among its
-three clock domains so that the longest chain is as short as it can be,
-and the ``clk`` domain's 5,761 flops then make chains of 577, above the
-figure of about 500 in the specification. Chains of 500 would need 14 top
-chains, a change of the ports. The flop counts come from the stitch step
-of the layout flow (``make route-top``, ``make route-part``).
+``scan_in`` and ``scan_out`` are ``SCAN_W`` = 46 bits wide, one bit a chain
+(``TOP_CHAINS`` = 14 at the top and ``PART_CHAINS`` = 8 in each
+partition). The longest chain sets the shift time, 481 x 40 ns = 19.2 us a
+pattern at 25 MHz. The flop counts come from the stitch step of the layout
+flow (``make route-top``, ``make route-part``).
 
 Hold ``test_mode`` high for the whole test. It takes every reset straight from its pin, so hold ``rst_n``,
 ``adc_rst_n`` and ``ring_rst_n`` high while you shift, and it opens the
@@ -417,8 +447,6 @@ Known limits
 
 - Both levels are signed off. ``runs/release_1.2.1.rst`` records the
   release run, and the README lists the weaknesses that stay.
-- A scan pattern takes 23.1 us to shift at 25 MHz, because the longest
-  chains hold 577 flops (Scan above).
 - The IR drop figures are static, at 1.25 times full-imaging power, with
   the drops of the two levels added: 1.19 mV on VDD and 1.88 mV on VDD_SA,
   against 21.6 mV. No dynamic drop was analysed.

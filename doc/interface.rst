@@ -37,15 +37,28 @@ Port                Dir   Clock     Function
 ``sa_pgood``        in    async     VDD_SA power good from the power IC
 ``test_mode``       in    static    scan test mode
 ``scan_en``         in    static    scan shift enable
-``scan_in[N-1:0]``  in    shift     scan chain inputs
-``scan_out[N-1:0]`` out   shift     scan chain outputs
+``scan_in[45:0]``   in    shift     scan chain inputs
+``scan_out[45:0]``  out   shift     scan chain outputs
 =================== ===== ========= ==========================================
 
-``N`` is ``SCAN_W`` of ``bf_pkg``. Bits 0 to ``TOP_CHAINS - 1`` carry the top's
-own chains, and bits ``TOP_CHAINS + p PART_CHAINS`` onwards the
-``PART_CHAINS`` chains of partition ``p``. Inputs are sampled and outputs change on
-the rising edge of their clock. Hold ``test_mode`` and ``scan_en`` low in
-functional operation.
+Inputs are sampled and outputs change on the rising edge of their clock.
+Hold ``test_mode`` and ``scan_en`` low in functional operation.
+
+Bit ``i`` of ``scan_in`` and of ``scan_out`` is the input and the output of
+one chain. The width is ``SCAN_W`` of ``bf_pkg``, which holds the top's
+``TOP_CHAINS`` = 14 chains and the ``PART_CHAINS`` = 8 chains of each
+partition. Bits 12 to 43 keep the partitions' chains where release 1.2 had
+them, so the top's two chains that release 1.3 added take bits 44 and 45:
+
+========================== =============== ============ =================================
+Bits                       Level           Clock        Chains
+========================== =============== ============ =================================
+0                          top             ``adc_clk``  sample capture
+1 to 10, 44, 45            top             ``clk``      core logic, west to east
+11                         top             ``ring_clk`` register ring
+``12 + 8p`` to ``19 + 8p`` partition ``p`` ``clk``      the partition's 8 chains, through
+                                                        its clamps
+========================== =============== ============ =================================
 
 Stage one
 ---------

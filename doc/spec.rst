@@ -341,11 +341,37 @@ needed. The modes are ``func`` (both rails on), ``sa_off`` (VDD_SA off,
 partitions clamped) and ``shift``. The partition has ``func`` and
 ``shift``.
 
+Scan chains
+-----------
+
 Scan chains stay within one clock domain and one power domain, about 500
-flops each, and no chain ends on the first stage of a synchronizer. The top
-has ``TOP_CHAINS`` chains and each partition ``PART_CHAINS``. The
+flops each, and no chain ends on the first stage of a synchronizer. The
 partitions' chains reach ``scan_out`` through the clamps, which
-``test_mode`` opens.
+``test_mode`` opens. The layout flow swaps every flop for its scan twin,
+gives each clock domain one chain and every further chain to the domain
+whose chains are then longest, and cuts each domain into strips from west
+to east, one chain a strip. A chain whose last flop would be a
+synchronizer's first stage ends on another flop of its strip.
+
+============ ============ ====== ====== ===============
+Level        Clock        Flops  Chains Longest chain
+============ ============ ====== ====== ===============
+top          ``adc_clk``  390    1      390
+top          ``clk``      5,761  12     481
+top          ``ring_clk`` 124    1      124
+partition    ``clk``      3,190  8      399
+============ ============ ====== ====== ===============
+
+The top has ``TOP_CHAINS`` = 14 chains and each partition
+``PART_CHAINS`` = 8, so ``scan_in`` and ``scan_out`` are
+``SCAN_W`` = 14 + 4 x 8 = 46 bits wide. The ``clk`` domain's 5,761 flops
+over 12 chains give 481 flops at most, within the figure of 500, where 10
+chains gave 577. The tester shifts all three clocks at 25 MHz, so one
+pattern takes 481 x 40 ns = 19.2 us to load, against 23.1 us with 577
+flops. The two chains added in release 1.3 use new scan bits, because
+the chip's earlier connections to bits 0 to 43 must stay valid. The
+Brachiumo-BF interface gives the scan bits of each chain (Top-level
+ports).
 
 Floorplan
 ---------

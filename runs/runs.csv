@@ -73,3 +73,4 @@ release_1.2,2026-12-24,b55df52,bf_top,signoff,0.139,0.000,0.088,,0,657970,"same 
 release_1.2,2026-12-24,b55df52,bf_top,flat,0.161,0.000,0.085,,,,"flat slow +0.161/+0.268, fast +1.971/+0.085"
 release_1.2.1,2026-12-24,b55df52,bf_top,eco,0.393,0.000,0.092,,0,,"ECO stage on release 1.2's top: 15 spares joined, 38 nets rerouted, 0 antenna nets"
 release_1.2.1,2026-12-24,b55df52,bf_top,signoff,0.139,0.000,0.088,,0,657967,"make signoff from a clean clone: SIGNOFF PASS bf_top_eco with frozen, 38.990 mW; 9 masks changed (make mask-diff)"
+scan_chains_1.3,2026-12-24,44225cd,bf_top,11_eco,0.412,0.000,0.095,,0,,"14 top chains, longest 481 flops (19.2 us a pattern); scan shift 0 wrong bits on 46 chains; top DEF digest ddf08312"

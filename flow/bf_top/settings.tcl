@@ -28,6 +28,7 @@ set north_pitch 1.44
 set east_layer Metal3
 set east_pitch 2.1
 set east_start 1500.0
+set added_pins_file flow/abstracts/bf_top_1.3_added.txt
 set east_groups {
   scan   {scan_in* scan_out*}
   test   {test_mode scan_en}
@@ -57,7 +58,15 @@ set tap_length 14.0
 
 # Scan
 set chain_parameter TOP_CHAINS
+set chain_limit 500
 set async_ports {sa_pgood}
+# Keep each domain on the scan ports that it had before release 1.3, and give the two chains that clk gained
+# the ports that release 1.3 added, so that the chip's earlier scan connections stay valid.
+set chain_ports {
+  adc_clk  {0}
+  clk      {1 2 3 4 5 6 7 8 9 10 44 45}
+  ring_clk {11}
+}
 
 # Placement
 set place_density 0.55

@@ -73,3 +73,8 @@ release_1.2,2026-12-24,b55df52,bf_top,signoff,0.139,0.000,0.088,,0,657970,"same 
 release_1.2,2026-12-24,b55df52,bf_top,flat,0.161,0.000,0.085,,,,"flat slow +0.161/+0.268, fast +1.971/+0.085"
 release_1.2.1,2026-12-24,b55df52,bf_top,eco,0.393,0.000,0.092,,0,,"ECO stage on release 1.2's top: 15 spares joined, 38 nets rerouted, 0 antenna nets"
 release_1.2.1,2026-12-24,b55df52,bf_top,signoff,0.139,0.000,0.088,,0,657967,"make signoff from a clean clone: SIGNOFF PASS bf_top_eco with frozen, 38.990 mW; 9 masks changed (make mask-diff)"
+bist_rule,2026-12-24,0a71dea,bf_part,bench,,,,,,,"release 1.2.1 RTL, make part-bench: 12 of 18 pass; bist fails at cycle 5 on a test-port access at the first edge after A_BIST_EN rose"
+bist_rule,2026-12-24,0a71dea,bf_top,bench,,,,,,,"release 1.2.1 RTL, make bench: 12 of 13 pass; bist fails at core cycle 4713, then a lane A_MEN access before a rise"
+bist_rule,2026-12-24,df3f3d4,bf_part,bench,,,,,,,"fixed engine with the benches of 0a71dea: 18 of 18 pass; bist_done at k + 2,568 (was k + 2,565)"
+bist_rule,2026-12-24,df3f3d4,bf_top,bench,,,,,,,"fixed engine with the benches of 0a71dea: 13 of 13 pass; TOP_DONE at s + 2,567 (was s + 2,564)"
+bist_rule,2026-12-24,df3f3d4,bf_part,mutants,,,,,,,"signoff --only bench,mutants: all 90 %, control 90 %, top's bench alone 80 % (old top bench on the same draw 80 %, release 1.2.1 70 %)"

@@ -636,7 +636,8 @@ def workload():
 def backpressure():
     case = Case("backpressure", 400, "Stage-one lines with TREADY held low across a 120-sample line, so the "
                 "FIFO overflows and the line keeps its first 31 samples and its last, then stage-two imaging at "
-                "L = 2 with random TREADY, then TREADY held low across the next emission start (an overrun), "
+                "L = 2 with random TREADY, then TREADY held low across the next emission start (an overrun of "
+                "slot 12 while the second image line waits), "
                 "and exact images again.")
     rng = case.rng
     case.open_up()
@@ -660,7 +661,10 @@ def backpressure():
     case.stage_two(entries, lines, points, 12, 20)
     case.write(bf.CTRL, bf.S2_EN)
     gap = case.gap_for(length, lines, points, rate=3)
-    for _ in range(18):
+    # Run 27 emissions, so that the overrun writes slot 12, the last local slot of partition 0. Its
+    # first write falls after the setups of the schedule's second line, which a slot that takes setup
+    # words meant for another slot would miss.
+    for _ in range(27):
         case.emission(length, gap)
 
     # Overrun
@@ -686,6 +690,8 @@ def backpressure():
 
     case.expect(lambda: sum(beat.droppable for beat in overflow.beats()) == 120 - 32, "overflow marks the wrong beats")
     case.expect(lambda: stalled.leaving is not None, "the overrun does not hit a slot in use")
+    case.expect(lambda: stalled.leaving[0] // bf.PARTITIONS == bf.SLOTS_PER_PART - 1,
+                "the overrun does not hit a partition's last local slot")
     case.expect(lambda: len(after[0].slots) == 15, "the schedule after the overrun misses slots")
     return case
 

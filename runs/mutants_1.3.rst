@@ -119,17 +119,44 @@ partition run, which is what binds at a release.
 =============================== ====================== ======================
 Figure                          Release 1.3            After
 =============================== ====================== ======================
-Top, all modules                90 % (27 of 30)        see below
-Top, control logic              85 % (17 of 20)        see below
-Partition, all modules          90 % (27 of 30)        see below
-Partition control, top's bench  80 % (16 of 20)        see below
+Top, all modules                90 % (27 of 30)        90 % (27 of 30)
+Top, control logic              85 % (17 of 20)        85 % (17 of 20)
+Partition, all modules          90 % (27 of 30)        90 % (27 of 30)
+Partition control, top's bench  80 % (16 of 20)        85 % (17 of 20)
+Partition control, both benches not run                90 % (18 of 20)
 =============================== ====================== ======================
 
 The release figures are those of the release build's sign-off report. The
 runs after the change are ``signoff run signoff/bf_top.toml --only
 design,bench,mutants -j 4 --out build/mut_top`` and ``signoff run
 signoff/bf_part.toml --only design,bench,mutants -j 4 --out
-build/mut_part``.
+build/mut_part``. The top's run drew the same mutants and kept the same six
+survivors (9, 30, 33, 92, 96 and 109), as expected, since none of its
+survivors has a test:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1174 s
+         all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 2 set aside)
+         control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 1 set aside)
+
+The partition's run caught 108 in the top's testbench and 101 in the
+partition's own:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 659 s
+         all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+         control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   101,control,caught,bf_part_tb.test=writes,rtl/bf_part.sv:195: psum_last is never reset
+   108,control,caught,test=backpressure,rtl/bf_part.sv:175: g_slot[3].u_slot.setup_en inverted
+
+The partition's remaining survivors are 14, 26 and 27 in the draw over all
+modules and 92 and 100 in control logic, all explained in Partition mutants
+at release 1.2. At a release 101 still survives, for the reason in the
+table above.
 
 Not checked
 -----------
@@ -140,6 +167,8 @@ Not checked
 - The new case was run on the release's mutant testbench binaries (the
   testbench is unchanged, only its case data is new) and then in the two
   sign-off runs above. Gate-level runs were not made.
+- No ``--release`` run was made, because sign-off refuses ``--only`` with
+  it. The partition's release figure is read from the note above.
 - The top's twelve runs took 61 s together in the sign-off bench check
   (48 s at the release). ``reset_all`` alone went from 21 to 30 s on a
   loaded machine, with no change to it, and ``backpressure`` added 0.7 s.

@@ -79,3 +79,5 @@ bist_rule,2026-12-24,0a71dea,bf_top,bench,,,,,,,"release 1.2.1 RTL, make bench: 
 bist_rule,2026-12-24,df3f3d4,bf_part,bench,,,,,,,"fixed engine with the benches of 0a71dea: 18 of 18 pass; bist_done at k + 2,568 (was k + 2,565)"
 bist_rule,2026-12-24,df3f3d4,bf_top,bench,,,,,,,"fixed engine with the benches of 0a71dea: 13 of 13 pass; TOP_DONE at s + 2,567 (was s + 2,564)"
 bist_rule,2026-12-24,df3f3d4,bf_part,mutants,,,,,,,"signoff --only bench,mutants: all 90 %, control 90 %, top's bench alone 80 % (old top bench on the same draw 80 %, release 1.2.1 70 %)"
+mutants_1.3,2026-12-24,8d66f89,bf_top,mutants,,,,,,,"signoff --only design,bench,mutants: all 90 % (27 of 30), control 85 % (17 of 20), as at release 1.3; survivors 9, 30, 33, 92 argued"
+mutants_1.3,2026-12-24,8d66f89,bf_part,mutants,,,,,,,"signoff --only design,bench,mutants: all 90 %, control 90 %, top's bench alone 85 % (release 1.3 80 %); 108 caught by the moved overrun in backpressure"

@@ -38,14 +38,15 @@ the stall instead of 18, so that the overrun writes slot 12, local slot 3
 of partition 0, while the schedule's first line is stalled and its second
 line's setups have been sent. It also checks that the overrun hits a last
 local slot, so that a later edit of the case cannot lose this silently. The
-case is regenerated with ``make cases`` and ``make cases-check`` passes.
+case was regenerated from the generator, and its check that the cases
+match the generator passes.
 The release's partition mutant testbench, run from this worktree with the
 new case, fails on mutant 108 and passes without a mutant:
 
 .. code-block:: text
 
    BENCH FAIL backpressure: beat 3915: got 00b9 last 0, expected 00aa last 0   (at 393151.45 ns, core cycle 60953)
-   (9 beats differ, every one in the second image line after the overrun)
+   (9 beats fail in all)
 
 The case grows from 67 to 72 kcycles, and its run from 1.2 to 1.9 s in
 the simulator.

@@ -317,3 +317,48 @@ the fixes as they now stand.
        Delay generator; specification, Stage two).
      - the model's delay-error sweep (``make delay-error``), and bench
        run s2_l4
+
+Release 1.3 changes two parts of the plan: the memory test keeps the
+SRAMs' rule on changing ``A_BIST_EN``, and the top gets two more scan
+chains on new scan ports. Both changes, as the interface, the
+specification and the integration notes state them, were reviewed in the
+same way by a reviewer who had no part in them. The reviewer worked the
+test's start and end at lane and slot macros edge by edge, writes and
+starts next to a test, a ring write of ``BIST_CTRL`` while a test runs, a
+reset during a test, a partition in reset or off at a start, stage-one
+samples in the held-off cycles, and the chain counts, shift time, scan
+bits and pin places against the floorplan. Those cases held, except the
+two below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The scan record of release 1.3 gives a ``clk`` chain of 470 flops
+       and partition chains of 397 (5,761 and 3,190 flops), while the
+       specification and the integration notes give 5,763 and 3,192, so
+       a chain-integrity test taken from one of them is off by 2 flops on
+       five chains.
+     - low
+     - The record was made before the memory test change added two flops
+       to each level's ``clk`` domain, and now says so. The documents give
+       the counts of the release run, 472 and 399 (specification, Scan
+       chains).
+     - scan shift of the release run, which traces every chain of both
+       routed netlists (``runs/release_1.3.rst``)
+   * - S2
+     - Back-to-back tests: a new test starts in cycle ``s``, and
+       ``PART_DONE`` still reads 1 in cycles ``s + 1`` and ``s + 2``,
+       while ``TOP_DONE`` already reads 0. The interface stated the clear
+       only for the top's bits.
+     - low
+     - The interface states that each ``PART_DONE`` and the partition's
+       bits of ``BIST_FAIL`` read 0 from cycle ``s + 3`` (interface, Memory
+       BIST).
+     - none, text; bench run bist polls ``BIST_CTRL`` only after a test

@@ -12,41 +12,80 @@ Brachiumo-BF design specification.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is a base-layer release that adds two scan chains to the top,
-so ``scan_in`` and ``scan_out`` grow from 44 to 46 bits. The new bits 44
-and 45 carry two of the top's ``clk`` chains. Bits 0 to 43 keep their
-meaning (0 to 11 the top's chains, each on the clock it had, and 12 to 43
-the partitions' chains), and every pin of release 1.2 keeps its position,
-shape and layer (``make abstract-check``). The four new pins are on Metal3
-at the east edge, in the free space between the scan group and
-``test_mode``:
+Release 1.3 is the one to integrate. It is a base-layer release: both
+levels were synthesized from the RTL, placed and routed again, so every
+mask of both levels changes. The outlines, the macros and their places,
+the supply taps and grids, every functional pin and the spare plan are
+those of release 1.2. What changed for you:
 
-================ ===== =====================================
-Pin              Dir   Pin shape (um)
-================ ===== =====================================
-``scan_in[44]``  in    3128.60 1684.70 3129.60 1684.90
-``scan_in[45]``  in    3128.60 1687.10 3129.60 1687.30
-``scan_out[44]`` out   3128.60 1689.02 3129.60 1689.22
-``scan_out[45]`` out   3128.60 1690.94 3129.60 1691.14
-================ ===== =====================================
+- Logic. The abort-framing fix of release 1.2.1 is now in the RTL, so the
+  behaviour after an abort and the removed ``S2_EN`` rule are as in
+  release 1.2.1 (below). No other function changed.
+- Memory test timing. The test engines now keep the SRAM datasheet's rule
+  that no access is made on the clock edges next to a change of
+  ``A_BIST_EN`` (Brachiumo-BF interface, Memory test and idle time). Each
+  test therefore takes three core cycles more. ``TOP_DONE`` rises in
+  cycle ``s + 2,567`` after the cycle ``s`` in which the write to
+  ``BIST_CTRL`` takes effect (``s + 2,564`` before), every ``PART_DONE``
+  in cycle ``s + 2,569`` (``s + 2,566``), and ``BIST_CTRL`` bit 0 reads 1
+  up to cycle ``s + 2,566``. At the partition pins ``bist_done`` rises in
+  cycle ``k + 2,568`` after ``bist_start`` (``k + 2,565``). Software that
+  polls ``BIST_CTRL`` needs no change. Functional accesses to a macro are
+  held off from the cycle before the test enables its BIST port to the
+  cycle after it disables it, so a stage-one sample that arrives in that
+  time is not stored, as before for the whole test.
+- Scan ports. The top has two more scan chains, so ``scan_in`` and
+  ``scan_out`` grow from 44 to 46 bits. The new bits 44 and 45 carry two
+  of the top's ``clk`` chains. Bits 0 to 43 keep their meaning (0 to 11
+  the top's chains, each on the clock it had, and 12 to 43 the
+  partitions' chains), and every pin of release 1.2 keeps its position,
+  shape and layer. The four new pins are on Metal3 at the east edge, in
+  the free space between the scan group and ``test_mode``:
+
+  ================ ===== =====================================
+  Pin              Dir   Pin shape (um)
+  ================ ===== =====================================
+  ``scan_in[44]``  in    3128.60 1684.70 3129.60 1684.90
+  ``scan_in[45]``  in    3128.60 1687.10 3129.60 1687.30
+  ``scan_out[44]`` out   3128.60 1689.02 3129.60 1689.22
+  ``scan_out[45]`` out   3128.60 1690.94 3129.60 1691.14
+  ================ ===== =====================================
+
+- Abstract. ``make abstract-check`` compares the new abstract of the top
+  with release 1.2's: the outline and the 507 pins of release 1.2 are
+  equal, and the four pins above are the only ones added. The
+  partition's abstract equals release 1.2's.
+- Timing models. They were written again from the new layouts, and the
+  port arcs moved with the new placement (Port timing from the views).
+  Against release 1.2.1 the ring input's setup time fell from 5.10 to
+  3.06 ns and its hold from -0.70 to -0.33 ns, the stream outputs reach
+  3.46 ns after ``clk`` (4.08 ns), the hold of ``m_axis_tready`` is
+  1.73 ns (2.13 ns), the sample bus needs 0.87 ns setup and 0.27 ns hold
+  (0.92 and 0.29), and the scan outputs reach 4.85 ns (5.28 ns). The top's
+  ECO stage gives every buffer that drives a long wire towards an output
+  port a drive of 4, so that the model's output arcs agree with the
+  routed netlist within 20 ps.
+- Power. The block draws 38.91 mW in full imaging (38.99 mW in
+  1.2.1) and each partition 6.58 mW (6.62 mW).
 
 What you must redo:
 
 - Connect the four new pins to your scan access, with the same shift
   timing as the other scan pins. A chain that is left unconnected is not
   tested.
-- Generate the scan patterns of the top's own chains again. Every top
-  chain was stitched again on the new placement, and the ``clk`` chains
-  now hold at most 481 flops instead of 577 (Scan below). The partitions'
-  layout and chains are those of release 1.2.
-- Take the new abstract, timing models, netlist and GDS. The top was
-  placed and routed again, so its masks all change, while the partitions'
-  layout is that of release 1.2.
+- Generate the scan patterns of both levels again. Every chain was
+  stitched again on the new placements. The top's ``clk`` chains now hold
+  at most 481 flops instead of 577, and each partition chain 399 (Scan
+  below).
+- Take the new abstract, timing models, netlists, GDS and SPEF, and time
+  the port arcs again.
+- Where your test program waits a fixed number of cycles for the memory
+  test, add three.
 
 Changes in releases 1.2 and 1.2.1
 ---------------------------------
 
-Release 1.2.1 is the one to integrate. It is release 1.2 with one logic
+Release 1.2.1 is release 1.2 with one logic
 change in the top made as a metal-only ECO, and release 1.2 is release
 1.1's logic with spare cells in both levels. Both keep the outline, every
 pin's position, shape and layer, and the supply taps of release 1.0
@@ -281,20 +320,22 @@ Scan
 =============== ======== ========== ============ ================= =================
 Chains          Count    Domain     Clock        Flops a chain     Scan bits
 =============== ======== ========== ============ ================= =================
-top             12       VDD        ``clk``      481 (one of 470)  1 to 10, 44, 45
+top             12       VDD        ``clk``      481 (one of 472)  1 to 10, 44, 45
 top             1        VDD        ``adc_clk``  390               0
 top             1        VDD        ``ring_clk`` 124               11
-each partition  8        VDD_SA     ``clk``      399 (one of 397)  12 to 43
+each partition  8        VDD_SA     ``clk``      399               12 to 43
 =============== ======== ========== ============ ================= =================
 
 ``scan_in`` and ``scan_out`` are ``SCAN_W`` = 46 bits wide, one bit a chain
 (``TOP_CHAINS`` = 14 at the top and ``PART_CHAINS`` = 8 in each
 partition). The longest chain sets the shift time, 481 x 40 ns = 19.2 us a
-pattern at 25 MHz. The flop counts come from the stitch step of the layout
-flow (``make route-top``, ``make route-part``).
+pattern at 25 MHz (23.1 us with the 577-flop chains of release 1.2.1). The
+flop counts come from the stitch step of the layout flow (``make
+route-top``, ``make route-part``) in the release run of release 1.3.
 
-Hold ``test_mode`` high for the whole test. It takes every reset straight from its pin, so hold ``rst_n``,
-``adc_rst_n`` and ``ring_rst_n`` high while you shift, and it opens the
+Hold ``test_mode`` high for the whole test. It takes every reset straight
+from its pin, so hold ``rst_n``, ``adc_rst_n`` and ``ring_rst_n`` high
+while you shift, and it opens the
 clamps, so VDD_SA must be on. Raise ``scan_en`` to shift and drive
 ``clk``, ``adc_clk`` and ``ring_clk`` together at 25 MHz. Timing in this
 state is checked in the ``shift`` mode, with its own port delays.
@@ -396,32 +437,32 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` in the release run of release 1.2.1 (commit
-``b55df52``), from the ECO's layout.
+made by ``make handoff-check`` in the release run of release 1.3 (commit
+``72b3c56``).
 
 ============== ========== ==================== ===== ======= ======= ====
 Ports          Clock      Arc                  Ports Model   Netlist Diff
                                                      (ns)    (ns)    (ps)
 ============== ========== ==================== ===== ======= ======= ====
-sample bus     adc_clk    setup                  385   0.923   0.923    0
-sample bus     adc_clk    hold                   385   0.285   0.285    0
-stream ready   clk        setup                    1  -0.168  -0.168    0
-stream ready   clk        hold                     1   2.126   2.126    0
-stream output  clk        max clock to output     18   4.084   4.082    2
-stream output  clk        min clock to output     18   3.238   3.237    1
-ring input     ring_clk   setup                    2   5.098   5.097    1
-ring input     ring_clk   hold                     2  -0.696  -0.696    0
-ring output    ring_clk   max clock to output      1   2.787   2.785    2
-ring output    ring_clk   min clock to output      1   2.342   2.343   -1
-scan input     clk        setup                   42  -0.329  -0.328   -1
-scan input     clk        hold                    42   2.154   2.154    0
-scan output    clk        max clock to output     42   5.279   5.271    8
-scan output    clk        min clock to output     42   3.191   3.194   -3
+sample bus     adc_clk    setup                  385   0.873   0.873    0
+sample bus     adc_clk    hold                   385   0.271   0.271    0
+stream ready   clk        setup                    1   0.260   0.260    0
+stream ready   clk        hold                     1   1.726   1.726    0
+stream output  clk        max clock to output     18   3.460   3.459    1
+stream output  clk        min clock to output     18   2.853   2.852    1
+ring input     ring_clk   setup                    2   3.058   3.058    0
+ring input     ring_clk   hold                     2  -0.330  -0.330    0
+ring output    ring_clk   max clock to output      1   2.778   2.775    3
+ring output    ring_clk   min clock to output      1   2.249   2.250   -1
+scan input     clk        setup                   44  -0.110  -0.110    0
+scan input     clk        hold                    44   1.890   1.890    0
+scan output    clk        max clock to output     44   4.846   4.852   -6
+scan output    clk        min clock to output     44   2.796   2.796    0
 ============== ========== ==================== ===== ======= ======= ====
 
 The two scan chains on ``adc_clk`` and ``ring_clk`` agree within 5 ps as
 well. No arc differs by more than 20 ps, which the check requires; the
-largest difference is 8 ps. The ``sa_off`` and ``shift`` models were
+largest difference is 6 ps. The ``sa_off`` and ``shift`` models were
 compared the same way in that run; their figures are not repeated here.
 
 The agreement holds only when you time the model as above:
@@ -445,10 +486,10 @@ clock edge about 2.4 ns after the port does.
 Known limits
 ------------
 
-- Both levels are signed off. ``runs/release_1.2.1.rst`` records the
+- Both levels are signed off. ``runs/release_1.3.rst`` records the
   release run, and the README lists the weaknesses that stay.
 - The IR drop figures are static, at 1.25 times full-imaging power, with
-  the drops of the two levels added: 1.19 mV on VDD and 1.88 mV on VDD_SA,
+  the drops of the two levels added: 1.12 mV on VDD and 1.77 mV on VDD_SA,
   against 21.6 mV. No dynamic drop was analysed.
 - Only the slow-corner port arcs of the timing models were compared with
   the routed netlist. The typical and fast models were loaded and linked

@@ -474,7 +474,9 @@ first cycle in which bit 0 reads 1. Bit 0 reads 1 up to cycle
 the top's bits of ``BIST_FAIL`` read 0 from cycle ``s + 1``, and
 ``TOP_DONE`` rises in cycle ``s + 2,567``, when those bits show the result.
 Each partition gets ``bist_start`` in cycle ``s + 1`` and runs as stated
-under Partition ports, so its ``PART_DONE`` rises in cycle ``s + 2,569``.
+under Partition ports, so its ``PART_DONE`` and its bits of ``BIST_FAIL``
+read 0 from cycle ``s + 3``, and its ``PART_DONE`` rises in cycle
+``s + 2,569``.
 
 The test overwrites the memories, so start it with no emission in progress
 and ``S2_EN`` clear. It clears the slots. The lane macros take no

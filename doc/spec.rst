@@ -249,7 +249,7 @@ ADC word and the output FIFO entries) stay shut in reset, because those
 words must keep their value through a core reset.
 
 The tables give each unit's gates and the share of its flops behind a
-gate, as the routed layout of the release-1.1 run has them (``make
+gate, as the routed layout of the release-1.3 run has them (``make
 power-breakdown``). A flop counts as gated when its clock pin reaches a
 gate's output through buffers only.
 
@@ -274,9 +274,9 @@ top level           8     570    94.7 %  the registered write and setup buses of
 ``bf_s2_sum``       1     180    94.4 %  open while a point is in flight
 ``bf_s1_pack``      1     134    100 %   open while a line sample or its write is pending
 ``bf_s1_ctrl``      2     53     66.0 %  line settings at a line start, the issued sample
-``bf_bist``         1     27     100 %   open while the test runs
+``bf_bist``         1     29     100 %   open while the test runs
 ``bf_power_ctl``    0     9      0 %     runs in every cycle
-total               151   6,275  89.2 %
+total               151   6,277  89.2 %
 =================== ===== ====== ======= ==================================================
 
 =================== ===== ====== ======= ==================================================
@@ -288,8 +288,8 @@ Partition unit      Gates Flops  Gated   Gates and their enables
                                          last index, DOUT capture and window words
 ``bf_part``         3     231    86.1 %  the pin registers of the write and setup words,
                                          and the slot sum
-``bf_bist``         1     23     100 %   open while the test runs
-total               32    3,190  99.0 %
+``bf_bist``         1     25     100 %   open while the test runs
+total               32    3,192  99.0 %
 =================== ===== ====== ======= ==================================================
 
 In the workload the slot gates are open in about 30 % of the cycles, the
@@ -371,14 +371,14 @@ synchronizer's first stage ends on another flop of its strip.
 Level        Clock        Flops  Chains Longest chain
 ============ ============ ====== ====== ===============
 top          ``adc_clk``  390    1      390
-top          ``clk``      5,761  12     481
+top          ``clk``      5,763  12     481
 top          ``ring_clk`` 124    1      124
-partition    ``clk``      3,190  8      399
+partition    ``clk``      3,192  8      399
 ============ ============ ====== ====== ===============
 
 The top has ``TOP_CHAINS`` = 14 chains and each partition
 ``PART_CHAINS`` = 8, so ``scan_in`` and ``scan_out`` are
-``SCAN_W`` = 14 + 4 x 8 = 46 bits wide. The ``clk`` domain's 5,761 flops
+``SCAN_W`` = 14 + 4 x 8 = 46 bits wide. The ``clk`` domain's 5,763 flops
 over 12 chains give 481 flops at most, within the figure of 500, where 10
 chains gave 577. The tester shifts all three clocks at 25 MHz, so one
 pattern takes 481 x 40 ns = 19.2 us to load, against 23.1 us with 577

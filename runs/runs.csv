@@ -81,3 +81,8 @@ bist_rule,2026-12-24,df3f3d4,bf_top,bench,,,,,,,"fixed engine with the benches o
 bist_rule,2026-12-24,df3f3d4,bf_part,mutants,,,,,,,"signoff --only bench,mutants: all 90 %, control 90 %, top's bench alone 80 % (old top bench on the same draw 80 %, release 1.2.1 70 %)"
 mutants_1.3,2026-12-24,8d66f89,bf_top,mutants,,,,,,,"signoff --only design,bench,mutants: all 90 % (27 of 30), control 85 % (17 of 20), as at release 1.3; survivors 9, 30, 33, 92 argued"
 mutants_1.3,2026-12-24,8d66f89,bf_part,mutants,,,,,,,"signoff --only design,bench,mutants: all 90 %, control 90 %, top's bench alone 85 % (release 1.3 80 %); 108 caught by the moved overrun in backpressure"
+release_1.3_trial,2026-12-24,557fe1f,bf_part,signoff,0.407,0.000,0.053,,0,362316,"make signoff from a clean clone: SIGNOFF PASS; release bars PASS"
+release_1.3_trial,2026-12-24,557fe1f,bf_top,signoff,0.247,0.000,0.093,,0,660350,"SIGNOFF PASS and release bars PASS, but make handoff-check failed: func-mode scan_out model 24 ps faster than the routed netlist (20 ps allowed)"
+release_1.3,2026-12-24,72b3c56,bf_part,signoff,0.407,0.000,0.053,,0,362316,"make signoff from a clean clone, 52 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 6.582 mW"
+release_1.3,2026-12-24,72b3c56,bf_top,eco,,,,,0,,"ECO stage: 20 buffers towards output ports resized to drive 4 (eco/bf_top.tcl)"
+release_1.3,2026-12-24,72b3c56,bf_top,signoff,0.247,0.000,0.093,,0,660485,"SIGNOFF PASS 30, then --release PASS 31; 38.914 mW; longest scan chain 481; handoff-check PASS, every port arc within 20 ps"

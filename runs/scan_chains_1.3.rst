@@ -98,3 +98,9 @@ Not checked
 - No test patterns were generated. The port arcs of the new timing models
   moved with the new placement and were compared with the routed netlist
   only by ``make handoff-check``.
+
+The memory test change of release 1.3 was merged after this run and adds
+two flops to the ``clk`` domain of each level (its engine's enable and
+opening registers). The release run therefore stitched 5,763 ``clk`` flops
+at the top, eleven chains of 481 and one of 472, and 3,192 in each
+partition, eight chains of 399 (``runs/release_1.3.rst``).

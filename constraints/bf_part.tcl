@@ -5,8 +5,16 @@ if {![info exists ::bf_mode]} {
 }
 set shift [expr {$::bf_mode eq "shift"}]
 
+# Core period, from the first clock of the design file, which every bench run and script reads as well
+set design_file [open design.json]
+set period_found [regexp {"period_ns":\s*([0-9.]+)} [read $design_file] -> func_period]
+close $design_file
+if {!$period_found} {
+  error "design.json gives no core period"
+}
+
 # Clock
-set core_period [expr {$shift ? 40.0 : 6.45}]
+set core_period [expr {$shift ? 40.0 : $func_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

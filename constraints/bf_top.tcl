@@ -5,13 +5,21 @@ if {![info exists ::bf_mode]} {
 }
 set shift [expr {$::bf_mode eq "shift"}]
 
+# Core period, from the first clock of the design file, which every bench run and script reads as well
+set design_file [open design.json]
+set period_found [regexp {"period_ns":\s*([0-9.]+)} [read $design_file] -> func_period]
+close $design_file
+if {!$period_found} {
+  error "design.json gives no core period"
+}
+
 # Clocks
 if {$shift} {
   set core_period 40.0
   set adc_period 40.0
   set ring_period 40.0
 } else {
-  set core_period 6.45
+  set core_period $func_period
   set adc_period 50.0
   set ring_period 100.0
 }

@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.45,
-      "target_ns": 6.45
+      "period_ns": 5.88,
+      "target_ns": 5.88
     }
   ],
   "reset": {

@@ -55,7 +55,7 @@ gds-top: $(BUILD)/bf_top/final.gds
 # Each stage keeps a sum of its inputs and of the sum before it. The sum file is rewritten only when that
 # content changes, so a fresh checkout or a touched file redoes nothing.
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $(call INPUTS_$(2),$(1)) flow/libs.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(3) FORCE
+$(BUILD)/$(1)/$(2).sum: $(call INPUTS_$(2),$(1)) flow/libs.tcl flow/$(1)/settings.tcl $(SDC_$(1)) constraints/$(1).tcl design.json $(3) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) $(2) has new inputs"; fi
@@ -101,7 +101,7 @@ $(BLOCK_VIEWS)/bf_part.lef: $(BUILD)/bf_part/11_eco.odb flow/abstract.tcl
 	  $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/bf_part/abstract.log
 
 $(BLOCK_VIEWS)/bf_part_%.lib: THREADS = $(LAYOUT_THREADS)
-$(BLOCK_VIEWS)/bf_part_%.lib: $(BUILD)/bf_part/11_eco.odb $(BUILD)/bf_part/11_eco.spef flow/views.tcl $(SDC_bf_part) constraints/bf_part.tcl
+$(BLOCK_VIEWS)/bf_part_%.lib: $(BUILD)/bf_part/11_eco.odb $(BUILD)/bf_part/11_eco.spef flow/views.tcl $(SDC_bf_part) constraints/bf_part.tcl design.json
 	@mkdir -p $(@D)
 	set -o pipefail; LEVEL=bf_part BUILD_DIR=$(BUILD)/bf_part SDC=$(SDC_bf_part) BLOCK_VIEWS=$(BLOCK_VIEWS) CORNERS=$* \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/bf_part/views_$*.log

@@ -32,7 +32,7 @@ synth-part: $(BUILD)/bf_part/synth.v
 synth-top: $(BUILD)/bf_top/synth.v
 
 # Synthesis, one level at a time
-$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.tcl constraints/%_func.sdc $(RTL_SOURCES) $(PART_LIB)
+$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.tcl constraints/%_func.sdc design.json $(RTL_SOURCES) $(PART_LIB)
 	@mkdir -p $(@D)
 	@echo "synth: $* -> $@"
 	set -o pipefail; $(SYNTH) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(RTL_SOURCES) 2>&1 | tee $(@D)/synth.log

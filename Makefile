@@ -3,6 +3,14 @@
 SHELL := /bin/bash
 BUILD := build
 
+# Core clock period, the first clock of design.json, for every simulation and check
+FIRST_PERIOD := import json, sys; print(float(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))
+CORE_PERIOD := $(shell python3 -c '$(FIRST_PERIOD)' design.json 2>/dev/null)
+ifeq ($(CORE_PERIOD),)
+$(error no core clock period in design.json: the first entry of "clocks" needs a numeric "period_ns")
+endif
+export CORE_PERIOD
+
 .PHONY: all test signoff
 
 all: test
@@ -60,11 +68,24 @@ early-$(1): $$(BUILD)/$(1)/6_place.odb
 endef
 $(foreach level,bf_part bf_top,$(eval $(call level_checks,$(level))))
 
+# Both levels must be built and simulated at one core period
+PART_DESIGN ?= designs/bf_part.json
+
+.PHONY: period-check
+period-check:
+	@echo "period-check: core clock $(CORE_PERIOD) ns in design.json, against $(PART_DESIGN)"
+	@part=$$(python3 -c '$(FIRST_PERIOD)' $(PART_DESIGN) 2>/dev/null) \
+	  || { echo "period-check: FAIL, no clock period in $(PART_DESIGN)"; exit 1; }; \
+	if [ "$$part" != "$(CORE_PERIOD)" ]; then \
+	  echo "period-check: FAIL, $(PART_DESIGN) has $$part ns and design.json $(CORE_PERIOD) ns"; exit 1; \
+	fi; \
+	echo "period-check: PASS, both levels at $(CORE_PERIOD) ns"
+
 # Continuous integration: model, function, project simulations, flow at full size through routing
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(TOP_DIR)/$(TOP_STAGE).v
 
-test: cases-check delay-error function part-bench xcheck power-cycle
+test: period-check cases-check delay-error function part-bench xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed
@@ -77,6 +98,7 @@ test: cases-check delay-error function part-bench xcheck power-cycle
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from the two whole runs
 SIGNOFF_ARGS ?=
 signoff:
+	$(MAKE) period-check
 	$(MAKE) route-part gds-part views-part equiv-part-routed
 	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
 	$(MAKE) $(TOP_LAYOUT)

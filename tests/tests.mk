@@ -57,7 +57,7 @@ XCHECK_DIR := $(TEST_BUILD)/xcheck-$(DESIGN_LABEL)
 xcheck:
 	$(call need_files,xcheck,$(DESIGN_FILES) $(KIT_MODELS) tests/xcheck/bf_xcheck_tb.sv)
 	$(call file_list,$(XCHECK_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) tests/xcheck/bf_xcheck_tb.sv)
-	$(call run_bench,xcheck,$(XCHECK_DIR),bf_xcheck_tb,$(DESIGN_OPTIONS),"xcheck:.bench.PASS",$(DESIGN_LABEL))
+	$(call run_bench,xcheck,$(XCHECK_DIR),bf_xcheck_tb,$(DESIGN_OPTIONS) +period_ns=$(CORE_PERIOD),"xcheck:.bench.PASS",$(DESIGN_LABEL))
 
 # Power cycle: the testbench plays the model's power case while the partition outputs are forced unknown
 POWER_DIR := $(TEST_BUILD)/power-cycle-$(DESIGN_LABEL)
@@ -68,7 +68,7 @@ POWER_CASE := $(addprefix tests/cases/power/,meta.hex cmd.hex adc.hex out.hex)
 power-cycle:
 	$(call need_files,power-cycle,$(DESIGN_FILES) $(KIT_MODELS) $(POWER_BENCH) $(POWER_CASE))
 	$(call file_list,$(POWER_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) $(POWER_BENCH))
-	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power,"BENCH.PASS" "power-cycle:.bench.PASS",$(DESIGN_LABEL))
+	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power +period_ns=$(CORE_PERIOD),"BENCH.PASS" "power-cycle:.bench.PASS",$(DESIGN_LABEL))
 
 # Memory BIST from an unknown start: every register begins at X, so an asynchronous reset that is held from
 # time zero still clears registers whose gated clock never runs, as the level-sensitive clear does in silicon
@@ -80,7 +80,7 @@ BIST_OPTIONS ?=
 bist-four-state:
 	$(call need_files,bist-four-state,$(DESIGN_FILES) $(KIT_MODELS) $(BIST_BENCH) $(BIST_CASE))
 	$(call file_list,$(BIST_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) $(BIST_BENCH))
-	$(call run_bench,bist-four-state,$(BIST_DIR),bf_tb,$(DESIGN_OPTIONS) +test=bist +period_ns=6.45 $(BIST_OPTIONS),"BENCH.PASS",$(DESIGN_LABEL))
+	$(call run_bench,bist-four-state,$(BIST_DIR),bf_tb,$(DESIGN_OPTIONS) +test=bist +period_ns=$(CORE_PERIOD) $(BIST_OPTIONS),"BENCH.PASS",$(DESIGN_LABEL))
 
 # Scan shift through the chains of a stitched netlist, bf_part alone or bf_top with the partition's netlist
 SCAN_LEVEL ?= bf_part

@@ -4,7 +4,6 @@ module bf_xcheck_tb;
   import bf_pkg::*;
 
   localparam int RESET_CYCLES = 4;
-  localparam real CLK_PERIOD = 6.45;
   localparam real ADC_PERIOD = 50.0;
   localparam real RING_PERIOD = 100.0;
   localparam logic [7:0] A_ID = 8'h00;
@@ -71,10 +70,16 @@ module bf_xcheck_tb;
   wire [PARTS-1:0] part_bist_done = {dut.u_part3.bist_done, dut.u_part2.bist_done,
                                      dut.u_part1.bist_done, dut.u_part0.bist_done};
 
+  // The core period has no default, so that the run always follows the design's clock.
+  real clk_period;
+
   // clocks in unrelated phases, drawn from the seed
   initial begin
-    #(0.01 * $urandom_range(100, 100 + int'(CLK_PERIOD * 100.0)));
-    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      $fatal(1, "xcheck: bench FAIL, no core clock period given (+period_ns=)");
+    $display("xcheck: clk %0.3f ns", clk_period);
+    #(0.01 * $urandom_range(100, 100 + int'(clk_period * 100.0)));
+    forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin

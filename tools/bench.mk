@@ -14,7 +14,7 @@ BIST_FAULT_PART ?= 2
 BIST_FAULT_SLOT ?= 3
 BIST_FAULT_PART_BIT = $(shell echo $$((8 + 4 * $(BIST_FAULT_PART) + $(BIST_FAULT_SLOT))))
 
-BENCH_RUN = $(SIM) $(SIM_GATE_OPTS) -f $(1) --top bf_tb --seed $(BENCH_SEED) +period_ns=6.45
+BENCH_RUN = $(SIM) $(SIM_GATE_OPTS) -f $(1) --top bf_tb --seed $(BENCH_SEED) +period_ns=$(CORE_PERIOD)
 
 .PHONY: bench bist-fault
 
@@ -88,7 +88,7 @@ part-bench:
 			log=$(PART_BENCH_DIR)/$$run.$$start.log; \
 			echo "part-bench: $$run, $$start start"; \
 			$(SIM) -f $(PART_BENCH_DIR)/files.f --top bf_part_tb --seed $(BENCH_SEED) $$options \
-				$${args//,/ } +period_ns=6.45 > $$log 2>&1; \
+				$${args//,/ } +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
 			if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log; then \
 				passed=$$((passed + 1)); \
 			else \

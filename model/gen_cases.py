@@ -2,6 +2,7 @@
 # Test-vector generator
 
 import argparse
+import json
 import math
 import os
 import random
@@ -16,13 +17,15 @@ import bf_model as bf
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
+# The cases directly under tests/cases were made at this period and stay as they are, although the
+# testbench plays them at the design's core period (design.json). Those under tests/cases/grade are sized
+# at the design's period.
 CORE_PERIOD = 6.45
 ADC_PERIOD = 50.0
 RING_PERIOD = 100.0
 CYCLES_PER_SAMPLE = ADC_PERIOD / CORE_PERIOD
 SCHEDULE_OVERHEAD = 80
 MARGIN = 100
-FRAME_CYCLES = 42 * RING_PERIOD / CORE_PERIOD
 SETTLE_CYCLES = 64
 
 # A line whose first word comes within this many core cycles of the update
@@ -48,6 +51,11 @@ HIGH = 0
 RANDOM = 1
 LOW = 2
 SPARSE = 3
+
+
+def design_period():
+    with open(os.path.join(ROOT, "design.json")) as file:
+        return float(json.load(file)["clocks"][0]["period_ns"])
 
 
 class Rng:
@@ -97,10 +105,12 @@ def used_entries(lines, slot_count=bf.PARTITIONS * bf.SLOTS_PER_PART):
 
 
 class Case:
-    def __init__(self, name, seed, summary):
+    def __init__(self, name, seed, summary, period=CORE_PERIOD):
         self.name = name
         self.seed = seed
         self.summary = summary
+        self.cycles_per_sample = ADC_PERIOD / period
+        self.frame_cycles = 42 * RING_PERIOD / period
         self.rng = Rng(seed)
         self.model = bf.Model()
         self.commands = []
@@ -228,7 +238,7 @@ class Case:
         planned = []
         for count, gap in block:
             words = self.rng.samples(count)
-            planned.append((offset + (len(self.adc) - start) * CYCLES_PER_SAMPLE, words))
+            planned.append((offset + (len(self.adc) - start) * self.cycles_per_sample, words))
             for samples in words:
                 self.line(samples)
             self.idle(gap)
@@ -241,7 +251,7 @@ class Case:
         # knows where each one starts, and it expects no beat of an overrun.
         overruns = {}
         for index, (planned_offset, words) in enumerate(planned):
-            if planned_offset + CYCLES_PER_SAMPLE <= -MODE_GUARD:
+            if planned_offset + self.cycles_per_sample <= -MODE_GUARD:
                 if not abort:
                     raise ValueError(f"{self.name}: stage-two line at {planned_offset:.1f} without a schedule")
                 samples = bf.stage_one_line(words, self.model.offsets, self.model.apodization,
@@ -336,7 +346,7 @@ class Case:
         if self.last_schedule is None:
             return
         start, points = self.last_schedule
-        interval = (len(self.adc) - start) * CYCLES_PER_SAMPLE
+        interval = (len(self.adc) - start) * self.cycles_per_sample
         if points + SCHEDULE_OVERHEAD + MARGIN > interval:
             raise ValueError(f"{self.name}: emission interval of {interval:.0f} cycles is short for {points} points")
         self.last_schedule = None
@@ -376,7 +386,7 @@ class Case:
         return [beat for item in self.items for beat in item.beats()]
 
     def gap_for(self, length, lines, points, rate=1):
-        needed = math.ceil((rate * lines * points + SCHEDULE_OVERHEAD + MARGIN) / CYCLES_PER_SAMPLE)
+        needed = math.ceil((rate * lines * points + SCHEDULE_OVERHEAD + MARGIN) / self.cycles_per_sample)
         return max(16, needed - length)
 
     def write_files(self, folder):
@@ -413,7 +423,7 @@ class Case:
         return values
 
     def sizes(self, beats):
-        cycles = len(self.adc) * CYCLES_PER_SAMPLE + self.frames * FRAME_CYCLES + self.waits
+        cycles = len(self.adc) * self.cycles_per_sample + self.frames * self.frame_cycles + self.waits
         unspecified = sum(beat.unspecified for beat in beats)
         droppable = sum(beat.droppable for beat in beats)
         return (f"{len(self.commands)} commands, {len(self.adc)} adc cycles, {len(beats)} beats "
@@ -612,15 +622,23 @@ def s2_l4():
     return case
 
 
-def workload():
+def workload(name="workload", period=CORE_PERIOD):
     lines, length = 4, 200
     gap = 16
-    interval = (length + gap) * CYCLES_PER_SAMPLE
+    interval = (length + gap) * ADC_PERIOD / period
     points = int((interval - SCHEDULE_OVERHEAD - MARGIN) // lines)
-    case = Case("workload", 300, f"Sustained imaging at L = 4 with N = {points}, the largest that an emission "
-                f"interval of {length + gap} ADC samples allows, through 18 emissions of {length} samples. "
-                "Every schedule from emission 15 on sums 15 slots. TREADY stays high, and a throughput "
-                "window covers the whole schedule of emission 17.")
+    print(f"{name}: N = {points} at L = {lines}, an emission interval of {interval:.1f} cycles at {period:.3f} ns",
+          flush=True)
+    summary = (f"Sustained imaging at L = 4 with N = {points}, the largest that an emission "
+               f"interval of {length + gap} ADC samples allows, through 18 emissions of {length} samples. "
+               "Every schedule from emission 15 on sums 15 slots. TREADY stays high, and a throughput "
+               "window covers the whole schedule of emission 17.")
+    if period != CORE_PERIOD:
+        summary = (f"Full imaging at the design's core period of {period:g} ns, where an emission interval of "
+                   f"{length + gap} ADC samples is {interval:.0f} core cycles. It is the workload case sized "
+                   "by the same rule at that period, with the same seed, geometry and emissions, and it is "
+                   "the power workload of sign-off at both levels. " + summary)
+    case = Case(name, 300, summary, period)
     imaging(case, length, lines, points, 100, bf.geometry_table(8, 100, 1.5, bf.window("hann")), 13)
     schedules = []
     for emission in range(18):
@@ -952,12 +970,14 @@ CASES = {
     "traffic": traffic,
     "aborts": aborts,
     "abort_window": abort_window,
+    "grade/workload": lambda: workload("grade/workload", design_period()),
 }
 
 COVERAGE = {
     "s2_l4": ("near_source", "near_source_remainder", "focus_crossing_small", "focus_crossing_large",
               "index_last", "index_past", "index_low", "band_excluded", "window_double_advance"),
     "workload": tuple(f"refill_phase_{phase}" for phase in range(4)) + tuple(f"fraction_{p}" for p in range(16)),
+    "grade/workload": tuple(f"refill_phase_{phase}" for phase in range(4)) + tuple(f"fraction_{p}" for p in range(16)),
     "backpressure": ("leaving_after",),
 }
 

@@ -106,8 +106,14 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
 # Scan chains
 # Each chain stays in one clock domain, so a scan port is timed against the
 # clock of the registers or partition that it reaches. Unstitched ports reach
-# nothing and get no delay. Functional modes give the scan pins, which carry
-# nothing there, half a core period.
+# nothing and get no delay.
+# The tester drives scan_in and strobes scan_out only while it shifts, with
+# the shift mode's 10 ns each way, and holds scan_in through every capture
+# at the core clock. In the functional modes the budget therefore covers
+# only the chip between the block's east edge and its scan pads or test
+# logic: up to 1.5 mm of buffered wire (0.6 ns) and 0.5 ns of skew between
+# the chip's clock and the block's, about 1.1 ns; 2.0 ns is given, as for
+# the partitions' inputs.
 set register_clock [dict create]
 foreach clock {clk adc_clk ring_clk} {
   foreach cell [all_registers -clock $clock -cells] {
@@ -128,7 +134,7 @@ proc chain_clock {cells register_clock} {
   return [lsort -unique $clocks]
 }
 set scan_arrival [dict create clk $core_arrival adc_clk $adc_arrival ring_clk $ring_arrival]
-set scan_budget [expr {$shift ? 10.0 : 3.2}]
+set scan_budget [expr {$shift ? 10.0 : 2.0}]
 foreach port [get_ports scan_in*] {
   set clock [chain_clock [get_fanout -from $port -endpoints_only -only_cells] $register_clock]
   if {[llength $clock] == 1} {

@@ -81,11 +81,11 @@ period-check:
 	fi; \
 	echo "period-check: PASS, both levels at $(CORE_PERIOD) ns"
 
-# Continuous integration: model, function, project simulations, flow at full size through routing
+# Continuous integration: model, function, full imaging, project simulations, flow at full size through routing
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(TOP_DIR)/$(TOP_STAGE).v
 
-test: period-check cases-check delay-error function part-bench xcheck power-cycle
+test: period-check cases-check delay-error function bench-grade part-bench xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed

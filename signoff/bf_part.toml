@@ -37,6 +37,10 @@ plusargs = [
   "+test=bist +fault64_scope=g_slot[2]. +fault64_addr=77 +fault64_bit=21 +fault64_value=1 +bist_fail_bit=2",
 ]
 
+# Full imaging at the design's clock, as at the top
+[power]
+workload = "test=workload +cases=tests/cases/grade/"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bf_part_func.sdc"]

@@ -25,6 +25,9 @@ report = "build/signoff/bf_part/report.json"
 
 # Supply taps on TopMetal2: VDD and VSS on the north edge, VDD_SA and VSS on the south edge
 [power]
+# The workload case of tests/cases was sized at 6.45 ns and leaves about 14 % of each emission interval idle
+# at the design's clock, so power comes from the same case sized at that clock.
+workload = "test=workload +cases=tests/cases/grade/"
 sources.VDD = [["TopMetal2", 312.96, 2207.98], ["TopMetal2", 938.88, 2207.98], ["TopMetal2", 1564.8, 2207.98],
   ["TopMetal2", 2190.72, 2207.98], ["TopMetal2", 2816.64, 2207.98]]
 sources.VDD_SA = [["TopMetal2", 312.96, 10.0], ["TopMetal2", 938.88, 10.0], ["TopMetal2", 1564.8, 10.0],

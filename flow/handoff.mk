@@ -149,22 +149,21 @@ handoff-check-ports: flow/handoff_port_table.tcl
 	$(CHECK_LOG) tclsh flow/handoff_port_table.tcl $(HANDOFF_CHECK) $(PORT_TOLERANCE) $(HANDOFF_MODES_bf_top) 2>&1 \
 	  | tee $(HANDOFF_CHECK)/ports.log
 
-# Outline and pins of both abstracts against release 1.2, so that the block stays a drop-in for the chip.
-# The top may add the pins of its added-pin list, and must. Obstructions follow the layout inside and are
-# not compared.
-ABSTRACT_REFERENCE_bf_part := flow/abstracts/bf_part_1.2.txt
-ABSTRACT_REFERENCE_bf_top := flow/abstracts/bf_top_1.2.txt
+# Outline and pins of both abstracts against release 1.3, so that the block stays a drop-in for the chip.
+# No pin may be added. Obstructions follow the layout inside and are not compared.
+ABSTRACT_REFERENCE_bf_part := flow/abstracts/bf_part_1.3.txt
+ABSTRACT_REFERENCE_bf_top := flow/abstracts/bf_top_1.3.txt
 ABSTRACT_LEF_bf_part := $(BLOCK_VIEWS)/bf_part.lef
 ABSTRACT_LEF_bf_top := $(HANDOFF)/bf_top.lef
 
 define check_abstract_rule
 .PHONY: abstract-check-$(1)
 abstract-check: abstract-check-$(1)
-abstract-check-$(1): flow/abstract_compare.py $$(ABSTRACT_REFERENCE_$(1)) $$(ADDED_PINS_$(1))
+abstract-check-$(1): flow/abstract_compare.py $$(ABSTRACT_REFERENCE_$(1))
 	$$(CHECK_LOG) python3 flow/abstract_compare.py --reference $$(ABSTRACT_REFERENCE_$(1)) \
-	  $$(if $$(ADDED_PINS_$(1)),--added $$(ADDED_PINS_$(1))) $$(ABSTRACT_LEF_$(1)) 2>&1 | tee $$(HANDOFF_CHECK)/abstract_$(1).log
+	  $$(ABSTRACT_LEF_$(1)) 2>&1 | tee $$(HANDOFF_CHECK)/abstract_$(1).log
 endef
 $(foreach level,bf_part bf_top,$(eval $(call check_abstract_rule,$(level))))
 
 abstract-check:
-	@echo "abstract-check: PASS, both abstracts as in release 1.2, with the top's added pins as listed"
+	@echo "abstract-check: PASS, both abstracts as in release 1.3"

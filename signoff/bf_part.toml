@@ -2,6 +2,10 @@
 include = "signoff/bf_part.limits.toml"
 design = "designs/bf_part.json"
 
+# Cases of the power workload; -D power_cases=tests/cases/ plays the workload case as sized at 6.45 ns
+[vars]
+power_cases = "tests/cases/grade/"
+
 [files]
 synth = "build/bf_part/synth.v"
 def = "build/bf_part/final.def"
@@ -39,7 +43,7 @@ plusargs = [
 
 # Full imaging at the design's clock, as at the top
 [power]
-workload = "test=workload +cases=tests/cases/grade/"
+workload = "test=workload +cases=$power_cases"
 
 [[mode]]
 name = "func"

@@ -2,6 +2,10 @@
 include = "signoff/bf_top.limits.toml"
 design = "design.json"
 
+# Cases of the power workload; -D power_cases=tests/cases/ plays the workload case as sized at 6.45 ns
+[vars]
+power_cases = "tests/cases/grade/"
+
 [files]
 synth = "build/bf_top/synth.v"
 def = "build/bf_top/final.def"
@@ -27,7 +31,7 @@ report = "build/signoff/bf_part/report.json"
 [power]
 # The workload case of tests/cases was sized at 6.45 ns and leaves about 14 % of each emission interval idle
 # at the design's clock, so power comes from the same case sized at that clock.
-workload = "test=workload +cases=tests/cases/grade/"
+workload = "test=workload +cases=$power_cases"
 sources.VDD = [["TopMetal2", 312.96, 2207.98], ["TopMetal2", 938.88, 2207.98], ["TopMetal2", 1564.8, 2207.98],
   ["TopMetal2", 2190.72, 2207.98], ["TopMetal2", 2816.64, 2207.98]]
 sources.VDD_SA = [["TopMetal2", 312.96, 10.0], ["TopMetal2", 938.88, 10.0], ["TopMetal2", 1564.8, 10.0],
@@ -99,16 +103,17 @@ from = ["u_ring.answer_hold"]
 to = ["u_ring.answer_data"]
 reason = "ring answer held until the next request and loaded by the ring after the synchronized answer toggle"
 
-# Scan port budgets, which the specification leaves to the tester
+# Scan port budgets, which the specification leaves to the tester: in the functional modes the chip's
+# wiring to its scan pads, since the tester uses the ports only while it shifts
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "sa_off"]
-input_ns = [0.0, 3.2]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "sa_off"]
-output_ns = [0.0, 3.2]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_in*", "adc_data*", "adc_valid", "m_axis_tready", "ring_in", "ring_update"]

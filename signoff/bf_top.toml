@@ -2,9 +2,11 @@
 include = "signoff/bf_top.limits.toml"
 design = "design.json"
 
-# Cases of the power workload; -D power_cases=tests/cases/ plays the workload case as sized at 6.45 ns
+# Cases of the power workload; -D power_cases=tests/cases/ plays the workload case as sized at 6.45 ns, and
+# part_report then names the partition's sign-off report of the same workload
 [vars]
 power_cases = "tests/cases/grade/"
+part_report = "build/signoff/bf_part/report.json"
 
 [files]
 synth = "build/bf_top/synth.v"
@@ -25,7 +27,7 @@ name = "bf_part"
 lef = "build/bf_part/views/bf_part.lef"
 gds = "build/bf_part/final.gds"
 lib = { slow = "build/bf_part/views/bf_part_slow.lib", typical = "build/bf_part/views/bf_part_typ.lib", fast = "build/bf_part/views/bf_part_fast.lib" }
-report = "build/signoff/bf_part/report.json"
+report = "$part_report"
 
 # Supply taps on TopMetal2: VDD and VSS on the north edge, VDD_SA and VSS on the south edge
 [power]

@@ -104,7 +104,7 @@ signoff:
 	$(MAKE) $(TOP_LAYOUT)
 	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown
-	$(MAKE) flat-timing ir-drop xcheck power-cycle bist-fault
+	$(MAKE) flat-timing sram-paths ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)

@@ -91,3 +91,16 @@ power-breakdown: flow/power_breakdown.py
 	  --level bf_part $(BUILD)/signoff/bf_part $(BUILD)/bf_part/final.def \
 	  --level bf_top $(BUILD)/signoff/$(TOP_CONFIG) $(TOP_DIR)/final.def \
 	  --output $(POWER_OUTPUT) $(POWER_ARGS)
+
+# SRAM read and input paths of each routed level against its clock skew plan, on the flow's extraction
+.PHONY: sram-paths
+sram-paths: THREADS = $(LAYOUT_THREADS)
+sram-paths: flow/sram_paths.tcl flow/libs.tcl
+	@mkdir -p $(CHECK_BUILD)
+	@set -o pipefail; for level in bf_part bf_top; do for corner in slow fast; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC=constraints/$${level}_func.sdc BLOCK_VIEWS=$(BLOCK_VIEWS) STAGE=$(FINAL_STAGE) \
+	    CORNERS=$$corner $(PNR) flow/sram_paths.tcl 2>&1 | tee $(CHECK_BUILD)/sram_paths_$${level}_$$corner.log \
+	    | grep '^sram-paths:'; \
+	  grep -q '^sram-paths: done' $(CHECK_BUILD)/sram_paths_$${level}_$$corner.log \
+	    || { echo "sram-paths: FAIL, $$level at the $$corner corner, see $(CHECK_BUILD)/sram_paths_$${level}_$$corner.log"; exit 1; }; \
+	done; done

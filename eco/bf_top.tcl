@@ -1,9 +1,12 @@
 # Routed top: output buffers of long wires
 
 # Give each buffer that drives a long wire towards an output port a drive of 4, so that the port arc is
-# not set by a slow edge on that wire.
+# not set by a slow edge on that wire. A delay cell that hold repair put there gets a drive-4 buffer after
+# it, because its own edge on 80 fF of wire took 0.5 ns and set the timing model 30 ps apart from the
+# routed netlist.
 set block [ord::get_db_block]
 set resized 0
+set buffered 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
@@ -33,16 +36,26 @@ foreach bterm [$block getBTerms] {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_buf_(\d+)$} $master -> drive]} {
-      break
-    }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$span > 150.0 && $drive < 4} {
-      puts "eco: [$inst getName] ($master) drives [format %.0f $span] um towards [$bterm getName], now sg13g2_buf_4"
-      replace_cell [$inst getName] sg13g2_buf_4
-      incr resized
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive]} {
+      if {$span > 150.0 && $drive < 4} {
+        puts "eco: [$inst getName] ($master) drives [format %.0f $span] um towards [$bterm getName], now sg13g2_buf_4"
+        replace_cell [$inst getName] sg13g2_buf_4
+        incr resized
+      }
+    } elseif {[string match sg13g2_dlygate* $master]} {
+      if {$span > 150.0} {
+        puts "eco: [$inst getName] ($master) drives [format %.0f $span] um towards [$bterm getName], now through a sg13g2_buf_4"
+        set port_buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_port_buf \
+          -net_name eco_port_net]
+        puts "eco: inserted [get_full_name $port_buffer]"
+        set_dont_touch $port_buffer
+        incr buffered
+      }
+    } else {
+      break
     }
     set net [[$inst findITerm A] getNet]
   }
 }
-puts "eco: $resized output buffers resized"
+puts "eco: $resized output buffers resized, $buffered delay cells buffered"

@@ -362,3 +362,75 @@ two below.
        bits of ``BIST_FAIL`` read 0 from cycle ``s + 3`` (interface, Memory
        BIST).
      - none, text; bench run bist polls ``BIST_CTRL`` only after a test
+
+Review of the 170 MHz speed grade (release 1.4)
+-----------------------------------------------
+
+Release 1.4 moves the core clock of both levels from 6.45 to 5.88 ns with
+the testbench and its cases unchanged. The plan for it was reviewed the
+same way, for what breaks at limits, mode changes and budgets when only the
+period moves. Release 1.4's record (``runs/release_1.4.rst``) holds the
+runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ``workload`` case was sized at 50 / 6.45 = 7.75 core cycles a
+       sample: N = 373 points at L = 4 fill 1,572 of the 1,674 cycles of a
+       216-sample emission interval. At 5.88 ns the interval has 1,837
+       cycles, the case fills 86 % of it and delivers the point rate of
+       155 MHz, so power, IR drop and energy per point at 170 MHz come out
+       low.
+     - high
+     - The same case sized at the design's period by the same rule (N =
+       414, ``tests/cases/grade/workload``) is sign-off's power workload
+       at both levels and plays in ``make test``. The 6.45 ns case is
+       played for comparison, and energy per image point is given for
+       both.
+     - sign-off power and ``make ir-drop`` of the release run, and the
+       power runs of the 6.45 ns case on the same build
+   * - G2
+     - Release 1.3's mutant and coverage scores (90 / 90 %, 90 / 85 %,
+       85 % by the top's bench) read like bars, but the bars are
+       sign-off's own. With the testbench and cases fixed, an RTL change
+       that adds a survivor could not be answered by editing the bench.
+     - medium
+     - The bars stay sign-off's, and the scores are given beside release
+       1.3's. A new survivor gets a new case beside the fixed ones, which
+       the bench reads by name, or an argument in a run record. Release
+       1.4 changes no RTL.
+     - mutant and coverage checks of the release run and the release
+       bars
+   * - G3
+     - The period stood in more places than the plan named: the bench
+       make file appended ``+period_ns=6.45`` to every run, the memory
+       test run gave it again, the power-cycle run gave none and so ran at
+       the testbench's default of 6.45 ns, and the reset check had its own
+       constant.
+     - medium
+     - The period is the first clock of ``design.json`` (specification,
+       Clocking). The constraints read it there, make passes it to every
+       run as ``+period_ns``, the reset check has no default, and
+       ``make period-check`` fails when the partition's design file
+       differs. Every run prints its clock.
+     - ``make period-check`` in ``make test`` and ``make signoff``, and
+       the ``clk 5.880 ns`` lines of the release run
+   * - G4
+     - "Drop-in, nothing but the timing views" cannot hold. The scan
+       stitch orders every chain by placement, so the chains change with
+       any new layout, the netlist-level UPF names a synthesized
+       isolation net, and the GDS, netlists and SPEF are all new.
+     - high
+     - Outline, pins, supplies, power sequence and the RTL-level UPF
+       stay. The chip team takes the whole new hand-off set and
+       regenerates its scan patterns (integration notes, Changes in
+       release 1.4).
+     - ``make abstract-check`` against release 1.3 and ``make
+       handoff-check`` in the release run

@@ -178,7 +178,7 @@ Clocks
 ============ ================= ============== ====================================
 Port         Functional        Scan shift     Note
 ============ ================= ============== ====================================
-``clk``      155 MHz (6.45 ns) 25 MHz (40 ns) core clock
+``clk``      170 MHz (5.88 ns) 25 MHz (40 ns) core clock, at most 170 MHz
 ``adc_clk``  20 MHz (50 ns)    25 MHz (40 ns) ADC sample clock
 ``ring_clk`` 10 MHz (100 ns)   25 MHz (40 ns) register ring clock, at most 10 MHz
 ============ ================= ============== ====================================
@@ -218,7 +218,7 @@ block. Hold it with its clock running for at least 4 cycles of that clock.
 ============== =============== ====================
 Reset          Minimum length  At the nominal clock
 ============== =============== ====================
-``rst_n``      4 ``clk``       25.8 ns
+``rst_n``      4 ``clk``       23.5 ns
 ``adc_rst_n``  4 ``adc_clk``   200 ns
 ``ring_rst_n`` 4 ``ring_clk``  400 ns
 ============== =============== ====================
@@ -273,8 +273,9 @@ Step Action                                Wait before the next step    Power-cy
 
 Stage one keeps working from step 3 on, and the block is timed for steps 4
 and 5 in the ``sa_off`` mode. Hold ``sa_pgood`` free of glitches, and hold
-each of its levels for at least 4 core cycles (25.8 ns) so that the block
-sees it. The 32-cycle hold of step 5 is always over by the time the write
+each of its levels for at least 4 core cycles (23.5 ns at 170 MHz, so
+the 25.8 ns of the 155 MHz releases still serves) so that the block sees
+it. The 32-cycle hold of step 5 is always over by the time the write
 of step 6 arrives, because ring updates are at least 41 ``ring_clk`` cycles
 apart.
 
@@ -283,10 +284,11 @@ fewer slots, as given under First images after a clear in the Brachiumo-BF
 interface.
 
 If VDD_SA is lost without steps 1 to 3, the falling ``sa_pgood`` closes
-the clamps within 4 core cycles (25.8 ns), puts the partitions into reset
+the clamps within 4 core cycles (23.5 ns), puts the partitions into reset
 and aborts a running schedule with ``STATUS.ABORT``. To keep unknowns away
-from the top in that case, ``sa_pgood`` must fall at least 25.8 ns before
-VDD_SA leaves its operating range.
+from the top in that case, ``sa_pgood`` must fall at least 4 core cycles
+before VDD_SA leaves its operating range. The 25.8 ns of the 155 MHz
+releases covers that at 170 MHz too.
 
 UPF
 ---

@@ -18,7 +18,7 @@ Top-level ports
 =================== ===== ========= ==========================================
 Port                Dir   Clock     Function
 =================== ===== ========= ==========================================
-``clk``             in    --        core clock, 155 MHz
+``clk``             in    --        core clock, 170 MHz (5.88 ns)
 ``rst_n``           in    async     core reset, active low
 ``adc_clk``         in    --        sample clock, 20 MHz
 ``adc_rst_n``       in    async     sample-domain reset, active low
@@ -77,7 +77,7 @@ unbroken run of valid words.
 
 Around a core reset the core takes every word captured on an ``adc_clk``
 edge after ``rst_n`` rises. It ignores every word captured more than two
-core cycles (12.9 ns) before ``rst_n`` rises, and a word captured in
+core cycles (11.8 ns) before ``rst_n`` rises, and a word captured in
 between may be taken or ignored.
 
 The line length ``len`` (1 to 1,024) is ``S1_CFG.LINE_LEN_M1 + 1``, taken
@@ -754,7 +754,7 @@ The partition has no reset synchronizer. ``rst_n`` clears every partition
 register asynchronously as soon as it falls. It must rise within 2.5 ns
 after a rising edge of ``clk``, which holds when the top drives it from a
 register in the ``clk`` domain (in ``test_mode`` the top's ``rst_n`` pin
-drives it directly). Hold it low for at least one core cycle (6.45 ns).
+drives it directly). Hold it low for at least one core cycle (5.88 ns).
 No clock edge is needed while it is low, because nothing in the partition
 is cleared by a clock.
 

@@ -2,7 +2,8 @@ Brachiumo-BF design specification
 =================================
 
 Brachiumo-BF is the receive beamformer macro of a wireless handheld
-ultrasound probe, built in IHP SG13G2 for a 155 MHz core clock. Stage one,
+ultrasound probe, built in IHP SG13G2 for a 170 MHz core clock (5.88 ns),
+the speed grade of release 1.4. Stage one,
 in the top level ``bf_top``, delays, weights and sums 32 ADC channels into
 one fixed-focus line per emission. Stage two runs in four identical
 hardened partitions ``bf_part`` (instances ``u_part0`` to ``u_part3``, west
@@ -205,7 +206,7 @@ partition.
 ============ ======== ========== ===================================================
 Clock        Period   Shift      Domain
 ============ ======== ========== ===================================================
-``clk``      6.45 ns  40 ns      stage one after capture, stage two, FIFO, BIST,
+``clk``      5.88 ns  40 ns      stage one after capture, stage two, FIFO, BIST,
                                  power control, register file, partitions
 ``adc_clk``  50 ns    40 ns      sample capture and the held sample word
 ``ring_clk`` 100 ns   40 ns      ring shift register and frame decoding
@@ -229,6 +230,15 @@ margins. Constrain them with a maximum delay instead of a false path.
 In the ``shift`` mode the tester drives all three clock ports at 25 MHz
 (40 ns). The shift constraints set their own port delays, because the
 ring's 50 ns budget does not fit a 40 ns period.
+
+The core period is given once, as the first clock of ``design.json``. The
+constraints of both levels, every testbench run and every project script
+read it from there, and ``make period-check`` fails when the partition's
+design file gives another. The specification's limit of 6.45 ns (155 MHz)
+is the longest period allowed, so a block signed off at 5.88 ns also meets
+it: every setup check keeps 0.57 ns more slack at 6.45 ns, and no hold
+check depends on the period. The cycle behaviour at every port is the same
+at both periods.
 
 Clock gating
 ------------
@@ -585,13 +595,34 @@ about 149 um, the 387 sample-bus pins come to about 78 pins a gap.
 SRAM read path
 ~~~~~~~~~~~~~~
 
-The slow-corner Liberty of the 256x64 macro gives 5.15 to 5.26 ns from
-``A_CLK`` to ``A_DOUT`` over the loads it will see. With 5 % OCV that is
-5.26 x 1.05 = 5.5 ns, against 6.45 - 0.2 = 6.25 ns of period less setup
-uncertainty. The remaining 0.75 ns covers only the wire and the setup of a
-register, so ``A_DOUT`` is captured beside the pins with no logic between
-(edge 1). The capture registers may take a later clock than the macro if
-the tree allows it.
+The slow-corner Liberty gives 5.15 to 5.57 ns from ``A_CLK`` to
+``A_DOUT`` over the loads that the two macros see. With 5 % OCV that is
+up to 5.57 x 1.05 = 5.85 ns, against 5.88 - 0.2 = 5.68 ns of period less
+setup uncertainty, before the wire and the 0.32 ns setup time of the scan
+flop that captures it. ``A_DOUT`` is therefore captured beside the pins
+with no logic between (edge 1), and the clock tree skews each macro
+against its capture registers:
+
+================ ============= =================== ======================
+Macro            Clock pins    Capture registers   Capture loads
+================ ============= =================== ======================
+256x64 (slots)   0.3 ns early  64 a macro,         window registers and
+                               0.4 ns late         the BIST compare
+256x48 (lanes)   0.3 ns early  48 a macro,         lane operands and the
+                               0.4 ns late         BIST compare
+================ ============= =================== ======================
+
+The 0.7 ns of skew comes out of the macro's own input paths and the
+capture registers' loads. The address comes from a register of the delay
+generator or of the lane beside the macro, the write data from the pin or
+bus registers and the enables from registers, so every input path keeps
+over 0.9 ns, and the capture registers' loads over 1.1 ns
+(``runs/clock_skew_1.4.rst``). Every register lies on the path of the
+reset port, and sign-off holds every register on a port path within
+0.5 ns of the mean clock arrival. The skew is therefore split between an
+early macro clock, which holds no register, and late capture registers:
+0.7 ns on the capture registers alone put them 0.70 ns from the mean. The
+early macro clock also widens the hold margin of the macro's inputs.
 
 IR drop
 ~~~~~~~
@@ -606,7 +637,7 @@ the sustained workload run.
 Stage-one access budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One ADC sample lasts 50 / 6.45 = 7.75 core cycles, so a sample gets 7 or 8
+One ADC sample lasts 50 / 5.88 = 8.5 core cycles, so a sample gets 8 or 9
 cycles. A lane needs five SRAM accesses a sample, one write and four
 channel reads, which leaves at least 2 spare cycles.
 
@@ -615,10 +646,10 @@ ADC held word
 
 The captured word stays unchanged for one ``adc_clk`` period, 50 ns. The
 toggle reaches the core through the two-flop synchronizer, and the core
-loads the word within 4 core cycles, 4 x 6.45 = 25.8 ns. The data bits
-are read with a margin of 50 - 25.8 = 24.2 ns before they change. The core
-can load the word as early as two core cycles (12.9 ns) after the toggle
-changes, so the data bits must settle at the core register within 12.9 ns,
+loads the word within 4 core cycles, 4 x 5.88 = 23.5 ns. The data bits
+are read with a margin of 50 - 23.5 = 26.5 ns before they change. The core
+can load the word as early as two core cycles (11.8 ns) after the toggle
+changes, so the data bits must settle at the core register within 11.8 ns,
 and a maximum delay of one core period on them keeps a wide margin.
 
 Throughput
@@ -645,6 +676,48 @@ entry, stays within the 31 entries that the sequencer may use (one of the
 so the bus copy, the clamps, the adder tree and the output stage must fit
 in 16. They take 4 (one bus copy and three sum stages), which leaves 12
 cycles of margin.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed alone against budgets at its pins, derived from the
+top's side at 5.88 ns:
+
+============== ======= ====================================================
+Ports          Budget  Derivation
+============== ======= ====================================================
+slot write,    2.0 ns  the top's registered bus copy beside the north edge:
+line setup,            clock to output 0.55 ns, up to 400 um along the edge
+point issue,           with one buffer 0.45 ns, and 0.5 ns of skew between
+BIST start,            the two trees, about 1.5 ns. The partition keeps
+scan input             5.88 - 0.2 - 2.0 = 3.68 ns for its pin registers.
+``rst_n``      2.5 ns  a top register through the test bypass and a reset
+                       tree across all four partitions
+partial sums,  4.2 ns  the top's clamp, ``psum_valid`` gate and first add
+BIST results,          (2.5 ns at the slow corner with setup), up to 1.5 mm
+scan output            of wire (0.75 ns) and 0.5 ns of skew, about 3.75 ns.
+                       The partition keeps 5.88 - 0.2 - 4.2 = 1.48 ns from
+                       its output register to the pin, which needs about
+                       0.9 ns.
+============== ======= ====================================================
+
+The budgets are absolute, so they are those of the 6.45 ns clock. Flat
+timing of both routed levels together (``make flat-timing``) confirms them
+at the slow and fast corners. In shift every partition port gets 15 ns
+(the tester's 10 ns and up to 5 ns across the top).
+
+Scan port budgets
+~~~~~~~~~~~~~~~~~
+
+The tester drives ``scan_in`` and strobes ``scan_out`` only while it
+shifts, with 10 ns of the 40 ns shift period each way, and it holds
+``scan_in`` through every capture at the core clock. In the functional
+modes the scan ports of the top therefore carry no data, and their budget
+covers only the chip between the top's east edge and its scan pads or
+test logic: up to 1.5 mm of buffered wire (0.6 ns) and 0.5 ns of skew
+between the chip's clock and the block's, about 1.1 ns. 2.0 ns is given,
+as for the partitions' inputs. Until release 1.3 the functional budget
+was half a core period (3.2 ns), which has no source at the tester.
 
 Schedule length
 ~~~~~~~~~~~~~~~

@@ -24,6 +24,11 @@ if {$change} {
   }
   repair_timing -setup -setup_margin $eco_setup_target
   repair_timing -hold -hold_margin $eco_hold_target
+
+  # Apply the level's edits that must follow the repairs
+  if {[info procs eco_after_repair] ne ""} {
+    eco_after_repair
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -9,10 +9,43 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the 170 MHz speed grade of release 1.3 and the one to
+integrate. Its core clock ``clk`` may run at up to 170 MHz (5.88 ns) at
+both levels, and it still meets the 155 MHz specification. Everything
+that you connect stays as in release 1.3: the outline, every pin with its
+shape and layer, the supplies and their taps, the power sequence and the
+RTL-level UPF. The function is the same cycle by cycle at every port,
+including the memory test's cycle counts and the scan port widths.
+``make abstract-check`` compares both new abstracts with release 1.3's and
+finds them equal, with no pin added.
+
+Both levels were placed and routed again with a new clock tree, so every
+view that comes from the layout is new:
+
+- Timing models, SDC, netlists, SPEF and GDS of both levels. The SDC holds
+  the 5.88 ns period, and the port arcs moved with the new trees (Port
+  timing from the views).
+- The netlist-level UPF, which names the synthesized isolation nets.
+- The scan chains. The scan stitch orders every chain by placement, so the
+  flops of each chain and their order are new, although every chain keeps
+  its scan pins and clock.
+
+What you must redo:
+
+- Take the whole hand-off set of release 1.4 (Hand-off set), not only the
+  timing views, and time the port arcs again at your clock.
+- Generate the scan patterns of both levels again from the new netlists.
+- If your clock runs at 170 MHz, give the power figures of release 1.4
+  (``runs/release_1.4.rst``) to your supply plan. They come from a
+  full-imaging workload sized at 170 MHz.
+
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is the one to integrate. It is a base-layer release: both
+Release 1.3 is a base-layer release: both
 levels were synthesized from the RTL, placed and routed again, so every
 mask of both levels changes. The outlines, the macros and their places,
 the supply taps and grids, every functional pin and the spare plan are

@@ -38,9 +38,11 @@ What you must redo:
 - Take the whole hand-off set of release 1.4 (Hand-off set), not only the
   timing views, and time the port arcs again at your clock.
 - Generate the scan patterns of both levels again from the new netlists.
-- If your clock runs at 170 MHz, give the power figures of release 1.4
-  (``runs/release_1.4.rst``) to your supply plan. They come from a
-  full-imaging workload sized at 170 MHz.
+- If your clock runs at 170 MHz, plan the supplies for release 1.4's
+  power: the block draws 44.06 mW in full imaging at 170 MHz (38.91 mW at
+  155 MHz in release 1.3), each partition 7.57 mW on VDD_SA and the top's
+  own cells 13.78 mW on VDD, from a full-imaging workload sized at
+  170 MHz (``runs/release_1.4.rst``).
 
 Changes in release 1.3
 ----------------------
@@ -366,7 +368,9 @@ each partition  8        VDD_SA     ``clk``      399               12 to 43
 partition). The longest chain sets the shift time, 481 x 40 ns = 19.2 us a
 pattern at 25 MHz (23.1 us with the 577-flop chains of release 1.2.1). The
 flop counts come from the stitch step of the layout flow (``make
-route-top``, ``make route-part``) in the release run of release 1.3.
+route-top``, ``make route-part``) in the release run of release 1.4, and
+equal release 1.3's, although the chains hold other flops in another
+order.
 
 Hold ``test_mode`` high for the whole test. It takes every reset straight
 from its pin, so hold ``rst_n``, ``adc_rst_n`` and ``ring_rst_n`` high
@@ -472,38 +476,48 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` in the release run of release 1.3 (commit
-``72b3c56``).
+made by ``make handoff-check`` in the release run of release 1.4 (commit
+``222f455``).
 
-============== ========== ==================== ===== ======= ======= ====
-Ports          Clock      Arc                  Ports Model   Netlist Diff
-                                                     (ns)    (ns)    (ps)
-============== ========== ==================== ===== ======= ======= ====
-sample bus     adc_clk    setup                  385   0.873   0.873    0
-sample bus     adc_clk    hold                   385   0.271   0.271    0
-stream ready   clk        setup                    1   0.260   0.260    0
-stream ready   clk        hold                     1   1.726   1.726    0
-stream output  clk        max clock to output     18   3.460   3.459    1
-stream output  clk        min clock to output     18   2.853   2.852    1
-ring input     ring_clk   setup                    2   3.058   3.058    0
-ring input     ring_clk   hold                     2  -0.330  -0.330    0
-ring output    ring_clk   max clock to output      1   2.778   2.775    3
-ring output    ring_clk   min clock to output      1   2.249   2.250   -1
-scan input     clk        setup                   44  -0.110  -0.110    0
-scan input     clk        hold                    44   1.890   1.890    0
-scan output    clk        max clock to output     44   4.846   4.852   -6
-scan output    clk        min clock to output     44   2.796   2.796    0
-============== ========== ==================== ===== ======= ======= ====
+============== ========== ==================== ===== ======= ======= ======
+Ports          Clock      Arc                  Count   Model Netlist   Diff
+============== ========== ==================== ===== ======= ======= ======
+sample bus     adc_clk    setup                  385   0.609   0.608      1
+sample bus     adc_clk    hold                   385   0.410   0.410      0
+stream ready   clk        setup                    1  -0.807  -0.806     -1
+stream ready   clk        hold                     1   2.565   2.565      0
+stream output  clk        max clock to output     18   4.555   4.553      2
+stream output  clk        min clock to output     18   3.507   3.507      0
+ring input     ring_clk   setup                    2   3.440   3.440      0
+ring input     ring_clk   hold                     2  -0.497  -0.497      0
+ring output    ring_clk   max clock to output      1   2.774   2.772      2
+ring output    ring_clk   min clock to output      1   2.284   2.284      0
+scan input     clk        setup                   44  -0.408  -0.409      1
+scan input     clk        hold                    44   2.572   2.572      0
+scan input     ring_clk   setup                    1   0.845   0.845      0
+scan input     ring_clk   hold                     1  -0.402  -0.402      0
+scan input     adc_clk    setup                    1   1.072   1.072      0
+scan input     adc_clk    hold                     1  -0.597  -0.598      1
+scan output    clk        max clock to output     44   6.606   6.598      8
+scan output    clk        min clock to output     44   3.960   3.960      0
+scan output    ring_clk   max clock to output      1   2.585   2.583      2
+scan output    ring_clk   min clock to output      1   2.123   2.124     -1
+scan output    adc_clk    max clock to output      1   1.878   1.876      2
+scan output    adc_clk    min clock to output      1   1.598   1.599     -1
+============== ========== ==================== ===== ======= ======= ======
 
-The two scan chains on ``adc_clk`` and ``ring_clk`` agree within 5 ps as
-well. No arc differs by more than 20 ps, which the check requires; the
-largest difference is 6 ps. The ``sa_off`` and ``shift`` models were
-compared the same way in that run; their figures are not repeated here.
+No arc differs by more than 20 ps, which the check requires; the largest
+difference is 8 ps. The ``sa_off`` and ``shift`` models were compared the
+same way in that run; their figures are not repeated here. Against release
+1.3 the arcs moved with the later clock tree: the stream outputs reach
+4.56 ns after ``clk`` (3.46 ns), the hold of ``m_axis_tready`` is 2.57 ns
+(1.73 ns), and the scan outputs reach 6.61 ns (4.85 ns), through the
+clamp enable across the die.
 
 The agreement holds only when you time the model as above:
 
 - Propagate the clocks into the macro. The model holds the insertion delay
-  of each clock tree (about 2.4 ns on ``clk``) in its clock tree arcs, which
+  of each clock tree (about 3.3 ns on ``clk``) in its clock tree arcs, which
   the timer adds only to a propagated clock. With ideal clocks the arcs
   lose that delay. In release 1.0 the stream output then came out at 1.15
   ns instead of 3.53 ns, and the hold time of ``m_axis_tready`` at -0.73
@@ -514,18 +528,18 @@ The agreement holds only when you time the model as above:
   was 167 ps early and its minimum 146 ps late, which would hide hold
   violations in the logic that you connect.
 
-The hold times above 1.7 ns at ``m_axis_tready`` and ``scan_in`` come from
+The hold times above 2.5 ns at ``m_axis_tready`` and ``scan_in`` come from
 the same insertion delay, because the registers behind those pins see the
-clock edge about 2.4 ns after the port does.
+clock edge about 3.3 ns after the port does.
 
 Known limits
 ------------
 
-- Both levels are signed off. ``runs/release_1.3.rst`` records the
-  release run, and the README lists the weaknesses that stay.
-- The IR drop figures are static, at 1.25 times full-imaging power, with
-  the drops of the two levels added: 1.12 mV on VDD and 1.77 mV on VDD_SA,
-  against 21.6 mV. No dynamic drop was analysed.
+- Both levels are signed off at 5.88 ns. ``runs/release_1.4.rst`` records
+  the release run, and the README lists the weaknesses that stay.
+- The IR drop figures are static, at 1.25 times full-imaging power at
+  170 MHz, with the drops of the two levels added: 1.16 mV on VDD and
+  2.30 mV on VDD_SA, against 21.6 mV. No dynamic drop was analysed.
 - Only the slow-corner port arcs of the timing models were compared with
   the routed netlist. The typical and fast models were loaded and linked
   but not compared.

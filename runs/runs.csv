@@ -86,3 +86,15 @@ release_1.3_trial,2026-12-24,557fe1f,bf_top,signoff,0.247,0.000,0.093,,0,660350,
 release_1.3,2026-12-24,72b3c56,bf_part,signoff,0.407,0.000,0.053,,0,362316,"make signoff from a clean clone, 52 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 6.582 mW"
 release_1.3,2026-12-24,72b3c56,bf_top,eco,,,,,0,,"ECO stage: 20 buffers towards output ports resized to drive 4 (eco/bf_top.tcl)"
 release_1.3,2026-12-24,72b3c56,bf_top,signoff,0.247,0.000,0.093,,0,660485,"SIGNOFF PASS 30, then --release PASS 31; 38.914 mW; longest scan chain 481; handoff-check PASS, every port arc within 20 ps"
+clock_skew_1.4,2026-12-24,e9f15b5,bf_part,11_eco,-0.229,-14.503,0.059,,0,742451,"5.88 ns without SRAM skew: slot SRAM read into capture misses (flow extraction)"
+clock_skew_1.4,2026-12-24,e9f15b5,bf_part,11_eco,0.032,0.000,0.085,,0,749040,"capture registers 0.45 ns late; the whole tree 0.4 ns later"
+clock_skew_1.4,2026-12-24,e9f15b5,bf_part,11_eco,0.191,0.000,0.077,,0,750504,"capture registers 0.7 ns late: sign-off clocks FAIL, port skew 0.700 ns (0.5 allowed)"
+clock_skew_1.4,2026-12-24,b162b19,bf_part,11_eco,0.219,0.000,0.063,,0,745921,"SRAMs 0.3 ns early, capture 0.4 ns late: sign-off slack, electrical, clocks PASS, +0.249 / +0.066"
+clock_skew_1.4,2026-12-24,e9f15b5,bf_top,11_eco,-0.249,-2.249,0.100,,0,5632961,"capture registers 0.5 ns late, scan budget 3.2 ns: scan_in into u_part0 misses"
+clock_skew_1.4,2026-12-24,b162b19,bf_top,11_eco,0.189,0.000,0.101,,0,5612843,"split skew, scan budget 2.0 ns: sign-off slack, electrical, clocks PASS, +0.130 / +0.098; flat +0.154 / +0.063"
+handoff_ports_1.4,2026-12-24,5c4c8da,bf_top,handoff,,,,,0,,"handoff-check FAIL: func scan output max clock to output -30 ps (delay cell on a long wire at scan_out[43])"
+handoff_ports_1.4,2026-12-24,08a15c1,bf_top,handoff,,,,,0,,"handoff-check FAIL: -30 ps, then -31 ps (walk of 3 stages too short), then -33 and -36 ps with clamps and port drivers buffered"
+handoff_ports_1.4,2026-12-24,7a00ae2,bf_top,handoff,,,,,0,,"constant test_mode input of a clamp-enable nor2 given its own buffer: handoff-check PASS, worst +8 ps"
+release_1.4,2026-12-24,222f455,bf_part,signoff,0.249,0.000,0.066,,0,373198,"make signoff from a clean clone at 5.88 ns, 53 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 7.569 mW"
+release_1.4,2026-12-25,222f455,bf_top,eco,,,,,0,,"ECO stage: 50 buffers towards output ports to drive 4, 31 delay cells and scan clamps buffered, 65 clamp-enable cells to drive 4, 1 constant input buffered, 44 port buffers after hold repair"
+release_1.4,2026-12-25,222f455,bf_top,signoff,0.131,0.000,0.098,,0,677541,"SIGNOFF PASS 30, then --release PASS 31; 44.059 mW at 170 MHz full imaging; longest scan chain 481; handoff-check PASS, every port arc within 8 ps"

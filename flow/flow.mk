@@ -26,7 +26,12 @@ INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
 INPUTS_4_global = flow/global_place.tcl
 INPUTS_5_stitch = flow/scan_stitch.tcl flow/scan_trace.tcl rtl/bf_pkg.sv
 INPUTS_6_place = flow/place.tcl flow/spares.tcl
-INPUTS_7_cts = flow/cts.tcl flow/report.tcl
+INPUTS_7_cts = flow/cts.tcl flow/sram_taps.tcl flow/report.tcl
+
+# CLOCK_SKEW=none builds the tree without the SRAM taps, as the records' base layout
+CLOCK_SKEW ?=
+export CLOCK_SKEW
+STAGE_VARS_7_cts = $(if $(CLOCK_SKEW),CLOCK_SKEW=$(CLOCK_SKEW))
 INPUTS_8_groute = flow/groute.tcl flow/route_layers.tcl flow/report.tcl $(wildcard flow/$(1)/diodes.tcl)
 INPUTS_9_route = flow/route.tcl
 INPUTS_10_finish = flow/finish.tcl flow/report.tcl
@@ -57,7 +62,7 @@ gds-top: $(BUILD)/bf_top/final.gds
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(call INPUTS_$(2),$(1)) flow/libs.tcl flow/$(1)/settings.tcl $(SDC_$(1)) constraints/$(1).tcl design.json $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@{ sha256sum $$(filter-out FORCE,$$^); $(if $(STAGE_VARS_$(2)),echo "$(STAGE_VARS_$(2))";) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) $(2) has new inputs"; fi
 
 $(BUILD)/$(1)/$(2).odb: THREADS = $(LAYOUT_THREADS)

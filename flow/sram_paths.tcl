@@ -19,8 +19,8 @@ set capture_pins [get_pins $capture_clock_pins]
 if {[llength $capture_pins] != $capture_count} {
   error "sram-paths: [llength $capture_pins] capture register clock pins found, $capture_count expected"
 }
-puts [format "sram-paths: %s at the %s corner, %d SRAMs of %s, skew planned %.2f ns ahead and %.2f ns after" \
-  $::env(LEVEL) $corner $sram_count [lindex $macro_masters 0] $sram_lead $capture_lag]
+puts [format "sram-paths: %s at the %s corner, %d SRAMs of %s, each planned %.2f ns ahead of its capture registers" \
+  $::env(LEVEL) $corner $sram_count [lindex $macro_masters 0] $sram_lead]
 
 # Report the worst path of a group, and fail on a group without one
 proc worst_path {label delay args} {

@@ -100,13 +100,14 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_buffer sg13g2_buf_4
 set setup_margin 0.05
 set hold_margin 0.1
-# SRAM read skew: the SRAMs' clock pins (A_CLK and A_BIST_CLK share the net) and their capture registers
+# SRAM read skew: the SRAMs' clock pins (A_CLK and A_BIST_CLK share the net), the registers that capture
+# their read data, how far ahead of those registers each SRAM is clocked, and its own tap buffer
 set sram_clock_pins {g_lane*.u_lane.u_sram.u_macro/A_CLK g_lane*.u_lane.u_sram.u_macro/A_BIST_CLK}
 set sram_count 8
-set sram_lead 0.3
 set capture_clock_pins {g_lane*.u_lane.captured*/CLK}
 set capture_count 384
-set capture_lag 0.4
+set sram_lead 0.7
+set sram_tap_buffer sg13g2_buf_4
 
 # Routing
 set antenna_margin 10

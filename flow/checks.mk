@@ -104,3 +104,24 @@ sram-paths: flow/sram_paths.tcl flow/libs.tcl
 	  grep -q '^sram-paths: done' $(CHECK_BUILD)/sram_paths_$${level}_$$corner.log \
 	    || { echo "sram-paths: FAIL, $$level at the $$corner corner, see $(CHECK_BUILD)/sram_paths_$${level}_$$corner.log"; exit 1; }; \
 	done; done
+
+# Late clock arrival at every register, SRAM and partition clock pin of each routed level, at the slow corner
+.PHONY: clock-arrivals latency-histogram
+clock-arrivals: THREADS = $(LAYOUT_THREADS)
+clock-arrivals: flow/clock_arrivals.tcl flow/libs.tcl
+	@mkdir -p $(CHECK_BUILD)
+	@set -o pipefail; for level in bf_part bf_top; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC=constraints/$${level}_func.sdc BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	    STAGE=$(FINAL_STAGE) CORNERS=slow ARRIVALS=$(CHECK_BUILD)/arrivals_$$level.txt \
+	    $(PNR) flow/clock_arrivals.tcl 2>&1 | tee $(CHECK_BUILD)/clock_arrivals_$$level.log | grep '^clock-arrivals:'; \
+	done
+
+# Histogram of the top's clock latency against another build's arrivals (LATENCY_REFERENCE, a file that
+# make clock-arrivals wrote there), as SVG
+LATENCY_REFERENCE ?=
+LATENCY_REFERENCE_LABEL ?= reference
+latency-histogram: flow/latency_histogram.py
+	@test -n "$(LATENCY_REFERENCE)" || { echo "latency-histogram: FAIL, set LATENCY_REFERENCE to the other build's arrivals"; exit 1; }
+	python3 flow/latency_histogram.py "$(LATENCY_REFERENCE_LABEL)=$(LATENCY_REFERENCE)" \
+	  "release $(RELEASE)=$(CHECK_BUILD)/arrivals_bf_top.txt" --title "bf_top clock latency" \
+	  --output runs/clock_latency_$(RELEASE).svg

@@ -303,9 +303,12 @@ release clone after the release run (18 passed, 0 failed):
    period-check: PASS, both levels at 5.88 ns
 
 ``make period-check`` was seen to fail on a copy of the partition's design
-file with 6.45 ns::
+file with 6.45 ns. The excerpt comes from a rerun of the check on such a
+copy under ``build/`` (``make period-check
+PART_DESIGN=build/bf_part_6.45.json``)::
 
-   period-check: FAIL, /var/cache/bf_period/bf_part_6.45.json has 6.45 ns and design.json 5.88 ns
+   period-check: core clock 5.88 ns in design.json, against build/bf_part_6.45.json
+   period-check: FAIL, build/bf_part_6.45.json has 6.45 ns and design.json 5.88 ns
 
 and the reset check stops without a period (``xcheck: bench FAIL, no core
 clock period given (+period_ns=)``). The case generator keeps the 6.45 ns

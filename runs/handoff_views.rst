@@ -121,7 +121,7 @@ shapes and 232,005 instances as ``bf_part.gds``.
 Checks seen to fail
 -------------------
 
-Every check was run once on a copy of the set in ``/tmp`` with links to the
+Every check was run once on a scratch copy of the set, with links to the
 good files, a few bad files and a manifest written for them by
 ``flow/handoff_manifest.tcl``, with ``make -k handoff-check
 HANDOFF=COPY HANDOFF_CHECK=FOLDER``.

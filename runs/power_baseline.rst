@@ -169,20 +169,22 @@ A check that fails
 ------------------
 
 The script was run once on a copy of the partition's power table without
-its ``switching_w`` column, with the partition's report and activity copied
-beside it::
+its ``switching_w`` column, with the partition's report and layout copied
+beside it under ``build/``. The excerpt comes from a rerun of the same
+check in the working tree of release 1.5, on a partition sign-off run's
+table::
 
-   cut -f 1-3,5,6 build/signoff/bf_part/power/instances.tsv > /tmp/power_missing/bf_part/power/instances.tsv
+   cut -f 1-3,5,6 PARTITION_RUN/power/instances.tsv > build/power_missing/bf_part/power/instances.tsv
    python3 flow/power_breakdown.py --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
      --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-     --level bf_part /tmp/power_missing/bf_part build/bf_part/final.def --output /tmp/power_missing/breakdown.txt
+     --level bf_part build/power_missing/bf_part build/power_missing/final.def --output build/power_missing/breakdown.txt
 
 It printed the following and exited with 1, writing no tables::
 
    power-breakdown: reading 2 abstracts
-   power-breakdown: bf_part: reading /tmp/power_missing/bf_part/report.json
-   power-breakdown: bf_part: reading /tmp/power_missing/bf_part/power/instances.tsv
-   power-breakdown: FAIL, /tmp/power_missing/bf_part/power/instances.tsv has no column switching_w (header: instance cell internal_w leakage_w total_w)
+   power-breakdown: bf_part: reading build/power_missing/bf_part/report.json
+   power-breakdown: bf_part: reading build/power_missing/bf_part/power/instances.tsv
+   power-breakdown: FAIL, build/power_missing/bf_part/power/instances.tsv has no column switching_w (header: instance cell internal_w leakage_w total_w)
 
 Not checked
 -----------

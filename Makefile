@@ -16,9 +16,9 @@ export CORE_PERIOD
 all: test
 
 # Release that this checkout builds. Releases 1.2 and 1.2.1 build from their own commit, as the README says.
-RELEASE ?= 1.4
-ifneq ($(RELEASE),1.4)
-$(error RELEASE is $(RELEASE); this checkout builds release 1.4, and the README says how to build the older ones)
+RELEASE ?= 1.5
+ifneq ($(RELEASE),1.5)
+$(error RELEASE is $(RELEASE); this checkout builds release 1.5, and the README says how to build the older ones)
 endif
 TOP_DIR := $(BUILD)/bf_top
 TOP_STAGE := 11_eco
@@ -104,7 +104,7 @@ signoff:
 	$(MAKE) $(TOP_LAYOUT)
 	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown
-	$(MAKE) flat-timing sram-paths ir-drop xcheck power-cycle bist-fault
+	$(MAKE) flat-timing sram-paths clock-arrivals ir-drop xcheck power-cycle bist-fault
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)

@@ -601,28 +601,32 @@ up to 5.57 x 1.05 = 5.85 ns, against 5.88 - 0.2 = 5.68 ns of period less
 setup uncertainty, before the wire and the 0.32 ns setup time of the scan
 flop that captures it. ``A_DOUT`` is therefore captured beside the pins
 with no logic between (edge 1), and the clock tree skews each macro
-against its capture registers:
+against its capture registers. Each macro's clock pins (``A_CLK`` and
+``A_BIST_CLK`` share the net) hang on a drive-4 buffer of their own, which
+the clock tree stage feeds from the latest net of the macro's branch that
+clocks the macro at least 0.7 ns ahead of the mean arrival at its capture
+registers. The capture registers, and every other register, stay where
+the tree builder put them:
 
-================ ============= =================== ======================
-Macro            Clock pins    Capture registers   Capture loads
-================ ============= =================== ======================
-256x64 (slots)   0.3 ns early  64 a macro,         window registers and
-                               0.4 ns late         the BIST compare
-256x48 (lanes)   0.3 ns early  48 a macro,         lane operands and the
-                               0.4 ns late         BIST compare
-================ ============= =================== ======================
+================ ================= =================== ======================
+Macro            Clock pins        Capture registers   Capture loads
+================ ================= =================== ======================
+256x64 (slots)   0.7 ns or more    64 a macro,         window registers and
+                 ahead             on the tree         the BIST compare
+256x48 (lanes)   0.7 ns or more    48 a macro,         lane operands and the
+                 ahead             on the tree         BIST compare
+================ ================= =================== ======================
 
-The 0.7 ns of skew comes out of the macro's own input paths and the
-capture registers' loads. The address comes from a register of the delay
-generator or of the lane beside the macro, the write data from the pin or
-bus registers and the enables from registers, so every input path keeps
-over 0.9 ns, and the capture registers' loads over 1.1 ns
-(``runs/clock_skew_1.4.rst``). Every register lies on the path of the
-reset port, and sign-off holds every register on a port path within
-0.5 ns of the mean clock arrival. The skew is therefore split between an
-early macro clock, which holds no register, and late capture registers:
-0.7 ns on the capture registers alone put them 0.70 ns from the mean. The
-early macro clock also widens the hold margin of the macro's inputs.
+The taps come one to five levels above the macro's old leaf, so the lead
+moves in steps of one tree buffer, 0.15 to 0.25 ns, and each macro ends
+between 0.7 and about 0.9 ns ahead. The skew comes out of the macro's own
+input paths. The address comes from a register of the delay generator or
+of the lane beside the macro, the write data from the pin or bus
+registers and the enables from registers, so every input path keeps over
+0.6 ns at the slow corner. The early macro clock also widens the hold
+margin of the macro's inputs. The tree buffers that only balanced the
+macros against the registers are removed, so the skew costs the tree no
+latency and no power.
 
 IR drop
 ~~~~~~~

@@ -41,6 +41,7 @@ ECO_FINAL := $(ECO_DIR)/12_eco.v
 -include flow/handoff.mk
 -include tests/tests.mk
 -include tools/bench.mk
+-include tools/glitch.mk
 
 # Sign-off command
 SIGNOFF ?= signoff

@@ -65,6 +65,20 @@ $(eval $(call ir_rule,bf_top,$(CHECK_BUILD)/ir/bf_part.result))
 ir-drop: $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result flow/ir_summary.tcl
 	tclsh flow/ir_summary.tcl $(CHECK_BUILD)/ir/bf_top.result $(CHECK_BUILD)/ir/bf_part.result $(IR_LIMIT_MV)
 
+# The same at 1.25 times the power of full imaging with glitches: the instance tables of the annotated glitch
+# run's window (make glitch-power), with the partition copy that draws the most
+.PHONY: ir-drop-imaging
+ir-drop-imaging:
+	@for file in $(BUILD)/glitch/power_annotated_top.tsv $(BUILD)/glitch/power_annotated_u_part0.tsv; do \
+	  if [ ! -s $$file ]; then echo "ir-drop-imaging: FAIL, $$file is missing; run make glitch-power first"; exit 1; fi; \
+	done
+	@part=$$(for copy in 0 1 2 3; do \
+	  awk -F'\t' -v copy=$$copy 'NR > 1 { total += $$6 } END { printf "%.9f u_part%d\n", total, copy }' \
+	    $(BUILD)/glitch/power_annotated_u_part$$copy.tsv; done | sort -g | tail -1 | cut -d' ' -f2); \
+	echo "ir-drop-imaging: partition power from $$part, the copy that draws the most"; \
+	$(MAKE) ir-drop CHECK_BUILD=$(CHECK_BUILD)/imaging IR_POWER_TABLE_bf_top=$(BUILD)/glitch/power_annotated_top.tsv \
+	  IR_POWER_TABLE_bf_part=$(BUILD)/glitch/power_annotated_$$part.tsv
+
 # Router DRC and final slack of each routed level, failing on a miss that signoff/pending does not list
 .PHONY: route-check-bf_part route-check-bf_top
 route-check-bf_part route-check-bf_top: route-check-%: $(BUILD)/%/11_eco.odb flow/route_check.py signoff/pending

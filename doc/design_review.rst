@@ -434,3 +434,75 @@ runs named below.
        release 1.4).
      - ``make abstract-check`` against release 1.3 and ``make
        handoff-check`` in the release run
+
+Review of the clock tree and power recovery plan (release 1.5)
+--------------------------------------------------------------
+
+Release 1.5 rebuilds the SRAM read skew of release 1.4 so that the SRAMs
+are early because their own branch is short, and measures glitch power,
+with the function, testbench, outline, pins and supplies unchanged. The
+plan was reviewed the same way. Release 1.5's record
+(``runs/release_1.5.rst``) holds the runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A delay-annotated run against a zero-delay run counts functional
+       differences as glitches. With real clock delays each SRAM clock
+       arrives 0.7 ns before its capture registers, and a memory model
+       that gives its data at the edge lets every capture register take
+       the word of the same edge, so the images shift. The cells' timing
+       checks also set unknowns at the synchronizers' first stages.
+     - high
+     - In the annotated run each SRAM gives its data after the slow
+       Liberty's clock-to-``A_DOUT`` delay, timing checks are off only
+       on the synchronizers' first stages, and toggles are counted only
+       once the register and port outputs of both runs are equal cycle
+       by cycle over the window.
+     - the glitch power runs of the release record
+   * - H2
+     - The clock power target scaled release 1.3's trees (11.18 mW) by
+       6.45 / 5.88, but 99.0 % of the partition's flops and 89.2 % of
+       the top's sit behind clock gates, which do not follow the clock.
+       The base was overstated by up to 0.7 mW.
+     - high
+     - The base is measured: release 1.4's flow with the skew taken out
+       (``CLOCK_SKEW=none``), laid out at 5.88 ns under the full-imaging
+       case and run through sign-off's power check. The target is that
+       base plus 0.5 mW, and the power outside the trees must not rise.
+     - the base layout and its power checks
+   * - H3
+     - The top's latency includes the partition's insertion delay, so
+       release 1.3's 2.58 ns is about 0.92 ns of top tree and 1.66 ns of
+       partition tree. With the partition allowed 1.72 ns the two
+       latency targets could not both be met.
+     - medium
+     - Both latency targets are the base's latency plus 0.1 ns, and the
+       top is judged with the partition views of the same candidate.
+     - latencies of the base and of each candidate
+   * - H4
+     - The ECO stage repairs hold to +0.05 ns, so a single hold floor of
+       +0.063 ns could be missed with no path repaired, yet would let
+       the top fall from +0.098 ns.
+     - medium
+     - Every level and flat timing keep the repair target, +0.05 ns, as
+       the floor. Hold into the slot SRAMs' inputs keeps release 1.4's
+       +0.066 ns at sign-off as its floor.
+     - sign-off hold and ``make sram-paths`` at the fast corner
+   * - H5
+     - ``flow/sram_paths.tcl`` reads the stage's SPEF, which only the
+       finishing and ECO stages write, so it cannot judge candidates at
+       the clock tree stage, and placement estimates do not compare with
+       release 1.4's routed figures.
+     - medium
+     - Candidates are judged on their routed ECO databases. At the clock
+       tree stage they are compared only with the base and with release
+       1.4's build through the same estimate (``make clock-power-LEVEL``).
+     - the candidate table of the release record

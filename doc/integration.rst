@@ -9,11 +9,57 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is release 1.4 with a new clock tree, and the one to
+integrate. The core clock may run at up to 170 MHz (5.88 ns) as in
+release 1.4. The outline, every pin with its shape and layer, the
+supplies and their taps, the power sequence, the RTL-level UPF, the scan
+chains' ports and clocks and the function at every port are those of
+release 1.4. ``make abstract-check`` compares both abstracts with release
+1.3's and finds them equal, with no pin added.
+
+Each SRAM is now clocked early by a short branch of its own instead of
+every other branch being made late, so the block's clock arrives earlier:
+
+- The insertion delay of ``clk`` in the top's slow timing model is
+  2.65 ns (release 1.4: 3.63 ns), and the partition's 1.61 ns (1.97 ns).
+  The mean clock latency of the top's registers at the slow corner is
+  2.76 ns (3.35 ns).
+- The port arcs moved with it, up to 1.17 ns (Port timing from the views).
+  The stream outputs now reach 3.91 ns after ``clk`` (4.56 ns) and the
+  scan outputs 5.44 ns (6.61 ns). The hold time of ``m_axis_tready`` is
+  1.79 ns (2.57 ns), and the sample bus needs 0.92 ns of setup (0.61 ns)
+  and 0.28 ns of hold (0.41 ns) at ``adc_clk``.
+- Over the full-imaging workload run at 170 MHz the block draws 41.97 mW
+  on average (44.06 mW in release 1.4), each partition 7.15 mW on VDD_SA
+  (7.57 mW) and the top's own cells 13.39 mW on VDD (13.78 mW). That run
+  spends about 363 us of its 574 us loading the register ring. While the
+  block images, it draws 119.3 mW, and 133.3 mW with glitches: about
+  24 mW on VDD_SA for each partition and 38 mW on VDD for the top's own
+  cells (``runs/release_1.5.rst``).
+
+Both levels were placed and routed again, so every view that comes from
+the layout is new: the timing models, SDC, netlists, SPEF and GDS of both
+levels, and the netlist-level UPF. Every scan chain keeps its scan pins,
+clock and length (longest 481 flops at the top, 399 in each partition),
+and the spare cells stand where they stood. The partition was placed
+exactly as in release 1.4, so its chains hold the same flops in the same
+order. The top's placement moved with the new partition views, and the
+scan stitch, which orders each chain by placement, changed about 40 of
+its 6,000 flop-to-flop links. What you must redo:
+
+- Take the whole hand-off set of release 1.5 (Hand-off set), not only the
+  timing views, and time the port arcs again at your clock.
+- Generate the top's scan patterns again from the new netlists. The
+  partition's chains shift as in release 1.4, but its netlist is new too,
+  so generate its patterns from the new netlist as well.
+
 Changes in release 1.4
 ----------------------
 
-Release 1.4 is the 170 MHz speed grade of release 1.3 and the one to
-integrate. Its core clock ``clk`` may run at up to 170 MHz (5.88 ns) at
+Release 1.4 is the 170 MHz speed grade of release 1.3. Its core clock ``clk`` may run at up to 170 MHz (5.88 ns) at
 both levels, and it still meets the 155 MHz specification. Everything
 that you connect stays as in release 1.3: the outline, every pin with its
 shape and layer, the supplies and their taps, the power sequence and the
@@ -476,48 +522,48 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` in the release run of release 1.4 (commit
-``222f455``).
+made by ``make handoff-check`` in the release run of release 1.5 (commit
+``c005ea5``).
 
 ============== ========== ==================== ===== ======= ======= ======
 Ports          Clock      Arc                  Count   Model Netlist   Diff
 ============== ========== ==================== ===== ======= ======= ======
-sample bus     adc_clk    setup                  385   0.609   0.608      1
-sample bus     adc_clk    hold                   385   0.410   0.410      0
-stream ready   clk        setup                    1  -0.807  -0.806     -1
-stream ready   clk        hold                     1   2.565   2.565      0
-stream output  clk        max clock to output     18   4.555   4.553      2
-stream output  clk        min clock to output     18   3.507   3.507      0
-ring input     ring_clk   setup                    2   3.440   3.440      0
-ring input     ring_clk   hold                     2  -0.497  -0.497      0
-ring output    ring_clk   max clock to output      1   2.774   2.772      2
-ring output    ring_clk   min clock to output      1   2.284   2.284      0
-scan input     clk        setup                   44  -0.408  -0.409      1
-scan input     clk        hold                    44   2.572   2.572      0
-scan input     ring_clk   setup                    1   0.845   0.845      0
-scan input     ring_clk   hold                     1  -0.402  -0.402      0
-scan input     adc_clk    setup                    1   1.072   1.072      0
-scan input     adc_clk    hold                     1  -0.597  -0.598      1
-scan output    clk        max clock to output     44   6.606   6.598      8
-scan output    clk        min clock to output     44   3.960   3.960      0
-scan output    ring_clk   max clock to output      1   2.585   2.583      2
-scan output    ring_clk   min clock to output      1   2.123   2.124     -1
-scan output    adc_clk    max clock to output      1   1.878   1.876      2
-scan output    adc_clk    min clock to output      1   1.598   1.599     -1
+sample bus     adc_clk    setup                  385   0.922   0.921      1
+sample bus     adc_clk    hold                   385   0.278   0.278      0
+stream ready   clk        setup                    1  -0.355  -0.355      0
+stream ready   clk        hold                     1   1.790   1.789      1
+stream output  clk        max clock to output     18   3.914   3.913      1
+stream output  clk        min clock to output     18   3.234   3.233      1
+ring input     ring_clk   setup                    2   3.838   3.837      1
+ring input     ring_clk   hold                     2  -0.729  -0.729      0
+ring output    ring_clk   max clock to output      1   2.640   2.638      2
+ring output    ring_clk   min clock to output      1   2.153   2.153      0
+scan input     clk        setup                   44   0.086   0.087     -1
+scan input     clk        hold                    44   1.755   1.755      0
+scan input     ring_clk   setup                    1   0.982   0.982      0
+scan input     ring_clk   hold                     1  -0.565  -0.565      0
+scan input     adc_clk    setup                    1   2.383   2.380      3
+scan input     adc_clk    hold                     1  -1.949  -1.946     -3
+scan output    clk        max clock to output     44   5.440   5.434      6
+scan output    clk        min clock to output     44   3.195   3.198     -3
+scan output    ring_clk   max clock to output      1   2.317   2.315      2
+scan output    ring_clk   min clock to output      1   1.894   1.894      0
+scan output    adc_clk    max clock to output      1   1.670   1.669      1
+scan output    adc_clk    min clock to output      1   1.418   1.418      0
 ============== ========== ==================== ===== ======= ======= ======
 
 No arc differs by more than 20 ps, which the check requires; the largest
-difference is 8 ps. The ``sa_off`` and ``shift`` models were compared the
-same way in that run; their figures are not repeated here. Against release
-1.3 the arcs moved with the later clock tree: the stream outputs reach
-4.56 ns after ``clk`` (3.46 ns), the hold of ``m_axis_tready`` is 2.57 ns
-(1.73 ns), and the scan outputs reach 6.61 ns (4.85 ns), through the
-clamp enable across the die.
+difference is 6 ps here and 7 ps over all three modes. The ``sa_off`` and
+``shift`` models were compared the same way in that run; their figures
+are not repeated here. Against release 1.4 the arcs moved with the
+earlier clock tree: the stream outputs reach 3.91 ns after ``clk`` (4.56
+ns), the hold of ``m_axis_tready`` is 1.79 ns (2.57 ns), and the scan
+outputs reach 5.44 ns (6.61 ns).
 
 The agreement holds only when you time the model as above:
 
 - Propagate the clocks into the macro. The model holds the insertion delay
-  of each clock tree (about 3.3 ns on ``clk``) in its clock tree arcs, which
+  of each clock tree (about 2.7 ns on ``clk``) in its clock tree arcs, which
   the timer adds only to a propagated clock. With ideal clocks the arcs
   lose that delay. In release 1.0 the stream output then came out at 1.15
   ns instead of 3.53 ns, and the hold time of ``m_axis_tready`` at -0.73
@@ -528,20 +574,24 @@ The agreement holds only when you time the model as above:
   was 167 ps early and its minimum 146 ps late, which would hide hold
   violations in the logic that you connect.
 
-The hold times above 2.5 ns at ``m_axis_tready`` and ``scan_in`` come from
-the same insertion delay, because the registers behind those pins see the
-clock edge about 3.3 ns after the port does.
+The hold times of about 1.8 ns at ``m_axis_tready`` and ``scan_in`` come
+from the same insertion delay, because the registers behind those pins see
+the clock edge about 2.7 ns after the port does.
 
 Known limits
 ------------
 
-- Both levels are signed off at 5.88 ns. ``runs/release_1.4.rst`` records
+- Both levels are signed off at 5.88 ns. ``runs/release_1.5.rst`` records
   the release run, and the README lists the weaknesses that stay.
 - The IR drop figures are static, at 1.25 times full-imaging power at
-  170 MHz, with the drops of the two levels added: 1.16 mV on VDD and
-  2.30 mV on VDD_SA, against 21.6 mV. No dynamic drop was analysed.
+  170 MHz, with the drops of the two levels added: 1.30 mV on VDD and
+  1.98 mV on VDD_SA, against 21.6 mV. No dynamic drop was analysed.
 - Only the slow-corner port arcs of the timing models were compared with
   the routed netlist. The typical and fast models were loaded and linked
   but not compared.
-- Power is the slow corner's, from a workload run without cell delays, so
-  glitch power is not included.
+- Power is the slow corner's, averaged over the whole workload run, of
+  which about 363 us load the register ring before the first emission.
+  Full imaging alone draws 119.3 mW, and 133.3 mW with glitches (11.7 %
+  more), in one emission interval of the same case. Plan the supplies for
+  that figure. The static IR drop at 1.25 times it is 2.46 mV on VDD and
+  5.53 mV on VDD_SA (``runs/release_1.5.rst``).

@@ -98,3 +98,15 @@ handoff_ports_1.4,2026-12-24,7a00ae2,bf_top,handoff,,,,,0,,"constant test_mode i
 release_1.4,2026-12-24,222f455,bf_part,signoff,0.249,0.000,0.066,,0,373198,"make signoff from a clean clone at 5.88 ns, 53 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 7.569 mW"
 release_1.4,2026-12-25,222f455,bf_top,eco,,,,,0,,"ECO stage: 50 buffers towards output ports to drive 4, 31 delay cells and scan clamps buffered, 65 clamp-enable cells to drive 4, 1 constant input buffered, 44 port buffers after hold repair"
 release_1.4,2026-12-25,222f455,bf_top,signoff,0.131,0.000,0.098,,0,677541,"SIGNOFF PASS 30, then --release PASS 31; 44.059 mW at 170 MHz full imaging; longest scan chain 481; handoff-check PASS, every port arc within 8 ps"
+clock_taps_1.5,2026-12-25,c005ea5,bf_part,signoff,-0.211,,0.097,,,,"base: CLOCK_SKEW=none, read paths miss; latency 1.657 ns, clock trees 1.802 mW, outside the trees 5.361 mW"
+clock_taps_1.5,2026-12-25,c005ea5,bf_top,signoff,-0.172,,0.081,,,,"base: CLOCK_SKEW=none; latency 2.693 ns, clock trees 4.523 mW, outside the trees 8.620 mW; block 11.731 / 30.063 mW"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.094,0.000,0.087,,,,"candidate A (working tree): taps in one pass with 0.05 ns late tolerance; lane 0 only 0.64 ns ahead; ring answer path +0.094"
+clock_taps_1.5,2026-12-25,932d382,bf_part,signoff,0.217,0.000,0.097,,,,"candidate B (working tree, then release): taps set twice, each no later than its target; latency 1.685 ns, trees 1.770 mW"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.160,0.000,0.069,,,,"candidate B: latency 2.763 ns, trees 4.752 mW; block 11.831 / 30.143 mW, outside the trees 0.018 mW over 1.4"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.162,0.000,0.096,,,,"candidate C (working tree): power recovery at both levels; partition views 4 ps apart move the top's tree: latency 3.102 ns; block 11.826 / 30.069 mW"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.083,0.000,0.083,,,,"candidate D (working tree): power recovery at the top only; ring answer path +0.083 (+0.015 at a 0.25 ns recovery margin); outside the trees 30.121 mW"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.166,0.000,0.062,,,,"candidate E (working tree): top hold margin 0.05 ns at the tree stage; 128 fewer hold buffers, outside the trees 30.146 mW"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.048,0.000,0.053,,,,"candidate F (working tree): lane SRAMs 0.6 ns ahead; ring answer path +0.048, hold +0.053"
+clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.257,0.000,0.019,,,,"candidate G (working tree): slot SRAMs trimmed to 0.7 ns; top tree 3.155 ns, top hold +0.019"
+release_1.5,2026-12-25,c005ea5,bf_part,signoff,0.217,0.000,0.097,,0,372700,"make signoff from a clean clone at 5.88 ns, 56 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 7.145 mW; latency 1.685 ns"
+release_1.5,2026-12-25,c005ea5,bf_top,signoff,0.160,0.000,0.069,,0,673914,"SIGNOFF PASS 30, then --release PASS 31; 41.974 mW, clock trees 11.831 mW (1.4: 13.934); latency 2.763 ns (3.348); handoff-check PASS, every port arc within 7 ps"

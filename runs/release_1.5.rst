@@ -190,7 +190,15 @@ The release bars, on the same build::
    SIGNOFF PASS bf_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Both levels are signed off at 5.88 ns in every mode (``func``, ``sa_off``
-and ``shift``), with every bar of release 1.4.
+and ``shift``), with every bar of release 1.4. The power-cycle and reset
+runs passed on the RTL and on both routed netlists, and the memory test on
+the final netlists (``make bist-four-state``) held ``A_BIST_EN`` high for
+2,564 edges at each lane and slot macro, as expected, with the listed
+break alone: 8 lane and 16 slot test-port accesses on the edge before
+``A_BIST_EN`` fell, in core cycle 6,175, where ``rst_n`` stops a running
+test. ``make bist-fault`` found the planted faults (``BIST_FAIL`` bits 3
+and 19). Every chain shifted with 0 wrong bits: 8 chains of 399 flops in
+the partition and 46 at the top, the longest 481 flops.
 
 Figures beside release 1.4
 --------------------------

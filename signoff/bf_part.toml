@@ -44,6 +44,12 @@ plusargs = [
 # Full imaging at the design's clock, as at the top
 [power]
 workload = "test=workload +cases=$power_cases"
+# Power of u_part0 is averaged over one emission interval from the first clk edge after adc_valid rises for
+# emission 17, while all four of its slots sum and none is written (Brachiumo-BF design specification, Sizes
+# and margins, Power window). tests/power_window/window.py derives both times from the case and the clock
+# period, and make power-window-check checks them.
+from_ns = 547661.63
+to_ns = 558516.11
 
 [[mode]]
 name = "func"

@@ -34,6 +34,12 @@ report = "$part_report"
 # The workload case of tests/cases was sized at 6.45 ns and leaves about 14 % of each emission interval idle
 # at the design's clock, so power comes from the same case sized at that clock.
 workload = "test=workload +cases=$power_cases"
+# Power is averaged over emission 16 of that run, from the first clk edge after adc_valid rises for it to the
+# first after it rises for emission 17, when stage one and every slot but the one being written are active
+# (Brachiumo-BF design specification, Sizes and margins, Power window). tests/power_window/window.py derives
+# both times from the case and the clock period, and make power-window-check checks them.
+from_ns = 536807.15
+to_ns = 547661.63
 sources.VDD = [["TopMetal2", 312.96, 2207.98], ["TopMetal2", 938.88, 2207.98], ["TopMetal2", 1564.8, 2207.98],
   ["TopMetal2", 2190.72, 2207.98], ["TopMetal2", 2816.64, 2207.98]]
 sources.VDD_SA = [["TopMetal2", 312.96, 10.0], ["TopMetal2", 938.88, 10.0], ["TopMetal2", 1564.8, 10.0],

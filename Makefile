@@ -40,6 +40,7 @@ ECO_FINAL := $(ECO_DIR)/12_eco.v
 -include flow/checks.mk
 -include flow/handoff.mk
 -include tests/tests.mk
+-include tests/power_window/power_window.mk
 -include tools/bench.mk
 -include tools/glitch.mk
 
@@ -86,10 +87,11 @@ period-check:
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(TOP_DIR)/$(TOP_STAGE).v
 
-test: period-check cases-check delay-error function bench-grade part-bench xcheck power-cycle
+test: period-check power-window-check cases-check delay-error function bench-grade part-bench xcheck power-cycle
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed
+	$(MAKE) trunk-check
 	$(MAKE) flat-timing
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)
 	$(MAKE) bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
@@ -99,13 +101,14 @@ test: period-check cases-check delay-error function bench-grade part-bench xchec
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from the two whole runs
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) period-check
+	$(MAKE) period-check power-window-check
 	$(MAKE) route-part gds-part views-part equiv-part-routed
 	$(SIGNOFF) run signoff/bf_part.toml $(SIGNOFF_ARGS)
 	$(MAKE) $(TOP_LAYOUT)
 	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown
 	$(MAKE) flat-timing sram-paths clock-arrivals ir-drop xcheck power-cycle bist-fault
+	$(MAKE) trunk-check trunk-window
 	$(MAKE) xcheck power-cycle bist-four-state TOP_NETLIST=$(TOP_FINAL) PART_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=bf_top SCAN_NETLIST=$(TOP_FINAL) SCAN_PART_NETLIST=$(PART_FINAL)

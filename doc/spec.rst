@@ -308,6 +308,127 @@ write and setup words in under 0.5 %. The register file's gates open only
 for ring requests, and the gate of its table read register during line
 setups.
 
+Clock trunk
+-----------
+
+At each level the core clock runs from its port to fixed regional taps on
+a trunk that the clock tree stage builds from the floorplan
+(``flow/trunk.tcl``, with each level's plan in ``flow/LEVEL/trunk.tcl``).
+The plan finds the port, the SRAMs and the partitions by query and places
+every trunk cell from their outlines alone, locked on the nearest free
+site. No place of the trunk depends on where the placer put a register, so
+a new placement, or an ECO below the taps, leaves the trunk as it is.
+Every register, clock gate and SRAM clock pin that the port's net reached
+is then hung on the tap whose region holds it. The tree builder makes the
+trees below the taps and behind every clock gate, and nothing above: the
+trunk's cells and nets are kept (``set_dont_touch``), so no repair step
+sizes, moves or buffers them, and the builder gives its own nets no
+routing rule. Every clock gate thus stands below a tap, never on the
+trunk, and the SRAM taps (SRAM read path) hang from a tap's net or below
+it, never from the trunk.
+
+The builder balances each tap's tree, but not one tap against another.
+The tree stage therefore evens out the regions below the taps: a tap whose
+registers are clocked earlier on average than those of the latest tap
+gets delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_buf_2``) between it and its tree, ended by a drive-8 buffer. A
+region less than 0.06 ns early, and a region with only SRAM clock pins,
+stays as it is. These cells stand below the trunk and follow the
+placement.
+
+The trunk's nets carry the rule ``bf_trunk``: twice the width (0.4 um)
+and twice the spacing (0.42 um) of Metal3 to Metal5, the layers that they
+may use (``set_net_routing -layers``). Metal3 to Metal5 are the signal
+layers above the cells' pins that cross both levels' floorplans: the
+partition's Metal5 over the SRAM strips carries only landing pads, and
+TopMetal1 and TopMetal2 carry the supply straps at both levels. The double
+width halves the wire's resistance over the long runs, and the double
+spacing keeps the coupling of the neighbours off the clock. ``make
+trunk-check`` reads each level's final DEF, after the ECO stage, finds the
+trunk by structure from the clock port to the taps, and fails on a trunk
+net without the rule, on a rule narrower than the above, and on wire off
+the three layers other than the router's ways into pins: stubs below
+Metal3 and tapers to default width, each 5 um long at most, about one cell
+row.
+
+Partition
+~~~~~~~~~
+
+The clk pin stands in the middle of the north edge. A spine runs straight
+down from it:
+
+============== ============== ============================================
+Cell           Drive          Place
+============== ============== ============================================
+root           8              at the pin
+north node     8              in the pin's line, at the middle of the
+                              north logic region
+south node     8              in the pin's line, just above the SRAM
+                              strips
+tap NW, NE     8              centres of the north region's two halves,
+                              fed by the north node
+tap SW, SE     8              centres of the two logic columns between the
+                              facing SRAM pairs, fed by the south node
+============== ============== ============================================
+
+The regions are the north region (the slots' logic, the slot sum and the
+pin registers) and the south region (the columns with the capture
+registers and the SRAMs' clock pins), each cut at the pin's line. Every
+register sees three trunk buffers, and the spine's two branches differ
+only by the spine's length. A spine, rather than an H-tree, follows the
+1:2 outline and its single pin, and keeps the trunk off the SRAM strips'
+Metal4.
+
+Top
+~~~
+
+The clk port is on the east edge. A drive-16 root beside it drives two
+branches:
+
+- Partitions: the adjustment cell and a drive-16 driver at the middle of
+  the four partition clk pins, 20 um above the partitions' north edges,
+  and a drive-8 buffer midway between each pair of pins, which drives the
+  pair. The four pins hang on the same three buffers and equal lengths of
+  wire, and get no tree.
+- Top logic: a delay cell and a buffer (``sg13g2_dlygate4sd2_1``,
+  ``sg13g2_buf_2``) that put the top's registers about where the
+  partitions' registers are, a drive-16 centre buffer in the strip at the
+  middle gap of the lower SRAM row, and a drive-8 buffer at each of the
+  two other gaps. Each of these drives four regional taps (drive 8): two
+  in the strip (sequencer, register file, ring, output FIFO, and the
+  partial sums and bus copies over the partitions) and two in the central
+  channel of the SRAM band (ADC capture, lanes and stage-one sum), which
+  its wire reaches through the gap between the lower SRAMs.
+
+The regions are the strip and the band, each cut into four columns at the
+gaps of the SRAM rows. This is a fishbone with matched drops: the spine
+along the strip, and drops of equal stage count and nearly equal length to
+the eight taps.
+
+The partition branch's adjustment cell is the one point of the trunk that
+follows the partition. The plan reads the partition's insertion delay from
+its slow timing view (the rising ``max_clock_tree_path`` of ``clk`` at the
+smallest input slew) and takes the cell whose delay at the slow corner
+comes nearest to 1.817 ns less that insertion delay:
+
+======================== =============== ================================
+Adjustment cell          Delay, slow     Insertion delays that pick it
+======================== =============== ================================
+``sg13g2_buf_8``         0.11 ns         1.627 ns and more
+``sg13g2_dlygate4sd1_1`` 0.27 ns         1.502 to 1.627 ns
+``sg13g2_dlygate4sd2_1`` 0.36 ns         1.312 to 1.502 ns
+``sg13g2_dlygate4sd3_1`` 0.65 ns         under 1.312 ns
+======================== =============== ================================
+
+The trunk accepts, with its adjustment cell as built, a partition whose
+insertion delay lies from 0.15 ns under to 0.10 ns over that of the
+partition it was built with, with no other change. ``make trunk-window``
+times the block flat at both edges of that window, at both corners: it
+moves the adjustment cell's delay by the same amount, scaled at the fast
+corner by the ratio of the partition's insertion delays in its two views.
+Outside that window the plan picks another adjustment cell, and the rest
+of the trunk stays as it is.
+
 Resets
 ------
 
@@ -636,7 +757,97 @@ scales with current, so at full-imaging power the limit is 2 / 1.25 = 1.6
 %. Because the drops of the two levels add, it is split into 0.8 % for the
 top (taps to partition pins) and 0.8 % inside each partition (pins to
 cells). Both levels are checked at full-imaging power, with the activity of
-the sustained workload run.
+the sustained workload run in the power window below.
+
+Power window
+~~~~~~~~~~~~
+
+Sign-off's power check, and the IR drop that takes its power, read the
+activity of one full-imaging interval of the workload run, not of the whole
+run, whose first 363 us only load the ring. Both levels play the same run:
+the top-level testbench with ``+test=workload
++cases=tests/cases/grade/`` at the period ``T`` of the first clock, 5.88
+ns. The partition is tested where it stands, and its figure is that of
+``u_part0``. You give each window as ``from_ns`` and ``to_ns`` in the
+level's ``[power]`` table, and ``make power-window-check`` derives both
+again from the case and the period and fails on any difference.
+
+The testbench gets no ``+seed``, so its clocks keep the phases of seed 1.
+``clk`` rises first at ``1.37 + T/2`` ns and then every ``T``, and
+``adc_clk`` falls at ``5.9 + 50 m`` ns. A play drives one word at each
+falling edge of ``adc_clk`` and one idle word after its last, so each
+emission of the case (200 samples and 16 idle words) lasts 217 x 50 =
+10,850 ns. The wait for the previous schedule's beats costs nothing while
+the Timing rule for L x N in the Brachiumo-BF interface leaves the last
+beat before the play ends:
+
+.. code-block:: text
+
+   (L N + 140) T + 25 = 1,796 x 5.88 + 25 = 10,585.48 ns <= 216 x 50 = 10,800 ns
+
+Emission ``e``, counted from 0 in the order ``adc_valid`` rises, therefore
+starts at ``r(e)``, and the first rising edge of ``clk`` after a time ``t``
+is ``c(t)``:
+
+.. code-block:: text
+
+   r(e) = 363,205.9 + 10,850 e                                ns
+   c(t) = 1.37 + T/2 + T (floor((t - 1.37 - T/2) / T) + 1)    ns
+
+   top        from c(r(16))  to c(r(17))
+   partition  from c(r(17))  for ceil(10,850 / T) cycles
+
+========= ========== ============================ ===========
+Level     Emission   Window at 5.88 ns            Core cycles
+========= ========== ============================ ===========
+top       16         536,807.15 to 547,661.63 ns  1,846
+partition 17         547,661.63 to 558,516.11 ns  1,846
+========= ========== ============================ ===========
+
+Emission 16 starts at 536,805.9 ns and emission 17 at 547,655.9 ns. An
+emission interval is 10,850 / 5.88 = 1,845.2 cycles, so windows that start
+and end on edges cover 1,845 or 1,846 cycles by phase. The glitch power
+run starts its window one edge later, at 536,813.03 ns, and covers 1,845.
+
+Emission ``e`` writes slot ``e mod 16``, which lies in ``u_part(e mod
+4)``. In the top's window emission 16 writes slot 0, so ``u_part0`` sums
+three slots and takes the line's 50 writes, while ``u_part1`` to
+``u_part3`` sum all four. In the next interval emission 17 writes slot 1 in
+``u_part1``, and ``u_part0`` sums all four of its slots, slot 0 now holding
+emission 16, and takes no write. The partition's window is therefore the
+top's window moved by one emission, on the same phase of stage one, the
+schedule and the idle end of the interval, with the copy that was written
+now summing.
+
+The block's power is the top's own plus four times the partition's figure.
+That bounds the four copies in the top's window because a copy's slot reads
+depend only on its summing slots and their table offsets, and the fully
+summing copies differ by at most 5 reads in 1,496, while the written copy
+makes 22 % fewer. On the RTL run, four times ``u_part0`` in its window
+gives 5,976 slot reads against 1,162 + 1,491 + 1,496 + 1,494 = 5,643 in the
+top's window (+5.9 %), and the changes of the slots' read data and
+contributions come out 5.2 % above the sum. The partial-sum output register,
+which follows the data alone, comes out 1.7 % below it, so the bound holds
+for the memories and the slot datapath and is not exact for every register.
+``make power-window-validate`` plays both power runs, requires every
+emission time and edge to equal the derivation, and fails if four times the
+partition's slot macro accesses fall below the top's.
+
+Power goals
+~~~~~~~~~~~
+
+Sign-off's power goals are judged on the power window above. The goals
+of release 1.1 (59.0 mW for the block and 9.6 mW for the partition) were
+set on the whole run's average, most of which loads the ring, and are
+retired with that basis. Each goal is now the power of the base, release
+1.5's layouts signed off with the windows, plus a margin of 2 %. The
+margin holds a rebuild of the same RTL: the block power of release 1.5's
+candidates B to G, all of the same RTL and floorplan, spread over 0.27 mW
+of 41.97 mW (0.64 %), and three times that spread is 1.9 %, rounded up to
+2 %. It bounds the supply budget that the chip takes from the block. That
+the block draws no more than the base is a target of the release, not a
+goal.
+
 
 Stage-one access budget
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,3 +139,40 @@ latency-histogram: flow/latency_histogram.py
 	python3 flow/latency_histogram.py "$(LATENCY_REFERENCE_LABEL)=$(LATENCY_REFERENCE)" \
 	  "release $(RELEASE)=$(CHECK_BUILD)/arrivals_bf_top.txt" --title "bf_top clock latency" \
 	  --output runs/clock_latency_$(RELEASE).svg
+
+# Clock trunk of each routed level: every trunk net carries the trunk's rule on its layers (flow/trunk_check.py).
+# The rule is twice the width (0.2 um) and twice the spacing (0.21 um) of Metal3 to Metal5.
+TRUNK_DEF_bf_part := $(BUILD)/bf_part/final.def
+TRUNK_DEF_bf_top := $(TOP_DIR)/final.def
+TRUNK_ARGS := --port clk --rule bf_trunk --layers Metal3 Metal4 Metal5 --width 0.4 --spacing 0.42 --stub 5.0
+.PHONY: trunk-check trunk-check-bf_part trunk-check-bf_top trunk-window trunk-compare
+trunk-check: trunk-check-bf_part trunk-check-bf_top
+trunk-check-bf_part trunk-check-bf_top: trunk-check-%: flow/trunk_check.py
+	python3 flow/trunk_check.py --def $(TRUNK_DEF_$*) $(TRUNK_ARGS)
+
+# Flat timing at the edges of the window of partition insertion delay that the top's trunk accepts with its
+# adjustment cell as built: the shifts, in ns at the slow corner, from the partition's own insertion delay
+TRUNK_WINDOW ?= -0.15 0.10
+trunk-window: THREADS = $(LAYOUT_THREADS)
+trunk-window: flow/flat_timing.tcl flow/libs.tcl $(SDC_bf_top)
+	@for file in $(FLAT_INPUTS); do \
+	  if [ ! -s $$file ]; then echo "trunk-window: FAIL, $$file is missing or empty"; exit 1; fi; \
+	done
+	@for shift in $(TRUNK_WINDOW); do for corner in slow fast; do \
+	  folder=$(CHECK_BUILD)/trunk_window/$$shift; mkdir -p $$folder; \
+	  echo "trunk-window: partition insertion delay $$shift ns from its own, $$corner corner"; \
+	  FLAT_ADJUST_SHIFT=$$shift CORNER=$$corner SDC=$(SDC_bf_top) FLAT_DIR=$$folder BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	    TOP_NETLIST=$(word 1,$(FLAT_INPUTS)) PART_NETLIST=$(word 2,$(FLAT_INPUTS)) \
+	    TOP_SPEF=$(word 3,$(FLAT_INPUTS)) PART_SPEF=$(word 4,$(FLAT_INPUTS)) \
+	    $(PNR) flow/flat_timing.tcl > $$folder/flat_$$corner.log 2>&1; \
+	  grep -h "^flat: .*\(moved\|shift\|boundary\|WNS\)" $$folder/flat_$$corner.log; \
+	  grep -q "^flat: PASS" $$folder/flat_$$corner.log || { echo "trunk-window: FAIL at $$shift ns, $$corner corner, see $$folder/flat_$$corner.log"; exit 1; }; \
+	done; done
+	@echo "trunk-window: PASS at $(TRUNK_WINDOW) ns from the partition's insertion delay"
+
+# Compare the top's trunk of two routed builds, apart from the adjustment point: TRUNK_OTHER names the other
+# build's final DEF
+TRUNK_OTHER ?=
+trunk-compare: flow/trunk_compare.py flow/trunk_check.py
+	@test -n "$(TRUNK_OTHER)" || { echo "trunk-compare: FAIL, TRUNK_OTHER names no DEF"; exit 1; }
+	python3 flow/trunk_compare.py --port clk --except trunk_adjust $(TRUNK_DEF_bf_top) $(TRUNK_OTHER)

@@ -5,12 +5,38 @@ source flow/libs.tcl
 source flow/report.tcl
 load_stage 6_place
 
-# Build the tree. Liberty allows a fanout of 8, so the leaf clusters hold 8 sinks at most.
+# Build the core clock's trunk from the floorplan, down to the regional taps (flow/trunk.tcl)
+source flow/trunk.tcl
+source flow/$::env(LEVEL)/trunk.tcl
+lassign [trunk_build clk [trunk_plan]] tap_nets trunk_insts trunk_nets root_net
+set ::trunk_root_net [$root_net getName]
+set ::trunk_nets [concat [list [$root_net getName]] [lmap net $trunk_nets {
+  if {[$net getName] in $tap_nets} continue
+  $net getName
+}]]
+
+# The trunk's own routing rule and layers, and no repair step may change it
+create_ndr -name $trunk_ndr -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+foreach name $::trunk_nets {
+  assign_ndr -ndr $trunk_ndr -net $name
+}
+set_net_routing -layers $trunk_layers [get_nets $::trunk_nets]
+set_dont_touch [get_cells [lmap inst $trunk_insts {$inst getName}]]
+set_dont_touch [get_nets $::trunk_nets]
+puts "trunk: [llength $::trunk_nets] trunk nets carry $trunk_ndr on $trunk_layers: $::trunk_nets"
+detailed_placement
+check_placement -verbose
+
+# The builder makes the trees below the taps, and those of the other clocks from their ports. It gives the
+# trunk's nets, which are kept, no tree, and balances the whole clock, the branches behind the clock gates
+# included, from the taps down. Its own nets get no routing rule. Liberty allows a fanout of 8, so the leaf
+# clusters hold 8 sinks at most.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -apply_ndr none -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew \
   -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer
 report_clock_skew -digits 3
+trunk_balance_taps $tap_nets
 
 # Read the constraints again, so that the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1

@@ -63,8 +63,61 @@ read_parasitics $copies
 read_sdc $written
 report_parasitic_annotation
 
+# FLAT_ADJUST_SHIFT (ns at the slow corner) moves the delay of the trunk's adjustment cell, which stands for
+# a partition whose insertion delay is that much longer: the edges of the window that the trunk accepts are
+# timed so. At another corner the shift is scaled by the partition's insertion delays in the two timing
+# views of BLOCK_VIEWS, as a partition's tree scales.
+proc view_insertion {corner} {
+  set path $::env(BLOCK_VIEWS)/bf_part_$corner.lib
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first {timing_type : max_clock_tree_path;} $text]
+  if {$start < 0 || ![regexp {cell_rise\([^)]*\)\s*\{\s*values\(\"([0-9.]+)} [string range $text $start end] -> delay]} {
+    error "flat: $path gives no rising max_clock_tree_path"
+  }
+  return $delay
+}
+if {[info exists ::env(FLAT_ADJUST_SHIFT)] && $::env(FLAT_ADJUST_SHIFT) ne ""} {
+  set shift $::env(FLAT_ADJUST_SHIFT)
+  if {$corner ne "slow"} {
+    set scale [expr {[view_insertion $corner] / [view_insertion slow]}]
+    set shift [expr {$shift * $scale}]
+    puts [format "flat: a shift of %+.3f ns at the slow corner is %+.3f ns at the %s corner" \
+      $::env(FLAT_ADJUST_SHIFT) $shift $corner]
+  }
+  set adjust [get_cells -quiet trunk_adjust]
+  if {$adjust eq ""} {
+    error "flat: FLAT_ADJUST_SHIFT is set, but the top has no trunk_adjust cell"
+  }
+  set from [get_pins -of_objects $adjust -filter "direction == input"]
+  set to [get_pins -of_objects $adjust -filter "direction == output"]
+  set edge [get_timing_edges -from $from -to $to]
+  foreach transition {rise fall} {
+    set delay [get_property $edge delay_max_$transition]
+    set new [expr {$delay + $shift}]
+    if {$new <= 0} {
+      error "flat: the adjustment cell's $transition delay $delay ns cannot be moved by $shift ns"
+    }
+    set_assigned_delay -cell -from $from -to $to -$transition $new
+    puts [format "flat: trunk_adjust %s delay %.3f ns moved by %+.3f ns to %.3f ns" $transition $delay $shift $new]
+  }
+}
+
 report_checks -path_delay max -group_path_count 3 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
+# Paths across the partitions' edges, from or to a partition pin other than clk
+set boundary [get_pins -of_objects [get_cells $copies] -filter "name != clk"]
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "flat: no $check path across the partitions' edges"
+  }
+  set path [lindex $paths 0]
+  puts [format "flat: %s boundary %s WNS %.3f ns, from %s to %s" $corner $check [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]

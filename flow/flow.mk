@@ -26,7 +26,7 @@ INPUTS_3_grid = flow/grid.tcl flow/$(1)/grid.tcl
 INPUTS_4_global = flow/global_place.tcl
 INPUTS_5_stitch = flow/scan_stitch.tcl flow/scan_trace.tcl rtl/bf_pkg.sv
 INPUTS_6_place = flow/place.tcl flow/spares.tcl
-INPUTS_7_cts = flow/cts.tcl flow/sram_taps.tcl flow/report.tcl
+INPUTS_7_cts = flow/cts.tcl flow/trunk.tcl flow/$(1)/trunk.tcl flow/sram_taps.tcl flow/report.tcl
 
 # CLOCK_SKEW=none builds the tree without the SRAM taps, as the records' base layout
 CLOCK_SKEW ?=

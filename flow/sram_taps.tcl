@@ -10,11 +10,12 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Return the nets from the root down to a clock pin, each with the arrival at its driver
+# Return the nets from the trunk's tap down to a clock pin, each with the arrival at its driver. The trunk
+# above the taps takes no SRAM.
 proc tree_path {pin} {
   set path {}
   set net [get_nets -of_objects $pin]
-  while {$net ne ""} {
+  while {$net ne "" && [get_full_name $net] ni $::trunk_nets} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} {
       break
@@ -88,7 +89,8 @@ proc feed_tap {tap} {
   set input [$buffer findITerm A]
   set clock_pin [get_pins $name/A_CLK]
   set target [expr {[capture_arrival $name] - $sram_lead}]
-  for {set level [expr {[llength $path] - 2}]} {$level >= 0} {incr level -1} {
+  set arrival ""
+  for {set level [expr {max(0, [llength $path] - 2)}]} {$level >= 0} {incr level -1} {
     set net [$block findNet [lindex $path $level 0]]
     if {$net eq "NULL"} {
       continue
@@ -103,7 +105,8 @@ proc feed_tap {tap} {
       return [list [$net getName] [expr {[llength $path] - 1 - $level}] $arrival $target]
     }
   }
-  error [format "cts: %s cannot be clocked at %.3f ns, the root gives %.3f ns" $name $target $arrival]
+  error [format "cts: %s cannot be clocked at %.3f ns, the tap net %s gives %s ns" \
+    $name $target [lindex $path 0 0] $arrival]
 }
 
 # Set every tap, then set each again, since a tap that moves loads the nets that the others hang from

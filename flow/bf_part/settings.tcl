@@ -65,6 +65,20 @@ set spare_tile 40.0
 set spare_halo 5.0
 set spare_channel 250.0
 
+# Clock trunk (flow/trunk.tcl and flow/bf_part/trunk.tcl): its cells, and its own routing rule of twice the
+# width and twice the spacing on the layers that it may use. The builder makes the trees below its taps
+# without a rule of its own.
+set trunk_cells {root sg13g2_buf_8 node sg13g2_buf_8 tap sg13g2_buf_8}
+# Delay cells that even out the taps' regions below the trunk, with their delay at the slow corner, and the
+# buffer that ends each chain and drives the tap's tree; a region less than trunk_pad_least early stays
+set trunk_pad_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.13 sg13g2_buf_8 0.11}
+set trunk_pad_driver sg13g2_buf_8
+set trunk_pad_least 0.06
+set trunk_ndr bf_trunk
+set trunk_ndr_width {Metal3:Metal5 *2}
+set trunk_ndr_spacing {Metal3:Metal5 *2}
+set trunk_layers Metal3-Metal5
+
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_buffer_distance 400.0
@@ -82,7 +96,9 @@ set sram_clock_pins {g_slot*.u_slot.u_sram.u_macro/A_CLK g_slot*.u_slot.u_sram.u
 set sram_count 4
 set capture_clock_pins {g_slot*.u_slot.capture*/CLK}
 set capture_count 256
-set sram_lead 0.7
+# The tree stage aims 0.8 ns ahead: routing took up to 0.06 ns off the lead, and the specification's floor
+# is 0.7 ns
+set sram_lead 0.8
 set sram_tap_buffer sg13g2_buf_4
 
 # Routing

@@ -84,6 +84,27 @@ set spare_tile 40.0
 set spare_halo 10.0
 set spare_channel 250.0
 
+# Clock trunk (flow/trunk.tcl and flow/bf_top/trunk.tcl): its cells, and its own routing rule of twice the
+# width and twice the spacing on the layers that it may use. The builder makes the trees below its taps
+# without a rule of its own.
+# The root and the spine nodes drive wires of 1.5 mm and more.
+set trunk_cells {root sg13g2_buf_16 spine sg13g2_buf_16 node sg13g2_buf_8 tap sg13g2_buf_8}
+# The adjustment point of the partition branch: cells with their delay at the slow corner, driving the
+# branch's driver, and the sum of partition insertion delay and adjustment that the branch aims at
+set trunk_adjust_cells {sg13g2_buf_8 0.11 sg13g2_dlygate4sd1_1 0.27 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.65}
+set trunk_adjust_target 1.817
+# Delay cells at the head of the top logic branch, which put the top's registers where the partitions' are
+set trunk_top_delay {sg13g2_dlygate4sd2_1 sg13g2_buf_2}
+# Delay cells that even out the taps' regions below the trunk, with their delay at the slow corner, and the
+# buffer that ends each chain and drives the tap's tree; a region less than trunk_pad_least early stays
+set trunk_pad_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.13 sg13g2_buf_8 0.11}
+set trunk_pad_driver sg13g2_buf_8
+set trunk_pad_least 0.06
+set trunk_ndr bf_trunk
+set trunk_ndr_width {Metal3:Metal5 *2}
+set trunk_ndr_spacing {Metal3:Metal5 *2}
+set trunk_layers Metal3-Metal5
+
 # Clock tree and repair
 # Bound the skew at 0.4 ns and let tree buffers stand 800 um apart. At 0.15 ns the clk tree grew to 41
 # levels and 5 ns of latency across the 3 mm die, at 160 um it still took 30 levels, and without a bound
@@ -106,7 +127,9 @@ set sram_clock_pins {g_lane*.u_lane.u_sram.u_macro/A_CLK g_lane*.u_lane.u_sram.u
 set sram_count 8
 set capture_clock_pins {g_lane*.u_lane.captured*/CLK}
 set capture_count 384
-set sram_lead 0.7
+# The tree stage aims 0.75 ns ahead, over the specification's floor of 0.7 ns. The lanes in the middle two
+# columns hang on their tap's net at 0.76 to 0.85 ns ahead, and routing added to the lead at the top.
+set sram_lead 0.75
 set sram_tap_buffer sg13g2_buf_4
 
 # Routing

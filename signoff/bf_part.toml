@@ -101,7 +101,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is part of the partition interface, but the partition has no reset synchronizer or clock mux of its own to bypass, because the top bypasses the partition reset logic in test mode"
 
-# Power goal of release 1.1: 10 % under release 1.0's 10.68 mW in full imaging
+# Power goal: the base, release 1.5's partition signed off in the power window (21.335 mW), plus the margin
+# of 2 % that the Brachiumo-BF design specification derives (Sizes and margins, Power goals)
 [[goal]]
 figure = "power_mw"
-max = 9.6
+max = 21.76

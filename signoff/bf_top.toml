@@ -133,7 +133,9 @@ name = ["scan_out*", "m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "ring_out
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# Power goal of release 1.1: the block in full imaging, partitions included, 15 % under release 1.0's 69.38 mW
+# Power goal of the block, partitions included: the base, release 1.5's layouts signed off in the power window
+# (35.395 mW of the top's own cells and 4 x 21.335 mW, 120.735 mW), plus the margin of 2 % that the Brachiumo-BF
+# design specification derives (Sizes and margins, Power goals)
 [[goal]]
 figure = "power_mw"
-max = 59.0
+max = 123.15

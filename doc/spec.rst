@@ -331,7 +331,8 @@ The builder balances each tap's tree, but not one tap against another.
 The tree stage therefore evens out the regions below the taps: a tap whose
 registers are clocked earlier on average than those of the latest tap
 gets delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``,
-``sg13g2_buf_2``) between it and its tree, ended by a drive-8 buffer. A
+``sg13g2_buf_2``) between it and its tree, ended by a buffer of the taps'
+drive, 4 in the partition and 8 at the top. A
 region less than 0.06 ns early, and a region with only SRAM clock pins,
 stays as it is. These cells stand below the trunk and follow the
 placement.
@@ -365,9 +366,9 @@ north node     8              in the pin's line, at the middle of the
                               north logic region
 south node     8              in the pin's line, just above the SRAM
                               strips
-tap NW, NE     8              centres of the north region's two halves,
+tap NW, NE     4              centres of the north region's two halves,
                               fed by the north node
-tap SW, SE     8              centres of the two logic columns between the
+tap SW, SE     4              centres of the two logic columns between the
                               facing SRAM pairs, fed by the south node
 ============== ============== ============================================
 
@@ -377,7 +378,10 @@ registers and the SRAMs' clock pins), each cut at the pin's line. Every
 register sees three trunk buffers, and the spine's two branches differ
 only by the spine's length. A spine, rather than an H-tree, follows the
 1:2 outline and its single pin, and keeps the trunk off the SRAM strips'
-Metal4.
+Metal4. The spine's buffers drive wires of 330 to 670 um and keep drive 8;
+drive-4 taps saved 0.15 mW of the partition's tree against drive 8 and
+kept its latency, while drive 4 on the spine too made the partition's
+clock 0.18 ns later (``runs/release_1.6.rst``).
 
 Top
 ~~~
@@ -421,8 +425,10 @@ Adjustment cell          Delay, slow     Insertion delays that pick it
 ======================== =============== ================================
 
 The trunk accepts, with its adjustment cell as built, a partition whose
-insertion delay lies from 0.15 ns under to 0.10 ns over that of the
-partition it was built with, with no other change. ``make trunk-window``
+insertion delay lies from 0.15 ns under to 0.30 ns over that of the
+partition it was built with, with no other change. Release 1.6's
+partition has 1.696 ns and takes ``sg13g2_buf_8``, so the window is 1.546
+to 1.996 ns, and it holds release 1.4's partition (1.969 ns). ``make trunk-window``
 times the block flat at both edges of that window, at both corners: it
 moves the adjustment cell's delay by the same amount, scaled at the fast
 corner by the ratio of the partition's insertion delays in its two views.

@@ -152,7 +152,7 @@ trunk-check-bf_part trunk-check-bf_top: trunk-check-%: flow/trunk_check.py
 
 # Flat timing at the edges of the window of partition insertion delay that the top's trunk accepts with its
 # adjustment cell as built: the shifts, in ns at the slow corner, from the partition's own insertion delay
-TRUNK_WINDOW ?= -0.15 0.10
+TRUNK_WINDOW ?= -0.15 0.30
 trunk-window: THREADS = $(LAYOUT_THREADS)
 trunk-window: flow/flat_timing.tcl flow/libs.tcl $(SDC_bf_top)
 	@for file in $(FLAT_INPUTS); do \

@@ -33,7 +33,8 @@ CLOCK_SKEW ?=
 export CLOCK_SKEW
 STAGE_VARS_7_cts = $(if $(CLOCK_SKEW),CLOCK_SKEW=$(CLOCK_SKEW))
 INPUTS_8_groute = flow/groute.tcl flow/route_layers.tcl flow/report.tcl $(wildcard flow/$(1)/diodes.tcl)
-INPUTS_9_route = flow/route.tcl
+INPUTS_7_trunk = flow/trunk_route.tcl flow/trunk.tcl flow/route_layers.tcl
+INPUTS_9_route = flow/route.tcl flow/trunk.tcl $(BUILD)/$(1)/7_trunk.wires
 INPUTS_10_finish = flow/finish.tcl flow/report.tcl
 INPUTS_11_eco = flow/eco.tcl flow/report.tcl $(wildcard eco/$(1).tcl)
 
@@ -73,8 +74,12 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum $(4)
 endef
 
 $(foreach level,bf_part bf_top,$(eval $(call stage_rules,$(level),1_floorplan,,)))
-$(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4_global:3_grid 5_stitch:4_global 6_place:5_stitch 7_cts:6_place 8_groute:7_cts 9_route:8_groute 10_finish:9_route 11_eco:10_finish,\
+$(foreach level,bf_part bf_top,$(foreach pair,2_scan:1_floorplan 3_grid:2_scan 4_global:3_grid 5_stitch:4_global 6_place:5_stitch 7_cts:6_place 8_groute:7_cts 7_trunk:7_cts 9_route:8_groute 10_finish:9_route 11_eco:10_finish,\
   $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).sum,$(BUILD)/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
+
+# The clock trunk's routes, which the route stage reads
+$(BUILD)/%/7_trunk.wires: $(BUILD)/%/7_trunk.odb
+	@test -f $@
 
 # The final layout, netlists and parasitics come from the ECO stage, which runs even when it changes nothing
 $(BUILD)/%/final.def $(BUILD)/%/11_eco.v $(BUILD)/%/11_eco.spef: $(BUILD)/%/11_eco.odb
@@ -152,13 +157,19 @@ $(eval $(call release_image_rule,top,$(TOP_DIR)/final.def,bf_top,3.0,))
 $(eval $(call release_image_rule,eco,$(TOP_DIR)/final.def,bf_top,0.25,used:60))
 $(eval $(call release_image_rule,small,$(TOP_DIR)/final.def,bf_top,5.6,))
 
-# Power of a stage's clock tree under the workload, with the activity of the level's last sign-off power run
+# Power of a stage's clock tree under the workload. The activity is an input: CLOCK_POWER_ACTIVITY_<level>
+# names the activity file of a sign-off power run, so that builds compared at the tree stage share one. It
+# defaults to the level's last sign-off run in this build.
 CLOCK_POWER_STAGE ?= 7_cts
+CLOCK_POWER_ACTIVITY_bf_part ?= $(BUILD)/signoff/bf_part/activity/activity.tcl
+CLOCK_POWER_ACTIVITY_bf_top ?= $(BUILD)/signoff/$(TOP_CONFIG)/activity/activity.tcl
 define clock_power_rule
 .PHONY: clock-power-$(1)
 clock-power-$(1):
+	@test -s $$(CLOCK_POWER_ACTIVITY_$(1)) || { echo "clock-power: FAIL, no activity file $$(CLOCK_POWER_ACTIVITY_$(1))"; exit 1; }
+	@echo "clock-power: $(1) at $$(CLOCK_POWER_STAGE) with the activity of $$(CLOCK_POWER_ACTIVITY_$(1))"
 	set -o pipefail; LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	  STAGE=$$(CLOCK_POWER_STAGE) CORNERS=slow ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl \
+	  STAGE=$$(CLOCK_POWER_STAGE) CORNERS=slow ACTIVITY=$$(CLOCK_POWER_ACTIVITY_$(1)) \
 	  $$(PNR) flow/clock_power.tcl 2>&1 | tee $(BUILD)/$(1)/clock_power_$$(CLOCK_POWER_STAGE).log
 endef
 $(foreach level,bf_part bf_top,$(eval $(call clock_power_rule,$(level))))

@@ -320,3 +320,182 @@ proc trunk_balance_taps {tap_nets} {
     puts [format "trunk: %-20s after padding, mean arrival %s ns" $net [expr {$mean eq "" ? "-" : [format %.3f $mean]}]]
   }
 }
+
+# Names of the trunk's nets in a saved stage, by structure: from the clock port's net through every trunk
+# cell that is not a regional tap or a padding cell
+proc trunk_net_names {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "trunk: no net on the port $port_name"
+  }
+  set names {}
+  set nets [list [$port getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend names [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![$iterm isInputSignal] || ![string match trunk_* $name] || [string match trunk_tap_* $name]
+          || [string match trunk_pad_* $name]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Write the wires of the named nets as a Tcl list of wire-encoder steps, one net a line
+proc trunk_write_wires {names path} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "trunk: the trunk net $name has no wire"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      switch -- $op \
+        $odb::dbWireDecoder_PATH {
+          lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+        } $odb::dbWireDecoder_JUNCTION {
+          lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+        } $odb::dbWireDecoder_SHORT {
+          lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+        } $odb::dbWireDecoder_RULE {
+          set rule [$decoder getRule]
+          lappend steps [list rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+        } $odb::dbWireDecoder_POINT {
+          lappend steps [list point {*}[$decoder getPoint]]
+        } $odb::dbWireDecoder_POINT_EXT {
+          lappend steps [list point_ext {*}[$decoder getPoint_ext]]
+        } $odb::dbWireDecoder_TECH_VIA {
+          lappend steps [list tech_via [[$decoder getTechVia] getName]]
+        } $odb::dbWireDecoder_VIA {
+          lappend steps [list via [[$decoder getVia] getName]]
+        } $odb::dbWireDecoder_RECT {
+          lappend steps [list rect {*}[$decoder getRect]]
+        } $odb::dbWireDecoder_ITERM {
+          set iterm [$decoder getITerm]
+          lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        } $odb::dbWireDecoder_BTERM {
+          lappend steps [list bterm [[$decoder getBTerm] getName]]
+        } default {
+          error "trunk: wire step $op of $name cannot be written"
+        }
+    }
+    puts $channel [list $name $steps]
+  }
+  close $channel
+}
+
+# Give the named nets the wires that trunk_write_wires wrote, in place of any they have
+proc trunk_read_wires {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $path]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "trunk: $path names the net $name, which the design lacks"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set pending {}
+    foreach step [concat $steps [list {end}]] {
+      set kind [lindex $step 0]
+      # A path starts once its rule, if any, is known
+      if {$pending ne "" && $kind ne "rule"} {
+        trunk_start_path $encoder $pending ""
+        set pending {}
+      }
+      switch -- $kind {
+        path - junction - short {
+          set pending $step
+        }
+        rule {
+          lassign $step - ndr_name layer_name
+          set ndr [$block findNonDefaultRule $ndr_name]
+          if {$ndr eq "NULL"} {
+            error "trunk: no rule $ndr_name in the design"
+          }
+          trunk_start_path $encoder $pending [$ndr getLayerRule [$tech findLayer $layer_name]]
+          set pending {}
+        }
+        point {
+          $encoder addPoint [lindex $step 1] [lindex $step 2]
+        }
+        point_ext {
+          $encoder addPoint [lindex $step 1] [lindex $step 2] [lindex $step 3]
+        }
+        tech_via {
+          $encoder addTechVia [$tech findVia [lindex $step 1]]
+        }
+        via {
+          $encoder addVia [$block findVia [lindex $step 1]]
+        }
+        rect {
+          $encoder addRect {*}[lrange $step 1 4]
+        }
+        iterm {
+          $encoder addITerm [[$block findInst [lindex $step 1]] findITerm [lindex $step 2]]
+        }
+        bterm {
+          $encoder addBTerm [$block findBTerm [lindex $step 1]]
+        }
+        end {
+        }
+        default {
+          error "trunk: step $kind of $name cannot be read"
+        }
+      }
+    }
+    $encoder end
+    incr count
+  }
+  close $channel
+  return $count
+}
+
+proc trunk_start_path {encoder step rule} {
+  set tech [[ord::get_db] getTech]
+  switch -- [lindex $step 0] {
+    path {
+      set arguments [list [$tech findLayer [lindex $step 1]] [lindex $step 2]]
+      set command newPath
+    }
+    junction {
+      set arguments [list [lindex $step 1] [$tech findLayer [lindex $step 2]] [lindex $step 3]]
+      set command newPathJunction
+    }
+    short {
+      set arguments [list [lindex $step 1] [$tech findLayer [lindex $step 2]] [lindex $step 3]]
+      set command newPathShort
+    }
+  }
+  if {$rule ne ""} {
+    lappend arguments $rule
+  }
+  $encoder $command {*}$arguments
+}

@@ -68,11 +68,13 @@ set spare_channel 250.0
 # Clock trunk (flow/trunk.tcl and flow/bf_part/trunk.tcl): its cells, and its own routing rule of twice the
 # width and twice the spacing on the layers that it may use. The builder makes the trees below its taps
 # without a rule of its own.
-set trunk_cells {root sg13g2_buf_8 node sg13g2_buf_8 tap sg13g2_buf_8}
+# The root and the two spine nodes drive wires of 330 to 670 um; the taps drive their trees' first cells. With
+# drive 4 on the spine too the partition's clock came 0.18 ns later.
+set trunk_cells {root sg13g2_buf_8 node sg13g2_buf_8 tap sg13g2_buf_4}
 # Delay cells that even out the taps' regions below the trunk, with their delay at the slow corner, and the
 # buffer that ends each chain and drives the tap's tree; a region less than trunk_pad_least early stays
-set trunk_pad_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.13 sg13g2_buf_8 0.11}
-set trunk_pad_driver sg13g2_buf_8
+set trunk_pad_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.13 sg13g2_buf_4 0.12}
+set trunk_pad_driver sg13g2_buf_4
 set trunk_pad_least 0.06
 set trunk_ndr bf_trunk
 set trunk_ndr_width {Metal3:Metal5 *2}

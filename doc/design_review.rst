@@ -506,3 +506,81 @@ plan was reviewed the same way. Release 1.5's record
        tree stage they are compared only with the base and with release
        1.4's build through the same estimate (``make clock-power-LEVEL``).
      - the candidate table of the release record
+
+Review of the clock trunk and full-imaging power plan (release 1.6)
+-------------------------------------------------------------------
+
+Release 1.6 designs the core clock's trunk at both levels from the
+floorplan, with a routing rule of its own, and moves sign-off's power
+check to one full-imaging interval of the workload run, with the
+function, testbench, outline, pins and supplies unchanged. The plan was
+reviewed the same way. Release 1.6's record (``runs/release_1.6.rst``)
+holds the runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The top's power check counts a partition only from a report of a
+       whole partition run of the same layout. An ``--only power`` run
+       has none, so it counts the partitions by their Liberty views
+       alone: its block figure is the top's own cells, and its VDD_SA
+       drop carries no partition current.
+     - high
+     - Every block figure is the top's own plus four times the
+       partition's, from whole runs of both levels or summed from both
+       reports, and each table says which. Release 1.1's whole-run goals
+       are retired with their basis.
+     - the base's whole runs of both levels with the windows, and the
+       release run
+   * - I2
+     - A sign-off goal set at exactly the base fails on a miss of a few
+       microwatts, as release 1.5 missed a zero-margin target by
+       0.018 mW, and the release bars allow nothing open.
+     - high
+     - The goal is the base plus a margin that the specification derives
+       (Power goals: 2 %). That the block draws no more than the base
+       stays a target of the release.
+     - the goals of the release run
+   * - I3
+     - Partitions 4 ps apart in insertion delay are less than one tree
+       buffer step apart, so a stability run on them cannot fail; and a
+       trunk that ends at the leaf clusters' drivers follows the placed
+       sinks, so its places cannot stay the same.
+     - high
+     - The trunk ends at fixed regional taps placed from the floorplan,
+       the partition pins hang on one adjustment cell, the specification
+       states the window of insertion delay that the trunk accepts, with
+       flat timing at both edges (``make trunk-window``), and the
+       stability run uses release 1.4's partition (1.969 ns) against
+       this release's (1.696 ns).
+     - the stability run of the release record
+   * - I4
+     - ``make clock-power-LEVEL`` took the activity of the last sign-off
+       run, so tree-stage estimates would mix whole-run and windowed
+       activity with the order of the runs.
+     - medium
+     - The activity file is an input (``CLOCK_POWER_ACTIVITY_LEVEL``),
+       and every tree-stage comparison, release 1.5's layouts included,
+       uses the activity of the base's windowed sign-off runs.
+     - the tree-stage candidate table of the release record
+   * - I5
+     - The tree stage repairs setup and hold after the tree and the ECO
+       stage repairs the routed database, while the tool's notes record
+       repair stopping after a tree with a routing rule and a router
+       fault on a ruled clock net.
+     - medium
+     - The trunk's cells and nets are kept (``set_dont_touch``), so no
+       repair changes them, and only the trunk carries the rule; the
+       builder gives its own nets none. ``make trunk-check`` reads the
+       final DEF after the ECO stage and fails on a trunk net without
+       the rule or off its layers; it was seen to fail on a copy with
+       the rule taken off one net and on a narrower layer range. No tool
+       fault was met, so no rule was dropped.
+     - the trunk check of the release run

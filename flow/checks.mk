@@ -176,3 +176,13 @@ TRUNK_OTHER ?=
 trunk-compare: flow/trunk_compare.py flow/trunk_check.py
 	@test -n "$(TRUNK_OTHER)" || { echo "trunk-compare: FAIL, TRUNK_OTHER names no DEF"; exit 1; }
 	python3 flow/trunk_compare.py --port clk --except trunk_adjust $(TRUNK_DEF_bf_top) $(TRUNK_OTHER)
+
+# Pictures of each level's clock trunk from its final DEF, as SVG (flow/trunk_image.py)
+.PHONY: trunk-images
+trunk-images: flow/trunk_image.py flow/trunk_check.py
+	python3 flow/trunk_image.py --def $(TRUNK_DEF_bf_part) --port clk \
+	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --title "bf_part clock trunk, release $(RELEASE)" --output runs/trunk_bf_part_$(RELEASE).svg
+	python3 flow/trunk_image.py --def $(TRUNK_DEF_bf_top) --port clk \
+	  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef --lef $(BLOCK_VIEWS)/bf_part.lef \
+	  --title "bf_top clock trunk, release $(RELEASE)" --output runs/trunk_bf_top_$(RELEASE).svg

@@ -9,6 +9,65 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is release 1.5 with a designed clock trunk, and the one to
+integrate. The core clock may run at up to 170 MHz (5.88 ns) as before.
+The outline, every pin with its shape and layer, the supplies and their
+taps, the power sequence, the RTL-level UPF, the scan chains' ports and
+clocks and the function at every port are those of release 1.5. ``make
+abstract-check`` compares both abstracts with release 1.3's and finds them
+equal, with no pin added.
+
+At both levels the core clock now runs from ``clk`` to fixed regional taps
+on a trunk that the floorplan places, with the tree below the taps
+(Brachiumo-BF design specification, Clock trunk). Inside the top, the four
+partitions hang on one adjustment cell, chosen from the partition's
+insertion delay in its slow timing view; the top accepts a partition
+whose insertion delay lies from 1.546 to 1.996 ns with the cell as built.
+
+- The insertion delay of ``clk`` in the top's slow timing model is
+  2.55 ns (release 1.5: 2.65 ns), and the partition's 1.70 ns (1.61 ns).
+  The mean clock latency of the top's registers at the slow corner is
+  2.54 ns (2.76 ns).
+- The port arcs moved, by up to 1.34 ns (Port timing from the views).
+  On ``clk`` they moved with the earlier clock: the stream outputs now
+  reach 3.67 ns after ``clk`` (3.91 ns) and the scan outputs 5.10 ns
+  (5.44 ns), and the hold time of ``m_axis_tready`` is 1.84 ns (1.79 ns).
+  The sample bus needs 0.80 ns of setup (0.92 ns) and 0.33 ns of hold
+  (0.28 ns) at ``adc_clk``. With the new placement, the ring inputs need
+  4.72 ns of setup (3.84 ns) within their 50 ns budget, and the scan input
+  of the ``adc_clk`` chain 1.04 ns of setup (2.38 ns) and -0.62 ns of hold
+  (-1.95 ns) in the shift mode.
+- Power is now given while the block images, in one emission interval of
+  the full-imaging workload at 170 MHz: the block draws 119.8 mW, each
+  partition 21.3 mW on VDD_SA and the top's own cells 34.7 mW on VDD
+  (``runs/release_1.6.rst``). Release 1.5 drew 120.7 mW on the same basis.
+  With glitches the block draws 131.9 mW in that interval (release 1.5:
+  133.3 mW). The earlier figure of about 42 mW averaged the whole workload
+  run, most of which loads the register ring.
+
+Both levels were placed and routed again, so every view that comes from
+the layout is new: the timing models, SDC, netlists, SPEF and GDS of both
+levels, and the netlist-level UPF. Every scan chain keeps its scan pins,
+clock and length (longest 481 flops at the top, 399 in each partition).
+The partition's spare cells stand where they stood; the top's 34 spare
+groups moved by up to 43 um with the placement around them
+(``runs/spares_release_1.6_top.txt``). Both levels' chains hold the
+same flops in the same order as in release 1.5: ``flow/scan_compare.py``
+found every one of the partition's 3,212 and the top's 6,311 flop-to-flop
+links of the two release builds' routed netlists the same. What you must
+redo:
+
+- Take the whole hand-off set of release 1.6 (Hand-off set), not only the
+  timing views, and time the port arcs again at your clock.
+- Generate the scan patterns of both levels again from the new netlists.
+  The chains shift as in release 1.5, but the cells around them were
+  resized and buffered anew.
+- Budget the block's supply for full imaging, 119.8 mW at the slow corner
+  without glitches, not for the whole-run average of the earlier notes.
+
 Changes in release 1.5
 ----------------------
 
@@ -84,6 +143,8 @@ What you must redo:
 - Take the whole hand-off set of release 1.4 (Hand-off set), not only the
   timing views, and time the port arcs again at your clock.
 - Generate the scan patterns of both levels again from the new netlists.
+  The chains shift as in release 1.5, but the cells around them were
+  resized and buffered anew.
 - If your clock runs at 170 MHz, plan the supplies for release 1.4's
   power: the block draws 44.06 mW in full imaging at 170 MHz (38.91 mW at
   155 MHz in release 1.3), each partition 7.57 mW on VDD_SA and the top's
@@ -522,48 +583,48 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` in the release run of release 1.5 (commit
-``c005ea5``).
+made by ``make handoff-check`` in the release run of release 1.6 (commit
+``c1d7d8a``).
 
 ============== ========== ==================== ===== ======= ======= ======
 Ports          Clock      Arc                  Count   Model Netlist   Diff
 ============== ========== ==================== ===== ======= ======= ======
-sample bus     adc_clk    setup                  385   0.922   0.921      1
-sample bus     adc_clk    hold                   385   0.278   0.278      0
-stream ready   clk        setup                    1  -0.355  -0.355      0
-stream ready   clk        hold                     1   1.790   1.789      1
-stream output  clk        max clock to output     18   3.914   3.913      1
-stream output  clk        min clock to output     18   3.234   3.233      1
-ring input     ring_clk   setup                    2   3.838   3.837      1
-ring input     ring_clk   hold                     2  -0.729  -0.729      0
-ring output    ring_clk   max clock to output      1   2.640   2.638      2
-ring output    ring_clk   min clock to output      1   2.153   2.153      0
-scan input     clk        setup                   44   0.086   0.087     -1
-scan input     clk        hold                    44   1.755   1.755      0
-scan input     ring_clk   setup                    1   0.982   0.982      0
-scan input     ring_clk   hold                     1  -0.565  -0.565      0
-scan input     adc_clk    setup                    1   2.383   2.380      3
-scan input     adc_clk    hold                     1  -1.949  -1.946     -3
-scan output    clk        max clock to output     44   5.440   5.434      6
-scan output    clk        min clock to output     44   3.195   3.198     -3
-scan output    ring_clk   max clock to output      1   2.317   2.315      2
-scan output    ring_clk   min clock to output      1   1.894   1.894      0
-scan output    adc_clk    max clock to output      1   1.670   1.669      1
-scan output    adc_clk    min clock to output      1   1.418   1.418      0
+sample bus     adc_clk    setup                  385   0.803   0.802      1
+sample bus     adc_clk    hold                   385   0.325   0.325      0
+stream ready   clk        setup                    1  -0.307  -0.307      0
+stream ready   clk        hold                     1   1.836   1.836      0
+stream output  clk        max clock to output     18   3.666   3.664      2
+stream output  clk        min clock to output     18   2.959   2.958      1
+ring input     ring_clk   setup                    2   4.724   4.722      2
+ring input     ring_clk   hold                     2  -0.699  -0.699      0
+ring output    ring_clk   max clock to output      1   2.499   2.497      2
+ring output    ring_clk   min clock to output      1   2.043   2.044     -1
+scan input     clk        setup                   44   0.411   0.411      0
+scan input     clk        hold                    44   1.851   1.851      0
+scan input     ring_clk   setup                    1   0.979   0.979      0
+scan input     ring_clk   hold                     1  -0.531  -0.531      0
+scan input     adc_clk    setup                    1   1.042   1.042      0
+scan input     adc_clk    hold                     1  -0.615  -0.616      1
+scan output    clk        max clock to output     44   5.103   5.097      6
+scan output    clk        min clock to output     44   3.005   3.005      0
+scan output    ring_clk   max clock to output      1   2.374   2.372      2
+scan output    ring_clk   min clock to output      1   1.954   1.954      0
+scan output    adc_clk    max clock to output      1   1.691   1.690      1
+scan output    adc_clk    min clock to output      1   1.436   1.437     -1
 ============== ========== ==================== ===== ======= ======= ======
 
 No arc differs by more than 20 ps, which the check requires; the largest
-difference is 6 ps here and 7 ps over all three modes. The ``sa_off`` and
+difference is 6 ps here and over all three modes. The ``sa_off`` and
 ``shift`` models were compared the same way in that run; their figures
-are not repeated here. Against release 1.4 the arcs moved with the
-earlier clock tree: the stream outputs reach 3.91 ns after ``clk`` (4.56
-ns), the hold of ``m_axis_tready`` is 1.79 ns (2.57 ns), and the scan
-outputs reach 5.44 ns (6.61 ns).
+are not repeated here. Against release 1.5 the arcs moved with the
+earlier clock: the stream outputs reach 3.67 ns after ``clk`` (3.91 ns),
+the hold of ``m_axis_tready`` is 1.84 ns (1.79 ns), and the scan outputs
+reach 5.10 ns (5.44 ns).
 
 The agreement holds only when you time the model as above:
 
 - Propagate the clocks into the macro. The model holds the insertion delay
-  of each clock tree (about 2.7 ns on ``clk``) in its clock tree arcs, which
+  of each clock tree (about 2.55 ns on ``clk``) in its clock tree arcs, which
   the timer adds only to a propagated clock. With ideal clocks the arcs
   lose that delay. In release 1.0 the stream output then came out at 1.15
   ns instead of 3.53 ns, and the hold time of ``m_axis_tready`` at -0.73
@@ -576,7 +637,7 @@ The agreement holds only when you time the model as above:
 
 The hold times of about 1.8 ns at ``m_axis_tready`` and ``scan_in`` come
 from the same insertion delay, because the registers behind those pins see
-the clock edge about 2.7 ns after the port does.
+the clock edge about 2.5 ns after the port does.
 
 Known limits
 ------------

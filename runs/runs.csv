@@ -110,3 +110,17 @@ clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.048,0.000,0.053,,,,"candidate
 clock_taps_1.5,2026-12-25,932d382,bf_top,signoff,0.257,0.000,0.019,,,,"candidate G (working tree): slot SRAMs trimmed to 0.7 ns; top tree 3.155 ns, top hold +0.019"
 release_1.5,2026-12-25,c005ea5,bf_part,signoff,0.217,0.000,0.097,,0,372700,"make signoff from a clean clone at 5.88 ns, 56 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 7.145 mW; latency 1.685 ns"
 release_1.5,2026-12-25,c005ea5,bf_top,signoff,0.160,0.000,0.069,,0,673914,"SIGNOFF PASS 30, then --release PASS 31; 41.974 mW, clock trees 11.831 mW (1.4: 13.934); latency 2.763 ns (3.348); handoff-check PASS, every port arc within 7 ps"
+base_1.6,2026-12-25,c005ea5,bf_part,signoff,0.217,0.000,0.097,,0,372700,"release 1.5's layouts with the power windows, whole sign-off --record: SIGNOFF PASS; 21.335 mW in the window, clock trees 4.183 mW, IR 0.140 %"
+base_1.6,2026-12-25,c005ea5,bf_top,signoff,0.160,0.000,0.069,,0,673914,"release 1.5's layouts with the power windows, whole sign-off --record: SIGNOFF PASS; block 120.735 mW, top's own 35.395 mW, top's trees 7.600 mW, IR 0.209 %"
+trunk_1.6,2026-12-25,751e5ed,bf_part,7_cts,,,,,,,"candidate A (working tree): builder on the tap and gated nets alone (-clk_nets); registers 1.644 ns apart at the tree stage"
+trunk_1.6,2026-12-25,751e5ed,bf_top,7_cts,,,,,,,"candidate B (working tree): trunk kept, builder from the port, taps not evened out; registers 1.903 ns apart (partition 0.588)"
+trunk_1.6,2026-12-25,751e5ed,bf_part,signoff,0.269,0.000,0.089,,,,"candidate C (working tree): taps evened out, drive-8 trunk; 21.373 mW, trees 4.278 mW, latency 1.522 ns"
+trunk_1.6,2026-12-25,751e5ed,bf_top,signoff,0.199,0.000,0.093,,,,"candidate C (working tree): latency 2.546 ns, skew 0.428 ns"
+trunk_1.6,2026-12-25,c1d7d8a,bf_part,signoff,0.252,0.000,0.094,,,,"candidate D (working tree): drive-4 partition trunk; 21.208 mW, trees 4.115 mW, latency 1.804 ns over the target"
+trunk_1.6,2026-12-25,c1d7d8a,bf_part,signoff,0.332,0.000,0.091,,,,"candidate E (working tree): drive-8 spine, drive-4 taps; 21.282 mW, trees 4.124 mW, latency 1.629 ns; the release"
+trunk_1.6,2026-12-25,c1d7d8a,bf_part,signoff,0.287,0.000,0.091,,,,"candidate F (working tree): drive-8 root, drive-4 nodes and taps; 21.231 mW, latency 1.698 ns over the target"
+trunk_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.325,0.000,0.102,,,,"candidate G (working tree): E's partition, drive-8 taps; top's own 34.699 mW, trees 6.972 mW, latency 2.536 ns; the release"
+trunk_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.454,0.000,0.102,,,,"candidate H (working tree): drive-4 taps at the top; top's own 35.076 mW, trees 7.254 mW, latency 2.727 ns"
+stability_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.306,0.000,0.096,,,,"top of the release against release 1.4's partition (1.969 ns): latency 2.546 ns (release 2.536); trunk the same but trunk_part_w_net (2.9 um); flat +0.219 / +0.063, edges +0.627 / +0.145"
+release_1.6,2026-12-25,c1d7d8a,bf_part,signoff,0.332,0.000,0.091,,0,372299,"make signoff from a clean clone at 5.88 ns, 59 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 21.282 mW in the window, trees 4.124 mW; latency 1.629 ns"
+release_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.325,0.000,0.102,,0,666288,"SIGNOFF PASS 30, then --release PASS 31; block 119.827 mW in the window (base 120.735), trees 23.466 mW (24.330); latency 2.536 ns (2.763); glitch +13.521 mW on 118.376; handoff-check PASS, port arcs within 6 ps"

@@ -1,28 +1,28 @@
 name,figure,value
 bf_part,bench_points_per_kcycle,1000
-bf_part,cell_area_um2,372700
+bf_part,cell_area_um2,372299
 bf_part,core_area_um2,1.08693e+06
 bf_part,die_area_um2,1.09252e+06
 bf_part,excepted_endpoints,0
 bf_part,exceptions,2
-bf_part,hold_slack_ns,0.09713
+bf_part,hold_slack_ns,0.091051
 bf_part,period_ns,5.88
-bf_part,power_mw,7.14518
-bf_part,setup_slack_ns,0.217387
+bf_part,power_mw,21.2819
+bf_part,setup_slack_ns,0.331938
 bf_part,synth_cells,16223
 bf_part,timed_endpoints,17822
-bf_part,wire_length_um,992407
+bf_part,wire_length_um,994901
 bf_top,bench_points_per_kcycle,1000
-bf_top,cell_area_um2,673914
+bf_top,cell_area_um2,666288
 bf_top,core_area_um2,2.28317e+06
 bf_top,die_area_um2,6.99146e+06
 bf_top,excepted_endpoints,2854
 bf_top,exceptions,11
-bf_top,hold_slack_ns,0.068502
+bf_top,hold_slack_ns,0.102146
 bf_top,max_delays_ns,45.88
 bf_top,period_ns,5.88
-bf_top,power_mw,41.9741
-bf_top,setup_slack_ns,0.160333
+bf_top,power_mw,119.827
+bf_top,setup_slack_ns,0.325151
 bf_top,synth_cells,23179
 bf_top,timed_endpoints,51848
-bf_top,wire_length_um,3.03781e+06
+bf_top,wire_length_um,3.02e+06

@@ -558,8 +558,9 @@ holds the runs named below.
        the partition pins hang on one adjustment cell, the specification
        states the window of insertion delay that the trunk accepts, with
        flat timing at both edges (``make trunk-window``), and the
-       stability run uses release 1.4's partition (1.969 ns) against
-       this release's (1.696 ns).
+       stability runs use release 1.4's partition (1.969 ns) and a
+       partition of 1.551 ns, which takes another adjustment cell,
+       against this release's (1.696 ns).
      - the stability run of the release record
    * - I4
      - ``make clock-power-LEVEL`` took the activity of the last sign-off

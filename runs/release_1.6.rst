@@ -212,13 +212,19 @@ routing, only one net differs (next section). The third is the release.
 Stability
 ---------
 
-The top of the release was built again from the same code against
-release 1.4's partition, laid out again from ``222f455`` (insertion delay
-1.969 ns in its slow view, against this release's 1.696 ns; the same
-pins and outline, with other antenna values on its pins). Both
-partitions pick ``sg13g2_buf_8`` as the adjustment cell. ``flow/trunk_compare.py``
-(``make trunk-compare``) compared the two routed tops, the stability
-build's top placed as ``build/stability_top`` beside the release build::
+The top of the release was built again from the same code against two
+other partitions with the same pins and outline, each beside the release
+build for ``flow/trunk_compare.py`` (``make trunk-compare``):
+
+- release 1.4's partition, laid out again from ``222f455``: insertion
+  delay 1.969 ns in its slow view, against this release's 1.696 ns, and
+  other antenna values on its clk pin (57.0 um2 of Metal4 behind it
+  against 4.8 um2). It picks ``sg13g2_buf_8``, as the release does.
+- candidate C's partition (drive-8 trunk, 1.551 ns), with the clk pin of
+  this release's. It picks ``sg13g2_dlygate4sd1_1``, so the adjustment
+  point changes.
+
+Against release 1.4's partition (``build/stability_top``)::
 
    trunk-compare: adjustment point trunk_adjust: sg13g2_buf_8 and sg13g2_buf_8, at (1574880, 1496880) and (1574880, 1496880)
    trunk-compare: net trunk_adjust_net on the adjustment point, the same
@@ -227,38 +233,58 @@ build's top placed as ``build/stability_top`` beside the release build::
    trunk-compare: net trunk_part_w_net is connected or routed differently
    trunk-compare: FAIL, 1 differences
 
-Every trunk cell, its master and its place are the same, and ten of the
-eleven nets are routed exactly alike. ``trunk_part_w_net``, which drives
-the clk pins of ``u_part0`` and ``u_part1``, has 821.5 um of wire against
-818.6 um: the router cured the antenna ratio at those pins differently,
-because release 1.4's partition gives its clk pin 57.0 um2 of Metal4
-behind it and this release's 4.8 um2. In the release build, every trunk
-net's final route equals its route from the ``7_trunk`` stage but this
-one's, which the final route changed at those pins too. This is listed as
-open in the README.
+Against candidate C's partition (``build/stability2_top``)::
 
-=========================================== ============== ==============
-Figure                                      This release's Release 1.4's
-                                            partition      partition
-=========================================== ============== ==============
-Partition insertion delay, slow view (ns)   1.696          1.969
-Adjustment cell                             sg13g2_buf_8   sg13g2_buf_8
-Top's mean clock latency, sign-off (ns)     2.536          2.546
-Top setup / hold, sign-off (ns)             +0.325 /       +0.306 /
-                                            +0.102         +0.096
-Flat setup, slow (ns)                       +0.322         +0.219
-Flat hold, fast (ns)                        +0.081         +0.063
-Across the partitions' edges, setup slow    +0.466         +0.627
-(ns)
-Across the partitions' edges, hold fast     +0.196         +0.145
-(ns)
-=========================================== ============== ==============
+   trunk-compare: adjustment point trunk_adjust: sg13g2_buf_8 and sg13g2_dlygate4sd1_1, at (1574880, 1496880) and (1574880, 1496880)
+   trunk-compare: net trunk_adjust_net on the adjustment point, routed differently
+   trunk-compare: net trunk_root_net on the adjustment point, routed differently
+   trunk-compare: 18 trunk cells and 11 trunk nets in build/bf_top/final.def, 18 and 11 in build/stability2_top/final.def
+   trunk-compare: net trunk_part_w_net is connected or routed differently
+   trunk-compare: FAIL, 1 differences
 
-The top's latency moved by 0.010 ns between the two. Flat timing linked
-each top with its own partition's netlist and SPEF (``flow/flat_timing.tcl``,
-which now also reports the worst path through the partitions' pins); the
-flat hold of +0.063 ns with release 1.4's partition lies inside that
-partition, as in release 1.4.
+In both, every trunk cell, its master and its place are the same, apart
+from the adjustment cell's master, and nine of the eleven nets are routed
+exactly alike; the two nets on the adjustment cell differ only where the
+other master's pins are. The one other net is ``trunk_part_w_net``,
+which drives the clk pins of ``u_part0`` and ``u_part1``:
+
+- Its route from the ``7_trunk`` stage is the same with candidate C's
+  partition, and differs with release 1.4's, whose clk pin brings other
+  antenna values: the router cures the antenna ratio at that pin.
+- Its final route differs from its ``7_trunk`` route in every build: the
+  detailed router moved its wire at the partition pins to make way for
+  other nets, which follow the placement. It has 821.5 um of wire in the
+  release, 821.5 um with C's partition (a jog of 0.5 um moved between
+  Metal4 and Metal5) and 818.6 um with release 1.4's.
+
+This is listed as open in the README. The other ten nets' final routes
+equal their ``7_trunk`` routes in the release build.
+
+=========================================== ============ ============ ============
+Figure                                      This         Release      Candidate
+                                            release's    1.4's        C's
+                                            partition    partition    partition
+=========================================== ============ ============ ============
+Partition insertion delay, slow view (ns)   1.696        1.969        1.551
+Adjustment cell                             buf_8        buf_8        dlygate4sd1
+Top's mean clock latency, sign-off (ns)     2.536        2.546        2.529
+Top setup / hold, sign-off (ns)             +0.325 /     +0.306 /     +0.382 /
+                                            +0.102       +0.096       +0.087
+Flat setup, slow (ns)                       +0.322       +0.219       +0.272
+Flat hold, fast (ns)                        +0.081       +0.063       +0.083
+Across the partitions' edges, setup slow    +0.466       +0.627       +0.461
+(ns)
+Across the partitions' edges, hold fast     +0.196       +0.145       +0.135
+(ns)
+=========================================== ============ ============ ============
+
+The top's latency moved by 0.010 and 0.007 ns. Flat timing linked each top
+with its own partition's netlist and SPEF (``flow/flat_timing.tcl``, which
+now also reports the worst path through the partitions' pins); the flat
+hold of +0.063 ns with release 1.4's partition lies inside that partition,
+as in release 1.4. The stability tops were run through sign-off's slack,
+clocks and electrical checks (``--only``), flat timing and the trunk
+check, not through the whole sign-off.
 
 Window of the adjustment point
 ------------------------------
@@ -459,7 +485,7 @@ Not checked
 - Nothing was run at 6.45 ns. Power is the slow corner's.
 - The partition's power figure is ``u_part0`` in its own window; the four
   copies in the top's window were not run through sign-off one by one.
-- The stability run's top was not taken through the whole sign-off, only
-  its slack, clocks and electrical checks (``--only``), flat timing and the
-  trunk check.
+- The stability runs' tops were not taken through the whole sign-off, only
+  their slack, clocks and electrical checks (``--only``), flat timing and
+  the trunk check.
 - DRC density was not checked.

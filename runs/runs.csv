@@ -124,3 +124,4 @@ trunk_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.454,0.000,0.102,,,,"candidate H (w
 stability_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.306,0.000,0.096,,,,"top of the release against release 1.4's partition (1.969 ns): latency 2.546 ns (release 2.536); trunk the same but trunk_part_w_net (2.9 um); flat +0.219 / +0.063, edges +0.627 / +0.145"
 release_1.6,2026-12-25,c1d7d8a,bf_part,signoff,0.332,0.000,0.091,,0,372299,"make signoff from a clean clone at 5.88 ns, 59 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 21.282 mW in the window, trees 4.124 mW; latency 1.629 ns"
 release_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.325,0.000,0.102,,0,666288,"SIGNOFF PASS 30, then --release PASS 31; block 119.827 mW in the window (base 120.735), trees 23.466 mW (24.330); latency 2.536 ns (2.763); glitch +13.521 mW on 118.376; handoff-check PASS, port arcs within 6 ps"
+stability_1.6,2026-12-25,2cab19d,bf_top,signoff,0.382,0.000,0.087,,,,"top of the release against candidate C's partition (1.551 ns, adjustment dlygate4sd1_1): latency 2.529 ns (release 2.536); trunk the same but the adjustment cell and trunk_part_w_net; flat +0.272 / +0.083, edges +0.461 / +0.135"

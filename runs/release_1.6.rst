@@ -41,7 +41,7 @@ sign-off command finds the locked limits::
    make glitch-power
    make ir-drop-imaging
 
-``make signoff`` exited 0. It synthesized, placed, routed and streamed both
+``make signoff`` took 59 minutes and exited 0. It synthesized, placed, routed and streamed both
 levels, proved both routed netlists equal to the RTL, ran the whole
 sign-off of the partition and then of the top, and ran the project's own
 scripts (power window check, power breakdown, flat timing, SRAM paths,
@@ -111,7 +111,8 @@ The pictures draw each trunk from the release build's final DEF
 ``runs/trunk_bf_top_1.6.svg``.
 
 The check was seen to fail twice on bad inputs, on copies of a trial
-build's top DEF of the same code: with the rule taken off one net
+build's top DEF (candidate C's trunk, before the trunk was routed on the
+floorplan alone): with the rule taken off one net
 (``sed`` on ``trunk_west_net``), and with the layer range narrowed to
 Metal3 and Metal4::
 
@@ -192,14 +193,15 @@ clock-power-LEVEL`` runs it) at ``7_cts``, with the activity of the base's
 windowed sign-off runs for every build, the base's own included (I4). The
 estimate annotates the activity by pin name, and the trunk's new nets have
 no name in the base's netlist, so it takes them at the clock's own rate;
-it also reads placement parasitics. It ranks C, D, E and F as sign-off
-does, but puts C 0.12 mW under the base, where sign-off puts it 0.10 mW
-over. C's top was not run through ``--only power``; its row is blank there.
+it also reads placement parasitics. It puts C highest of the four
+partitions, as sign-off does, and D, E and F within 0.011 mW of each other
+(sign-off: within 0.009 mW), but it puts C 0.12 mW under the base, where
+sign-off puts it 0.10 mW over. C's top was not run through ``--only power``; its row is blank there.
 
 D and F missed the partition's latency target (1.804 and 1.698 against at
 most 1.685 ns): drive 4 on the spine made the clock later. H's drive-4 taps
-made the top's clock 0.19 ns later and its power higher, since the
-evening out then padded more regions.
+made the top's clock 0.19 ns later and its power higher; the evening out
+padded four of the top's regions there, against two in G.
 
 Three ways of routing the trunk were compared on the stability pair below
 (the top against this release's partition and against release 1.4's):

@@ -65,8 +65,8 @@ redo:
 - Generate the scan patterns of both levels again from the new netlists.
   The chains shift as in release 1.5, but the cells around them were
   resized and buffered anew.
-- Budget the block's supply for full imaging, 119.8 mW at the slow corner
-  without glitches, not for the whole-run average of the earlier notes.
+- Budget the block's supply for full imaging with glitches, 131.9 mW at
+  the slow corner, not for the whole-run average of the earlier notes.
 
 Changes in release 1.5
 ----------------------
@@ -378,8 +378,8 @@ VDD stays on whenever the block is used. VDD_SA is switched by the power IC,
 which reports it on ``sa_pgood``. Drive ``sa_pgood`` high only while VDD_SA
 is within its operating range.
 
-The sequence below is what you program. Ring accesses are frames of 41
-``ring_clk`` cycles (4.1 us at 10 MHz) each, a read takes two frames, and
+The sequence below is what you program. Ring accesses are frames of 42
+``ring_clk`` cycles (4.2 us at 10 MHz) each, a read takes two frames, and
 a write takes effect about 6 core cycles after its ``ring_update``. The
 last column gives what the power-cycle simulation (``make power-cycle``,
 the ``power`` case of the testbench on the RTL and on the final top
@@ -402,12 +402,12 @@ Step Action                                Wait before the next step    Power-cy
                                                                         and ``CTRL``, forces every
                                                                         partition output unknown, plays
                                                                         three stage-one lines
-5    The power IC restores VDD_SA and then 35 ``clk`` cycles (226 ns):  raises ``sa_pgood``, waits 100
+5    The power IC restores VDD_SA and then 35 ``clk`` cycles (206 ns):  raises ``sa_pgood``, waits 100
      raises ``sa_pgood``                   3 to synchronize, 32 of      ``clk`` cycles, reads ``STATUS``
                                            partition reset
 6    Read ``STATUS`` until ``PGOOD`` is 1, the 32-cycle hold is over    writes ``CTRL = 0``, waits 64
      then write ``CTRL`` with              before any later frame ends  ``clk`` cycles, reads ``STATUS``
-     ``CLAMP = 0`` and ``PART_RST = 0``    (41 ``ring_clk`` cycles)
+     ``CLAMP = 0`` and ``PART_RST = 0``    (42 ``ring_clk`` cycles)
 7    Write ``CTRL`` with ``S2_EN = 1``     none                         writes ``S2_EN``, plays five
                                                                         stage-two emissions and checks
                                                                         the images against the model
@@ -418,7 +418,7 @@ and 5 in the ``sa_off`` mode. Hold ``sa_pgood`` free of glitches, and hold
 each of its levels for at least 4 core cycles (23.5 ns at 170 MHz, so
 the 25.8 ns of the 155 MHz releases still serves) so that the block sees
 it. The 32-cycle hold of step 5 is always over by the time the write
-of step 6 arrives, because ring updates are at least 41 ``ring_clk`` cycles
+of step 6 arrives, because ring updates are at least 42 ``ring_clk`` cycles
 apart.
 
 Setting ``S2_EN`` clears the slots. The first 15 schedules after it sum
@@ -642,17 +642,20 @@ the clock edge about 2.5 ns after the port does.
 Known limits
 ------------
 
-- Both levels are signed off at 5.88 ns. ``runs/release_1.5.rst`` records
+- Both levels are signed off at 5.88 ns. ``runs/release_1.6.rst`` records
   the release run, and the README lists the weaknesses that stay.
-- The IR drop figures are static, at 1.25 times full-imaging power at
-  170 MHz, with the drops of the two levels added: 1.30 mV on VDD and
-  1.98 mV on VDD_SA, against 21.6 mV. No dynamic drop was analysed.
+- Power is the slow corner's, read in one full-imaging emission interval
+  of the workload run at 170 MHz, for one case and seed. Sign-off's figure
+  has no glitches. The figure with glitches comes from ``make
+  glitch-power`` on the release build, which plays the same emission from
+  one clock edge later on the routed netlists with and without delays.
+  Glitches add 11.4 % there.
+- The IR drop figures are static, with the drops of the two levels added,
+  against 21.6 mV. At 1.25 times sign-off's power in that interval they
+  are 2.38 mV on VDD and 4.99 mV on VDD_SA (``make ir-drop`` in the
+  release run), and at 1.25 times the power with glitches 2.53 mV on VDD
+  and 5.50 mV on VDD_SA (``make ir-drop-imaging`` on the release build).
+  No dynamic drop was analysed.
 - Only the slow-corner port arcs of the timing models were compared with
   the routed netlist. The typical and fast models were loaded and linked
   but not compared.
-- Power is the slow corner's, averaged over the whole workload run, of
-  which about 363 us load the register ring before the first emission.
-  Full imaging alone draws 119.3 mW, and 133.3 mW with glitches (11.7 %
-  more), in one emission interval of the same case. Plan the supplies for
-  that figure. The static IR drop at 1.25 times it is 2.46 mV on VDD and
-  5.53 mV on VDD_SA (``runs/release_1.5.rst``).

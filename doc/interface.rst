@@ -29,7 +29,9 @@ Port                Dir   Clock     Function
 ``m_axis_tvalid``   out   clk       AXI4-Stream valid
 ``m_axis_tready``   in    clk       AXI4-Stream ready
 ``m_axis_tlast``    out   clk       last beat of a line
-``ring_clk``        in    --        register ring clock, at most 10 MHz
+``ring_clk``        in    --        register ring clock, at most 10 MHz,
+                                    may stop between any two edges while
+                                    ``ring_rst_n`` is high
 ``ring_rst_n``      in    async     ring reset, active low
 ``ring_in``         in    ring_clk  serial frame input
 ``ring_update``     in    ring_clk  ends a frame
@@ -113,6 +115,10 @@ Stage-one output
 
 In stage-one mode each line sample becomes one AXI4-Stream beat
 (``m_axis_tdata = y[t]``), with ``m_axis_tlast`` on the line's last sample.
+With ``m_axis_tready`` high and the FIFO not held for stage two, a sample
+leaves within 32 core cycles of the ``adc_clk`` edge that captured its
+word, and the zero sample of an early end within 32 core cycles of the
+edge that ended the emission or of the assertion of ``adc_rst_n``.
 The output FIFO holds 32 beats. A sample that is not last is written only
 while two or more entries are free, and once a sample of a line is dropped
 the rest of that line is dropped too, except its last sample. A last sample
@@ -147,15 +153,18 @@ Schedules
 A schedule starts at the start of an emission in stage-two mode when no
 schedule is running. The start counts from the moment the emission's first
 line sample is written into its slot, which is after the previous
-emission's last word, so the previous line is already written. ``S2_CFG``
-and ``FOCUS`` are taken at that moment, together with the *active set*:
-every slot that is written, except the slot that the new emission ``e``
-writes. A slot can leave the active set during the schedule (see Overrun)
-but never joins it.
+emission's last word, so the previous line is already written. If
+``S2_EN`` is cleared, the clamps close or the partitions go into reset
+between the emission's first word and that moment, the emission gets no
+schedule and ``ABORT`` is not set. ``S2_CFG`` and ``FOCUS`` are taken at
+that moment, together with the *active set*: every slot that is written,
+except the slot that the new emission ``e`` writes. A slot can leave the
+active set during the schedule (see Overrun) but never joins it.
 
 An emission in stage-two mode that starts while the partitions are in
 reset or the clamps are closed gets no schedule and is no overrun, and
-while the partitions are in reset the slots stay clear.
+while the partitions are in reset the slots stay clear and the emission
+number stays 0, so the first emission after the reset is emission 0.
 
 An emission that starts while a schedule runs gets no schedule. It adds 1
 to ``SKIP_COUNT`` and sets ``STATUS.OVERRUN``, and the slot that it writes
@@ -370,12 +379,15 @@ Bits   Field
 31:0   the register's value after the request
 ====== ===========================================
 
+A response with ``VALID = 0`` is all 0.
+
 A write and then a read of the same address are carried by one request.
 The request crosses to the core domain and back within 12 core cycles plus
-4 ring cycles, so consecutive updates must be at least 41 ring cycles
-apart. A write takes effect in the core domain about 6 core cycles after
-the update edge. Writes to undefined or read-only addresses are ignored,
-and reads of undefined addresses return 0.
+4 ring cycles, well within a frame. Consecutive updates must be at least
+42 ring cycles apart, so that every bit of a frame is shifted in. A write
+takes effect in the core domain about 6 core cycles after the update
+edge. Writes to undefined or read-only addresses are ignored, and reads of
+undefined addresses return 0.
 
 The ring sees the core in reset from the assertion of ``rst_n`` up to and
 including the second rising edge of ``ring_clk`` after ``rst_n`` rises. A
@@ -409,6 +421,7 @@ Address  Register     Bits      Reset   Function
 0x02     S1_CFG       9:0       1023    ``LINE_LEN_M1``, line length minus 1
 \                     19:16     0       ``S1_SHIFT``
 0x03     S2_CFG       1:0       0       ``LINES``: 0, 1, 2 give L = 1, 2, 4; 3 gives 4
+                                        and reads 3
 \                     17:8      63      ``POINTS_M1``, N minus 1; under 63 reads as 63
 \                     28:24     0       ``S2_SHIFT``
 0x04     FOCUS        9:0       0       ``F``, focal depth in samples
@@ -419,11 +432,14 @@ Address  Register     Bits      Reset   Function
 \                     4         0       ``PSUM_ERR``, sticky, write 1 to clear: a
                                         running partition's ``psum_valid`` or
                                         ``psum_last`` was out of step
-\                     8         0       ``S2_BUSY``, a schedule runs, read only
+\                     8         0       ``S2_BUSY``, read only, 1 from the start of a
+                                        schedule until its last point or its closing
+                                        beat is issued, which is before that beat
+                                        leaves
 \                     9         0       ``PGOOD``, synchronized ``sa_pgood``, read only
 \                     10        1       ``PART_IN_RESET``, read only
-0x06     SKIP_COUNT   15:0      0       emissions without a schedule; saturates;
-                                        any write clears it
+0x06     SKIP_COUNT   15:0      0       overruns, the emissions that start while a
+                                        schedule runs; saturates; any write clears it
 0x07     BIST_CTRL    0         0       write 1: start BIST; reads 1 while the top's
                                         engine runs
 \                     1         0       ``TOP_DONE``
@@ -479,12 +495,13 @@ read 0 from cycle ``s + 3``, and its ``PART_DONE`` rises in cycle
 ``s + 2,569``.
 
 The test overwrites the memories, so start it with no emission in progress
-and ``S2_EN`` clear. It clears the slots. The lane macros take no
-functional access while the test runs (Memory test and idle time), so the
-samples of an emission that is in progress then are not specified. A
-partition's result reaches the top through its clamps, so open them before
-the test (``CLAMP`` resets to 1). While a partition's clamps are closed its
-``PART_DONE`` and its bits of ``BIST_FAIL`` read 0.
+and ``S2_EN`` clear, and keep ``S2_EN`` clear until it ends. It clears the
+slots. The lane macros take no functional access while the test runs
+(Memory test and idle time), so the samples of an emission that is in
+progress then are not specified. A partition's result reaches the top
+through its clamps, so open them before the test (``CLAMP`` resets to 1).
+While a partition's clamps are closed its ``PART_DONE`` and its bits of
+``BIST_FAIL`` read 0.
 
 Memory and clock activity
 -------------------------
@@ -625,10 +642,13 @@ Power control and clamps
 
 ``sa_pgood`` is synchronized to ``clk``. The partitions' reset is held
 while ``rst_n`` is asserted, while the synchronized power good is low, for
-32 core cycles after it rises, and while ``CTRL.PART_RST`` is 1. The
-clamps close when ``CTRL.CLAMP`` is 1 or the synchronized power good is
-low, and are open in ``test_mode``. A closed clamp drives every partition
-output to 0 inside the top.
+32 core cycles after it rises, and while ``CTRL.PART_RST`` is 1. A core
+reset also resets the power-good synchronizer, so the partitions stay in
+reset until 32 core cycles after the synchronized power good rises again,
+about 35 core cycles after the core leaves reset. The clamps close when
+``CTRL.CLAMP`` is 1 or the synchronized power good is low, and are open in
+``test_mode``. A closed clamp drives every partition output to 0 inside
+the top.
 
 ``CLAMP`` resets to 1, so after every core reset you open the clamps by
 writing ``CTRL``. The power sequence is:
@@ -664,7 +684,9 @@ Reset           Effect
                 sent, dropped or answered as Frames states.
 ``adc_rst_n``   Capture stops. A line in progress ends as an early end
                 (Line samples above). A word captured on the last
-                ``adc_clk`` edge before the reset may be lost. Every
+                ``adc_clk`` edge before the reset may be lost. If that word
+                was the emission's only word, there is no emission: no
+                sample, no ``SHORT_LINE`` and no emission number. Every
                 earlier word is delivered. No sample is invented.
 ``ring_rst_n``  The shift register clears and ``ring_out`` is 0. A request
                 in flight is dropped. Registers keep their values.

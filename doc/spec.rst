@@ -679,14 +679,16 @@ The first estimate of the block was 116,000 cells, 22,000 in each
 partition and 28,000 of the top's own. The partition figure was not a
 count of its logic. It was the cell budget of the outline, the 350,112 um2
 that 66 % utilization leaves beside the macros, at about 16 um2 a cell.
-With four slots a partition, which the 24 macros fix, the frozen RTL
-synthesizes to 16,920 cells in each partition and 28,252 in the top, so
-the block has 4 x 16,920 + 28,252 = 95,932 cells, about 96,000. These are
-the size figures of the final whole sign-off runs. The design is not
-padded towards the estimate. The cells are larger than it assumed,
-because scan flops, the clock tree and repair buffers come after
-synthesis: the routed partition's cells take 366,785 um2, about 21.7 um2
-a cell, so the area budget is used even though the count is lower.
+With four slots a partition, which the 24 macros fix, the RTL
+synthesizes to 16,223 cells in each partition and 23,179 in the top in
+the release run of release 1.6 (sign-off's size figures,
+``runs/signoff.csv``), so the block has 4 x 16,223 + 23,179 = 88,071
+synthesized cells. The design is not padded towards the estimate. The
+cells are larger than it assumed, because scan flops, the clock tree and
+repair buffers come after synthesis: in the same run the routed
+partition's standard cells, spares included, take 372,299 um2, about
+22.9 um2 for each synthesized cell, so the area budget is used even
+though the count is lower.
 
 Partition outline goal
 ~~~~~~~~~~~~~~~~~~~~~~

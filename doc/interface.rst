@@ -78,8 +78,8 @@ Within an emission, valid words are numbered ``t = 0, 1, 2, ...``. Gaps
 unbroken run of valid words.
 
 Around a core reset the core takes every word captured on an ``adc_clk``
-edge after ``rst_n`` rises. It ignores every word captured more than two
-core cycles (11.8 ns) before ``rst_n`` rises, and a word captured in
+edge after ``rst_n`` rises. It ignores every word captured more than three
+core cycles (17.6 ns) before ``rst_n`` rises, and a word captured in
 between may be taken or ignored.
 
 The line length ``len`` (1 to 1,024) is ``S1_CFG.LINE_LEN_M1 + 1``, taken
@@ -382,29 +382,28 @@ Bits   Field
 A response with ``VALID = 0`` is all 0.
 
 A write and then a read of the same address are carried by one request.
-The request crosses to the core domain and back within 12 core cycles plus
+The request crosses to the core domain and back within 13 core cycles plus
 4 ring cycles, well within a frame. Consecutive updates must be at least
 42 ring cycles apart, so that every bit of a frame is shifted in. A write
-takes effect in the core domain about 6 core cycles after the update
+takes effect in the core domain about 7 core cycles after the update
 edge. Writes to undefined or read-only addresses are ignored, and reads of
 undefined addresses return 0.
 
-The ring sees the core in reset from the assertion of ``rst_n`` up to and
-including the second rising edge of ``ring_clk`` after ``rst_n`` rises. A
-request whose update edge falls in that time is not sent to the core. It
+A request whose update edge comes while ``rst_n`` is asserted, or up to and
+including the fourth rising edge of ``ring_clk`` after ``rst_n`` rises,
 has no effect on any register, and its response has ``VALID = 0``. The
-first request that is sent after a core reset is therefore the one whose
-update edge is the third rising edge of ``ring_clk`` after ``rst_n``
+first request that takes effect after a core reset is therefore the one
+whose update edge is the fifth rising edge of ``ring_clk`` after ``rst_n``
 rises.
 
 A request that was sent is dropped, with ``VALID = 0``, when a ring reset
-cuts it off or when ``rst_n`` is asserted less than 3 core cycles after
-its update edge. The core answers a request within 7 core cycles of its
+cuts it off or when ``rst_n`` is asserted less than 4 core cycles after
+its update edge. The core answers a request within 8 core cycles of its
 update edge, and an answer is kept through a core reset. If ``rst_n`` is
-asserted more than 7 core cycles after the update edge, the response has
+asserted more than 8 core cycles after the update edge, the response has
 ``VALID = 1`` and the register's value from before the reset, also when
 it is loaded at an update during the core reset. A core reset asserted
-between 3 and 7 core cycles after the update edge gives either outcome.
+between 4 and 8 core cycles after the update edge gives either outcome.
 
 Register map
 ~~~~~~~~~~~~

@@ -52,6 +52,7 @@ module bf_adc_capture (
 
   // bring the sender reset into the core domain
   logic adc_rst_n_core;
+  logic sender_running;
 
   bf_reset_sync u_sender_reset (
     .clk      (clk),
@@ -60,35 +61,46 @@ module bf_adc_capture (
     .rst_n_out(adc_rst_n_core)
   );
 
-  assign sender_in_reset = !adc_rst_n_core;
+  // Use the sender reset as data only after a second synchronizer. Its
+  // asynchronous copy can fall anywhere in a cycle, and flops that took it
+  // as data could then see it on different edges. The synchronizer has no
+  // reset, so that it is valid as soon as the core leaves its own reset.
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_sender_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (adc_rst_n_core),
+    .q    (sender_running)
+  );
 
-  // Reset the toggle synchronizer and its reference with the sender alone.
-  // They keep following the toggle through a core reset, so the core needs no
-  // refill time after its own reset and takes every word captured after rst_n
-  // rises. A sender reset clears both sides together, so it makes no transfer.
+  assign sender_in_reset = !sender_running;
+
+  // The toggle takes three stages, one more than the sender reset, so the
+  // toggle that a sender reset clears never arrives before the reset does.
+  // The stages and the reference have no reset. They keep following the
+  // toggle through either reset, and while the sender is in reset the toggle
+  // is ignored, so no reset makes a transfer.
   logic toggle_sync;
   logic toggle_ref;
   logic accept;
 
   bf_sync #(
     .WIDTH (1),
-    .STAGES(2)
+    .STAGES(3)
   ) u_toggle_sync (
     .clk  (clk),
-    .rst_n(adc_rst_n_core),
+    .rst_n(1'b1),
     .d    (toggle),
     .q    (toggle_sync)
   );
 
-  always_ff @(posedge clk or negedge adc_rst_n_core) begin
-    if (!adc_rst_n_core) begin
-      toggle_ref <= 1'b0;
-    end else begin
-      toggle_ref <= toggle_sync;
-    end
+  always_ff @(posedge clk) begin
+    toggle_ref <= toggle_sync;
   end
 
-  assign accept = toggle_sync != toggle_ref;
+  assign accept = (toggle_sync != toggle_ref) && sender_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

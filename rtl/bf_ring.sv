@@ -19,7 +19,7 @@ module bf_ring (
 );
 
   localparam int FRAME_W = 41;
-  localparam logic [1:0] REFILL_CYCLES = 2'd3;
+  localparam logic [2:0] REFILL_CYCLES = 3'd4;
 
   // ring domain
   logic [FRAME_W-1:0] frame;
@@ -31,15 +31,17 @@ module bf_ring (
   logic               answered;
   logic [31:0]        answer_data;
   logic               core_rst_ring_n;
+  logic               core_running;
   logic               answer_toggle_sync;
   logic               answer_toggle_ref;
   logic               answer_take;
 
   // core domain
   logic               ring_rst_core_n;
+  logic               ring_running;
   logic               request_toggle_sync;
   logic               request_toggle_ref;
-  logic [1:0]         core_guard;
+  logic [2:0]         core_guard;
   logic               request_take;
   logic               answer_load;
   logic               answer_ready;
@@ -77,9 +79,21 @@ module bf_ring (
     .rst_n_out(core_rst_ring_n)
   );
 
+  // Use the core reset as data only after a second synchronizer, so that the
+  // toggle and the pending flag see it on the same edge.
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_core_rst_ring_sync (
+    .clk  (ring_clk),
+    .rst_n(ring_rst_n),
+    .d    (core_rst_ring_n),
+    .q    (core_running)
+  );
+
   // Send nothing while the core is in reset as the ring sees it, so that the
   // core never takes a request in the first cycles after its own reset.
-  assign request_send = ring_update & core_rst_ring_n;
+  assign request_send = ring_update & core_running;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -137,10 +151,24 @@ module bf_ring (
     .rst_n_out(ring_rst_core_n)
   );
 
-  // synchronize the request toggle
+  // The asynchronous copy only resets the answer toggle. As data the core
+  // takes a synchronized copy, which has no reset, so that it is valid as
+  // soon as the core leaves its own reset.
   bf_sync #(
     .WIDTH (1),
     .STAGES(2)
+  ) u_ring_rst_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (ring_rst_core_n),
+    .q    (ring_running)
+  );
+
+  // The request toggle takes three stages, one more than the ring reset, so
+  // the toggle that a ring reset clears never arrives before the reset does.
+  bf_sync #(
+    .WIDTH (1),
+    .STAGES(3)
   ) u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -155,15 +183,15 @@ module bf_ring (
       request_toggle_ref <= 1'b0;
     end else begin
       request_toggle_ref <= request_toggle_sync;
-      if (!ring_rst_core_n) begin
+      if (!ring_running) begin
         core_guard <= REFILL_CYCLES;
-      end else if (core_guard != 2'd0) begin
-        core_guard <= core_guard - 2'd1;
+      end else if (core_guard != 3'd0) begin
+        core_guard <= core_guard - 3'd1;
       end
     end
   end
 
-  assign request_take = (request_toggle_sync != request_toggle_ref) & (core_guard == 2'd0) & ring_rst_core_n;
+  assign request_take = (request_toggle_sync != request_toggle_ref) & (core_guard == 3'd0) & ring_running;
 
   // load the request into the core domain
   logic request_gclk;

@@ -43,6 +43,7 @@ module bf_s1_ctrl
   logic              start;
   logic              take;
   logic              end_event;
+  logic              line_open;
   logic              early_end;
   logic              zero_now;
   logic [LINE_W-1:0] sample_t;
@@ -51,7 +52,10 @@ module bf_s1_ctrl
   assign start = word_valid && !word_end && (word_first || !in_emission);
   assign take = start || (word_valid && !word_end && line_active);
   assign end_event = in_emission && ((word_valid && word_end) || sender_in_reset);
-  assign early_end = end_event && line_active;
+  // A take of the line's last word closes the line in the same cycle, so an
+  // end in that cycle is no early end.
+  assign line_open = take ? (sample_t != sample_len_m1) : line_active;
+  assign early_end = end_event && line_open;
   assign zero_now = zero_pending && (since_issue >= ZERO_SPACING);
   assign sample_t = start ? '0 : count;
   assign sample_len_m1 = start ? line_len_m1 : length_m1;

@@ -31,6 +31,7 @@ module bf_s1_sum
   logic active;
 
   logic [TAG_W-1:0] tags [TAGS];
+  logic [3:0]       tag_shift [TAGS];
   logic [1:0]       tag_write;
   logic [1:0]       tag_read;
   logic [2:0]       tag_count;
@@ -63,10 +64,12 @@ module bf_s1_sum
       tag_count <= '0;
       for (int i = 0; i < TAGS; i++) begin
         tags[i] <= '0;
+        tag_shift[i] <= '0;
       end
     end else begin
       if (issue) begin
         tags[tag_write] <= {issue_t, issue_last, issue_ok, issue_s2, issue_slot};
+        tag_shift[tag_write] <= s1_shift;
         tag_write <= tag_write + 2'd1;
       end
       if (rounded_valid) begin
@@ -104,18 +107,25 @@ module bf_s1_sum
   end
 
   // Add half an output step before the shift. The sum of 32 products stays
-  // below 2^24 in magnitude, so 25 bits hold it with the rounding term.
+  // below 2^24 in magnitude, so 25 bits hold it with the rounding term. The
+  // shift is the one taken with the sample's tag at its issue, so that a ring
+  // write never gives the rounding term and the shift different settings.
+  logic [3:0]  total_shift;
   logic [24:0] round_term;
+  logic [3:0]  rounded_shift;
 
-  assign round_term = (s1_shift == 4'd0) ? 25'd0 : 25'd1 << (s1_shift - 4'd1);
+  assign total_shift = tag_shift[tag_read];
+  assign round_term = (total_shift == 4'd0) ? 25'd0 : 25'd1 << (total_shift - 4'd1);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       rounded_valid <= 1'b0;
       rounded <= '0;
+      rounded_shift <= '0;
     end else begin
       rounded_valid <= total_valid;
       rounded <= total + round_term;
+      rounded_shift <= total_shift;
     end
   end
 
@@ -124,7 +134,7 @@ module bf_s1_sum
   logic [15:0]        saturated;
   logic               overflow;
 
-  assign shifted = $signed(rounded) >>> s1_shift;
+  assign shifted = $signed(rounded) >>> rounded_shift;
   assign overflow = (shifted[24:15] != {10{shifted[24]}});
   assign saturated = overflow ? {shifted[24], {15{!shifted[24]}}} : shifted[15:0];
 

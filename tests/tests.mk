@@ -49,7 +49,7 @@ define run_bench
 	  else echo "$(1): FAIL ($(6), seed $(SEED)), see $(2)/sim.log"; exit 1; fi
 endef
 
-.PHONY: xcheck power-cycle scan-shift bist-four-state
+.PHONY: xcheck power-cycle reset-skew scan-shift bist-four-state
 
 # Four-state reset check
 XCHECK_DIR := $(TEST_BUILD)/xcheck-$(DESIGN_LABEL)
@@ -69,6 +69,16 @@ power-cycle:
 	$(call need_files,power-cycle,$(DESIGN_FILES) $(KIT_MODELS) $(POWER_BENCH) $(POWER_CASE))
 	$(call file_list,$(POWER_DIR),$(DESIGN_DEFINES),$(DESIGN_FILES) $(POWER_BENCH))
 	$(call run_bench,power-cycle,$(POWER_DIR),bf_tb bf_power_cycle,$(DESIGN_OPTIONS) +test=power +period_ns=$(CORE_PERIOD),"BENCH.PASS" "power-cycle:.bench.PASS",$(DESIGN_LABEL))
+
+# Reset skew: two copies of the RTL, in which chosen flops of one copy see a reset one edge late. The bench
+# reaches into the RTL by name, so it runs on the RTL alone.
+SKEW_DIR := $(TEST_BUILD)/reset-skew
+SKEW_BENCH := tests/reset_skew/bf_reset_skew_tb.sv
+
+reset-skew:
+	$(call need_files,reset-skew,$(TEST_RTL) $(KIT_MODELS) $(SKEW_BENCH))
+	$(call file_list,$(SKEW_DIR),+define+FUNCTIONAL,$(TEST_RTL) $(SKEW_BENCH))
+	$(call run_bench,reset-skew,$(SKEW_DIR),bf_reset_skew_tb,+period_ns=$(CORE_PERIOD),"reset-skew:.bench.PASS",rtl)
 
 # Memory BIST from an unknown start: every register begins at X, so an asynchronous reset that is held from
 # time zero still clears registers whose gated clock never runs, as the level-sensitive clear does in silicon

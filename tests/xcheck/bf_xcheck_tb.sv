@@ -232,11 +232,29 @@ module bf_xcheck_tb;
     $display("xcheck: reset inputs unknown for the first ring cycles");
     repeat (3) @(posedge ring_clk);
 
-    $display("xcheck: all three resets for %0d cycles of their own clocks", RESET_CYCLES);
+    // Assert the three resets together, so that no domain leaves its reset
+    // while another domain's reset pin is still unknown.
+    $display("xcheck: all three resets together, each for %0d cycles of its own clock", RESET_CYCLES);
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    adc_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     fork
-      core_reset();
-      adc_reset();
-      ring_reset();
+      begin
+        repeat (RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge adc_clk);
+        @(negedge adc_clk);
+        adc_rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
     join
     checking = 1'b1;
     $asserton(0);

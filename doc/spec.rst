@@ -215,12 +215,14 @@ Clock        Period   Shift      Domain
 ============================ ============= ==============================================
 Crossing                     Direction     Scheme
 ============================ ============= ==============================================
-sample word                  adc to core   held word, toggle through a two-flop
+sample word                  adc to core   held word, toggle through a three-flop
                                            ``bf_sync``
-ring request                 ring to core  held word, toggle through a two-flop ``bf_sync``
+ring request                 ring to core  held word, toggle through a three-flop
+                                           ``bf_sync``
 ring response                core to ring  held word, toggle through a two-flop ``bf_sync``
 ``sa_pgood``                 pin to core   two-flop ``bf_sync``, level
-each domain's reset          to the others ``bf_reset_sync``, asserted asynchronously
+each domain's reset          to the others ``bf_reset_sync``, asserted asynchronously, then
+                                           a two-flop ``bf_sync`` where it is used as data
 ============================ ============= ==============================================
 
 The held-word crossings are qualified crossings. The data bits are not
@@ -443,23 +445,32 @@ asserted asynchronously and released through ``bf_reset_sync`` in its own
 domain. The minimum length and the effect of each reset alone are given
 under Resets in the Brachiumo-BF interface.
 
-A receiver never sees a transfer created by a reset. The core's side of
-the ring request keeps reloading its toggle reference from the synchronized
-toggle while the core reset lasts, for the 3 cycles its synchronizer takes
-to refill after that, and while the ring reset, synchronized into the core
-domain, is asserted. That synchronizer asserts asynchronously, so the
-sender's reset is seen at once. The ring sends no request while it sees
-the core in reset, so no request meets the refill.
+A receiver never sees a transfer created by a reset. A reset of another
+domain reaches the receiving domain through ``bf_reset_sync``, whose
+output falls at once, and that copy only resets flops. Where the receiver
+uses the reset as data, it takes it through a second, two-flop ``bf_sync``,
+so that every flop sees it on the same edge, 2 or 3 cycles after the pin
+falls. The toggle of a held word, which the sender's reset clears, takes
+three stages, so it never arrives before that copy. While the copy is
+asserted the receiver ignores the toggle and keeps reloading its reference
+from it.
+
+The core's side of the ring request also reloads its reference while the
+core reset lasts and for the 4 cycles its synchronizer takes to refill
+after that. The ring sends no request while its synchronized copy of the
+core reset is asserted. A request sent after ``rst_n`` falls and before
+that copy is asserted, 2 or 3 ring cycles later, is lost in the core's
+reset and refill and has no effect.
 
 The other two crossings do not reset with the core. The sample toggle's
-synchronizer and reference are reset only by ``adc_rst_n`` as synchronized
-into the core domain, so they follow the toggle through a core reset and
-the core takes every word captured after ``rst_n`` rises. The answer
-toggle back to the ring is reset only by the ring reset as synchronized
-into the core domain, so a core reset cannot move it and an answer formed
-before the reset still reaches the ring. The toggle flips one cycle after
-the answer word is loaded, so a core reset that lands on the load drops the
-answer whole.
+synchronizer, its reference and the synchronized sender reset have no
+reset, so they follow the ADC domain through a core reset and the core
+takes every word captured after ``rst_n`` rises. The answer toggle back to
+the ring is reset only by the ring reset as synchronized into the core
+domain, so a core reset cannot move it and an answer formed before the
+reset still reaches the ring. The toggle flips one cycle after the answer
+word is loaded, so a core reset that lands on the load drops the answer
+whole.
 
 The partition reset is driven by ``bf_power_ctl`` from the core reset, the
 synchronized power good, a 32-cycle count after power good rises, and
@@ -868,11 +879,11 @@ ADC held word
 ~~~~~~~~~~~~~
 
 The captured word stays unchanged for one ``adc_clk`` period, 50 ns. The
-toggle reaches the core through the two-flop synchronizer, and the core
-loads the word within 4 core cycles, 4 x 5.88 = 23.5 ns. The data bits
-are read with a margin of 50 - 23.5 = 26.5 ns before they change. The core
-can load the word as early as two core cycles (11.8 ns) after the toggle
-changes, so the data bits must settle at the core register within 11.8 ns,
+toggle reaches the core through the three-flop synchronizer, and the core
+loads the word within 5 core cycles, 5 x 5.88 = 29.4 ns. The data bits
+are read with a margin of 50 - 29.4 = 20.6 ns before they change. The core
+can load the word as early as three core cycles (17.6 ns) after the toggle
+changes, so the data bits must settle at the core register within 17.6 ns,
 and a maximum delay of one core period on them keeps a wide margin.
 
 Throughput

@@ -73,25 +73,25 @@ reason = "power good from the power IC, asynchronous to every clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_adc_capture.toggle", "u_ring.request_toggle", "u_ring.answer_toggle"]
-reason = "toggle of a held word (ADC sample, ring request, ring answer), taken by a two-flop synchronizer in the receiving clock"
+reason = "toggle of a held word (ADC sample, ring request, ring answer), taken by a synchronizer in the receiving clock, of three flops for the sample and the request, one more than the reset copies that must arrive first"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage", "u_ring.u_core_rst_ring.stage"]
-reason = "core reset, asserted at once and released by the core's reset synchronizer; the ring's copy tells it that the core is in reset"
+reason = "core reset, asserted at once and released by the core's reset synchronizer; the ring's copy resets nothing and passes a two-flop synchronizer before it stops the ring sending requests"
 
 [[crossing]]
 scheme = "reset"
 from = ["adc_rst_n"]
 to = ["u_adc_reset.stage", "u_adc_capture.u_sender_reset.stage"]
-reason = "ADC reset, released by its own synchronizer; the core's copy makes the core ignore the sample toggle while the sender is in reset"
+reason = "ADC reset, released by its own synchronizer; the core's copy resets nothing and passes a two-flop synchronizer before the core uses it as data, to end a line early and to ignore the sample toggle while the sender is in reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage", "u_ring.u_ring_rst_core.stage"]
-reason = "ring reset, released by its own synchronizer; the core's copy makes the core ignore the request toggle while the ring is in reset"
+reason = "ring reset, released by its own synchronizer; the core's copy resets only the answer toggle and passes a two-flop synchronizer before the core uses it as data, to ignore the request toggle while the ring is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -688,7 +688,11 @@ Reset           Effect
                 sample, no ``SHORT_LINE`` and no emission number. Every
                 earlier word is delivered. No sample is invented.
 ``ring_rst_n``  The shift register clears and ``ring_out`` is 0. A request
-                in flight is dropped. Registers keep their values.
+                in flight is dropped and its response is lost. A write has
+                no effect if the ring reset comes less than 1 core cycle
+                after its update edge, and stays in effect if it comes more
+                than 2 core cycles after it; in between either. Registers
+                keep their values.
 =============== ==============================================================
 
 A reset on either side of a crossing never creates a transfer, and a

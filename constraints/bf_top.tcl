@@ -154,10 +154,10 @@ foreach port [get_ports scan_out*] {
 # The three clocks are asynchronous, so hold is never checked across them and
 # each crossing gets a bound of one period of its faster clock (the shift
 # period in shift). Each is a held word with a toggle through a two- or
-# three-flop synchronizer, and the word must settle before the receiver can
+# four-flop synchronizer, and the word must settle before the receiver can
 # load it.
 
-# Bound the sample word at one core period. It is held for a whole ADC period (50 ns) and loaded within 5 core cycles (29.4 ns).
+# Bound the sample word at one core period. It is held for a whole ADC period (50 ns) and loaded within 6 core cycles (35.3 ns).
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk]
 # Check no hold from adc_clk to clk, whose edges have no relation.
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]

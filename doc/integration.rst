@@ -365,8 +365,11 @@ Reset          Minimum length  At the nominal clock
 ``ring_rst_n`` 4 ``ring_clk``  400 ns
 ============== =============== ====================
 
-You can assert the resets alone or together, in any order. What a reset of
-one domain alone does is given under Resets in the Brachiumo-BF interface.
+After power-up you can assert the resets alone or together, in any order.
+At power-up itself, assert all three before you release ``rst_n``, because
+a ring domain that has not been reset can send requests that the core
+takes. What a reset of one domain alone does is given under Resets in the
+Brachiumo-BF interface.
 After every core reset the clamps are closed and ``CTRL.S2_EN`` is clear,
 so the block works in stage-one mode until you open the clamps and set
 ``S2_EN``.
@@ -380,7 +383,7 @@ is within its operating range.
 
 The sequence below is what you program. Ring accesses are frames of 42
 ``ring_clk`` cycles (4.2 us at 10 MHz) each, a read takes two frames, and
-a write takes effect about 6 core cycles after its ``ring_update``. The
+a write takes effect about 7 core cycles after its ``ring_update``. The
 last column gives what the power-cycle simulation (``make power-cycle``,
 the ``power`` case of the testbench on the RTL and on the final top
 netlist) does at the same step.
@@ -394,7 +397,7 @@ Step Action                                Wait before the next step    Power-cy
      optional)
 2    Write ``CTRL`` with ``S2_EN = 0`` and none                         writes ``CTRL = 0``
      its other fields unchanged
-3    Write ``CTRL`` with ``CLAMP = 1`` and 6 ``clk`` cycles after the   writes ``CLAMP | PART_RST``
+3    Write ``CTRL`` with ``CLAMP = 1`` and 7 ``clk`` cycles after the   writes ``CLAMP | PART_RST``
      ``PART_RST = 1``                      frame, or read ``STATUS``
                                            until ``PART_IN_RESET`` is 1
 4    The power IC lowers ``sa_pgood`` and  as long as the probe runs    lowers ``sa_pgood``, waits 100

@@ -78,8 +78,8 @@ Within an emission, valid words are numbered ``t = 0, 1, 2, ...``. Gaps
 unbroken run of valid words.
 
 Around a core reset the core takes every word captured on an ``adc_clk``
-edge after ``rst_n`` rises. It ignores every word captured more than three
-core cycles (17.6 ns) before ``rst_n`` rises, and a word captured in
+edge after ``rst_n`` rises. It ignores every word captured more than four
+core cycles (23.5 ns) before ``rst_n`` rises, and a word captured in
 between may be taken or ignored.
 
 The line length ``len`` (1 to 1,024) is ``S1_CFG.LINE_LEN_M1 + 1``, taken
@@ -382,28 +382,32 @@ Bits   Field
 A response with ``VALID = 0`` is all 0.
 
 A write and then a read of the same address are carried by one request.
-The request crosses to the core domain and back within 13 core cycles plus
+The request crosses to the core domain and back within 14 core cycles plus
 4 ring cycles, well within a frame. Consecutive updates must be at least
 42 ring cycles apart, so that every bit of a frame is shifted in. A write
 takes effect in the core domain about 7 core cycles after the update
 edge. Writes to undefined or read-only addresses are ignored, and reads of
 undefined addresses return 0.
 
-A request whose update edge comes while ``rst_n`` is asserted, or up to and
-including the fourth rising edge of ``ring_clk`` after ``rst_n`` rises,
-has no effect on any register, and its response has ``VALID = 0``. The
-first request that takes effect after a core reset is therefore the one
-whose update edge is the fifth rising edge of ``ring_clk`` after ``rst_n``
-rises.
+The ring sends no request from the third or fourth rising edge of
+``ring_clk`` after ``rst_n`` falls up to and including the fourth rising
+edge after ``rst_n`` rises. A request whose update edge falls in that
+time, or comes while ``rst_n`` is asserted, has no effect on any
+register, and its response has ``VALID = 0``. After a core reset of at
+least four ring cycles, the first request that takes effect is therefore
+the one whose update edge is the fifth rising edge of ``ring_clk`` after
+``rst_n`` rises. After a shorter core reset, a request whose update edge
+comes after ``rst_n`` rises and before the ring stops sending may take
+effect or not.
 
 A request that was sent is dropped, with ``VALID = 0``, when a ring reset
-cuts it off or when ``rst_n`` is asserted less than 4 core cycles after
-its update edge. The core answers a request within 8 core cycles of its
+cuts it off or when ``rst_n`` is asserted less than 5 core cycles after
+its update edge. The core answers a request within 9 core cycles of its
 update edge, and an answer is kept through a core reset. If ``rst_n`` is
-asserted more than 8 core cycles after the update edge, the response has
+asserted more than 9 core cycles after the update edge, the response has
 ``VALID = 1`` and the register's value from before the reset, also when
 it is loaded at an update during the core reset. A core reset asserted
-between 4 and 8 core cycles after the update edge gives either outcome.
+between 5 and 9 core cycles after the update edge gives either outcome.
 
 Register map
 ~~~~~~~~~~~~
@@ -463,7 +467,9 @@ Register                     Takes effect
 ============================ =================================================
 ``S1_CFG.LINE_LEN_M1``       at the next emission start
 ``S1_SHIFT``, OFFSET, APOD   on the next sample; a write during a line changes
-                             that line from a sample that is not specified
+                             that line from a sample that is not specified,
+                             and each sample is formed entirely with the old
+                             or entirely with the new value
 ``CTRL.S2_EN``               at the next emission start; setting it clears the
                              slots at once, clearing it aborts a schedule
 ``CLAMP``, ``PART_RST``      at once
@@ -689,10 +695,11 @@ Reset           Effect
                 earlier word is delivered. No sample is invented.
 ``ring_rst_n``  The shift register clears and ``ring_out`` is 0. A request
                 in flight is dropped and its response is lost. A write has
-                no effect if the ring reset comes less than 1 core cycle
+                no effect if the ring reset comes less than 2 core cycles
                 after its update edge, and stays in effect if it comes more
-                than 2 core cycles after it; in between either. Registers
-                keep their values.
+                than 3 core cycles after it; in between either. A
+                synchronizer that resolves late moves either bound by up to
+                one core cycle. Registers keep their values.
 =============== ==============================================================
 
 A reset on either side of a crossing never creates a transfer, and a
@@ -702,6 +709,10 @@ formed before ``rst_n`` was asserted, which still reaches the ring. While
 ``rst_n`` is asserted ``m_axis_tready`` is ignored, and while
 ``adc_rst_n`` or ``ring_rst_n`` is asserted its domain's inputs are
 ignored.
+
+At power-up every domain's state is unknown until its reset, so assert all
+three resets before you release ``rst_n``. A ring domain that has not been
+reset can send requests that the core takes.
 
 In ``test_mode`` every reset comes straight from its pin.
 

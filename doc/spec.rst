@@ -61,6 +61,13 @@ and accumulated. While the line's sample count is below a channel's offset,
 that product is forced to zero, because the word belongs to the previous
 emission or was never written.
 
+A sample reads its four offsets over four cycles and its four weights
+three cycles later, and the lane sum forms its rounding term and its shift
+in two cycles. A ring write of ``OFFSET`` or ``APOD`` is therefore held in
+the register file while a sample reads that register, for at most 4
+cycles, and ``S1_SHIFT`` travels with each sample's tag from its issue. A
+sample is formed entirely with the old settings or entirely with the new.
+
 Every line sample carries the slot number of its emission and a last-sample
 flag through the pipeline. A sample that is still in flight when the next
 emission starts therefore goes to its own slot, and an early end (see Line
@@ -215,9 +222,9 @@ Clock        Period   Shift      Domain
 ============================ ============= ==============================================
 Crossing                     Direction     Scheme
 ============================ ============= ==============================================
-sample word                  adc to core   held word, toggle through a three-flop
+sample word                  adc to core   held word, toggle through a four-flop
                                            ``bf_sync``
-ring request                 ring to core  held word, toggle through a three-flop
+ring request                 ring to core  held word, toggle through a four-flop
                                            ``bf_sync``
 ring response                core to ring  held word, toggle through a two-flop ``bf_sync``
 ``sa_pgood``                 pin to core   two-flop ``bf_sync``, level
@@ -449,18 +456,20 @@ A receiver never sees a transfer created by a reset. A reset of another
 domain reaches the receiving domain through ``bf_reset_sync``, whose
 output falls at once, and that copy only resets flops. Where the receiver
 uses the reset as data, it takes it through a second, two-flop ``bf_sync``,
-so that every flop sees it on the same edge, 2 or 3 cycles after the pin
-falls. The toggle of a held word, which the sender's reset clears, takes
-three stages, so it never arrives before that copy. While the copy is
-asserted the receiver ignores the toggle and keeps reloading its reference
-from it.
+so that every flop sees it on the same edge, the second or third edge after
+the pin falls. The toggle of a held word, which the sender's reset clears,
+takes four stages, two more than that copy. The copy therefore arrives no
+later than the cleared toggle even where its own path is up to one cycle
+slower and its first stage resolves late. While the copy is asserted the
+receiver ignores the toggle and keeps reloading its reference from it.
 
-The core's side of the ring request also reloads its reference while the
-core reset lasts and for the 4 cycles its synchronizer takes to refill
-after that. The ring sends no request while its synchronized copy of the
-core reset is asserted. A request sent after ``rst_n`` falls and before
-that copy is asserted, 2 or 3 ring cycles later, is lost in the core's
-reset and refill and has no effect.
+The core's side of the ring request holds its synchronizer and reference
+at 0 while the core reset lasts, and ignores the toggle for the 5 cycles
+that the synchronizer takes to refill after that. The ring sends no
+request while its synchronized copy of the core reset is asserted. A
+request sent after ``rst_n`` falls and before that copy is asserted, on
+the first two or three ring edges, is lost in the core's reset and refill
+and has no effect.
 
 The other two crossings do not reset with the core. The sample toggle's
 synchronizer, its reference and the synchronized sender reset have no
@@ -879,11 +888,11 @@ ADC held word
 ~~~~~~~~~~~~~
 
 The captured word stays unchanged for one ``adc_clk`` period, 50 ns. The
-toggle reaches the core through the three-flop synchronizer, and the core
-loads the word within 5 core cycles, 5 x 5.88 = 29.4 ns. The data bits
-are read with a margin of 50 - 29.4 = 20.6 ns before they change. The core
-can load the word as early as three core cycles (17.6 ns) after the toggle
-changes, so the data bits must settle at the core register within 17.6 ns,
+toggle reaches the core through the four-flop synchronizer, and the core
+loads the word within 6 core cycles, 6 x 5.88 = 35.3 ns. The data bits
+are read with a margin of 50 - 35.3 = 14.7 ns before they change. The core
+can load the word as early as four core cycles (23.5 ns) after the toggle
+changes, so the data bits must settle at the core register within 23.5 ns,
 and a maximum delay of one core period on them keeps a wide margin.
 
 Throughput

@@ -77,8 +77,10 @@ module bf_adc_capture (
 
   assign sender_in_reset = !sender_running;
 
-  // The toggle takes three stages, one more than the sender reset, so the
-  // toggle that a sender reset clears never arrives before the reset does.
+  // The toggle takes four stages, two more than the sender reset, so the
+  // toggle that a sender reset clears never arrives before the reset does,
+  // even where the reset's copy comes up to a cycle later and its first
+  // stage resolves late.
   // The stages and the reference have no reset. They keep following the
   // toggle through either reset, and while the sender is in reset the toggle
   // is ignored, so no reset makes a transfer.
@@ -88,7 +90,7 @@ module bf_adc_capture (
 
   bf_sync #(
     .WIDTH (1),
-    .STAGES(3)
+    .STAGES(4)
   ) u_toggle_sync (
     .clk  (clk),
     .rst_n(1'b1),

@@ -22,6 +22,8 @@ module bf_regs
   output logic [LINE_W-1:0]                          focus,
   output logic [CHANNELS*8-1:0]                      offsets,
   output logic [CHANNELS*8-1:0]                      apod,
+  input  logic                                       offset_busy,
+  input  logic                                       apod_busy,
   input  logic                                       table_read,
   input  logic [OFFSET_W-1:0]                        table_index,
   output logic [BAND_W+WEIGHT_W+REM_W+PATH_W-1:0]    table_entry,
@@ -73,6 +75,10 @@ module bf_regs
   logic                     write_bist;
   logic                     write_offset;
   logic                     write_apod;
+  logic                     offset_pending;
+  logic                     apod_pending;
+  logic                     offset_apply;
+  logic                     apod_apply;
   logic                     write_table;
   logic [2:0]               channel_word;
   logic [ENTRY_W-1:0]       write_entry;
@@ -270,6 +276,22 @@ module bf_regs
     end
   end
 
+  // Hold a write of the offsets or the weights while a stage-one sample reads
+  // them, so that no sample is formed with two settings. The request word
+  // stays until the next frame, so the write lands at most 4 cycles late.
+  assign offset_apply = (write_offset || offset_pending) && !offset_busy;
+  assign apod_apply = (write_apod || apod_pending) && !apod_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_pending <= 1'b0;
+      apod_pending <= 1'b0;
+    end else begin
+      offset_pending <= (write_offset || offset_pending) && offset_busy;
+      apod_pending <= (write_apod || apod_pending) && apod_busy;
+    end
+  end
+
   // offsets and apodization, one gate a word
   for (genvar q = 0; q < CHANNEL_WORDS; q++) begin : g_channel_word
     logic        offset_gclk;
@@ -280,7 +302,7 @@ module bf_regs
     bf_clock_gate u_offset_gate (
       .clk    (clk),
       .rst_n  (rst_n),
-      .enable (write_offset && channel_word == 3'(q)),
+      .enable (offset_apply && channel_word == 3'(q)),
       .test_en(scan_en),
       .gclk   (offset_gclk)
     );
@@ -296,7 +318,7 @@ module bf_regs
     bf_clock_gate u_apod_gate (
       .clk    (clk),
       .rst_n  (rst_n),
-      .enable (write_apod && channel_word == 3'(q)),
+      .enable (apod_apply && channel_word == 3'(q)),
       .test_en(scan_en),
       .gclk   (apod_gclk)
     );
@@ -419,9 +441,9 @@ module bf_regs
         resp_rdata[16+BAND_W-1:16] = table_band[read_entry];
       end
     end else if (read_addr[7:3] == ADDR_OFFSET[7:3]) begin
-      resp_rdata = offset_word[read_addr[2:0]];
+      resp_rdata = offset_pending ? req_wdata : offset_word[read_addr[2:0]];
     end else if (read_addr[7:3] == ADDR_APOD[7:3]) begin
-      resp_rdata = apod_word[read_addr[2:0]];
+      resp_rdata = apod_pending ? req_wdata : apod_word[read_addr[2:0]];
     end else begin
       case (read_addr)
         ADDR_ID: begin

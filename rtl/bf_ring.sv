@@ -19,7 +19,7 @@ module bf_ring (
 );
 
   localparam int FRAME_W = 41;
-  localparam logic [2:0] REFILL_CYCLES = 3'd4;
+  localparam logic [2:0] REFILL_CYCLES = 3'd5;
 
   // ring domain
   logic [FRAME_W-1:0] frame;
@@ -80,13 +80,14 @@ module bf_ring (
   );
 
   // Use the core reset as data only after a second synchronizer, so that the
-  // toggle and the pending flag see it on the same edge.
+  // toggle and the pending flag see it on the same edge. The synchronizer
+  // has no reset, so that it is valid as soon as the ring leaves its reset.
   bf_sync #(
     .WIDTH (1),
     .STAGES(2)
   ) u_core_rst_ring_sync (
     .clk  (ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(1'b1),
     .d    (core_rst_ring_n),
     .q    (core_running)
   );
@@ -164,11 +165,13 @@ module bf_ring (
     .q    (ring_running)
   );
 
-  // The request toggle takes three stages, one more than the ring reset, so
-  // the toggle that a ring reset clears never arrives before the reset does.
+  // The request toggle takes four stages, two more than the ring reset, so
+  // the toggle that a ring reset clears never arrives before the reset
+  // does, even where the reset's copy comes up to a cycle later and its
+  // first stage resolves late.
   bf_sync #(
     .WIDTH (1),
-    .STAGES(3)
+    .STAGES(4)
   ) u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),

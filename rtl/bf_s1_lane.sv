@@ -13,6 +13,8 @@ module bf_s1_lane
   input  logic [31:0]       apod,
   output logic              sum_valid,
   output logic [21:0]       sum,
+  output logic              offset_busy,
+  output logic              apod_busy,
   input  logic              bist_busy,
   input  logic              bist_en,
   input  logic              bist_men,
@@ -34,19 +36,16 @@ module bf_s1_lane
   logic [2:0]        step;
   logic [LINE_W-1:0] sample_t;
   logic              sample_zero;
-  logic [31:0]       sample_offsets;
-  logic [31:0]       sample_apod;
   logic              sram_men;
   logic              sram_wen;
   logic              sram_ren;
   logic [7:0]        sram_addr;
 
-  // A read travels with its channel, its weight, whether it counts, and
-  // whether it opens or closes the sample's sum.
-  logic [1:0]        read_channel [3];
-  logic              read_valid [3];
-  logic              read_use [3];
-  logic [APOD_W-1:0] read_weight [3];
+  // A read travels with its channel, whether it counts, and whether it opens
+  // or closes the sample's sum.
+  logic [1:0] read_channel [3];
+  logic       read_valid [3];
+  logic       read_use [3];
 
   logic [47:0]         dout;
   logic                operand_valid;
@@ -71,40 +70,14 @@ module bf_s1_lane
     .gclk   (gclk)
   );
 
-  // Take the offsets and weights once for each sample, at its issue, so that
-  // a ring write during a line never gives one sample two settings. The next
-  // sample can be issued before this one's last weight is used, so each
-  // weight travels with its read.
-  logic sample_gclk;
-
-  bf_clock_gate u_sample_gate (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (issue),
-    .test_en(scan_en),
-    .gclk   (sample_gclk)
-  );
-
-  always_ff @(posedge sample_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_offsets <= '0;
-      sample_apod <= '0;
-    end else begin
-      sample_offsets <= offsets;
-      sample_apod <= apod;
-    end
-  end
-
   // select the access of this step
-  logic [1:0]        step_channel;
-  logic [7:0]        step_offset;
-  logic [APOD_W-1:0] step_weight;
-  logic              step_read;
-  logic              step_use;
+  logic [1:0] step_channel;
+  logic [7:0] step_offset;
+  logic       step_read;
+  logic       step_use;
 
   assign step_channel = 2'(step - 3'd1);
-  assign step_offset = sample_offsets[8*step_channel +: 8];
-  assign step_weight = sample_apod[APOD_W*step_channel +: APOD_W];
+  assign step_offset = offsets[8*step_channel +: 8];
   assign step_read = (step != STEP_IDLE);
   assign step_use = !sample_zero && (sample_t >= LINE_W'(step_offset));
 
@@ -143,18 +116,15 @@ module bf_s1_lane
         read_channel[i] <= '0;
         read_valid[i] <= 1'b0;
         read_use[i] <= 1'b0;
-        read_weight[i] <= '0;
       end
     end else begin
       read_channel[0] <= step_channel;
       read_valid[0] <= step_read && !issue;
       read_use[0] <= step_use;
-      read_weight[0] <= step_weight;
       for (int i = 1; i < 3; i++) begin
         read_channel[i] <= read_channel[i-1];
         read_valid[i] <= read_valid[i-1];
         read_use[i] <= read_use[i-1];
-        read_weight[i] <= read_weight[i-1];
       end
     end
   end
@@ -202,9 +172,15 @@ module bf_s1_lane
       operand_first <= (capture_channel == 2'd0);
       operand_last <= (capture_channel == 2'd3);
       operand_sample <= read_use[2] ? captured[SAMPLE_W*capture_channel +: SAMPLE_W] : '0;
-      operand_weight <= read_weight[2];
+      operand_weight <= apod[APOD_W*capture_channel +: APOD_W];
     end
   end
+
+  // A sample reads its offsets in steps 1 to 4 and its weights at the
+  // operand register three cycles later. The register file holds a write of
+  // either while these flags say that the next edge could split a sample.
+  assign offset_busy = issue || (step < 3'd4);
+  assign apod_busy = read_valid[1];
 
   // multiply the sample by its weight
   logic signed [20:0] full_product;

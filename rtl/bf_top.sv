@@ -111,6 +111,8 @@ module bf_top
   logic [15:0]                         emission;
   logic                                bist_busy;
   logic                                bist_en;
+  logic                                offset_busy;
+  logic                                apod_busy;
 
   bf_regs u_regs (
     .clk           (clk),
@@ -133,6 +135,8 @@ module bf_top
     .focus         (focus),
     .offsets       (offsets),
     .apod          (apod),
+    .offset_busy   (offset_busy),
+    .apod_busy     (apod_busy),
     .table_read    (table_read),
     .table_index   (table_index),
     .table_entry   (table_entry),
@@ -235,6 +239,8 @@ module bf_top
   // delay lanes and their memory test
   logic [LANES-1:0]    lane_valid;
   logic [LANES*22-1:0] lane_sums;
+  logic [LANES-1:0]    lane_offset_busy;
+  logic [LANES-1:0]    lane_apod_busy;
   logic [LANES*48-1:0] lane_words;
   logic                bist_men;
   logic                bist_wen;
@@ -256,6 +262,8 @@ module bf_top
       .apod      (apod[32*k +: 32]),
       .sum_valid (lane_valid[k]),
       .sum       (lane_sums[22*k +: 22]),
+      .offset_busy(lane_offset_busy[k]),
+      .apod_busy (lane_apod_busy[k]),
       .bist_busy (bist_busy),
       .bist_en   (bist_en),
       .bist_men  (bist_men),
@@ -267,6 +275,11 @@ module bf_top
       .captured  (lane_words[48*k +: 48])
     );
   end
+
+  // The lanes move in step, so lane 0 tells the register file when a sample
+  // reads its settings.
+  assign offset_busy = lane_offset_busy[0];
+  assign apod_busy = lane_apod_busy[0];
 
   // gate the engine between tests
   logic bist_gclk;

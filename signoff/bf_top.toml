@@ -73,7 +73,7 @@ reason = "power good from the power IC, asynchronous to every clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_adc_capture.toggle", "u_ring.request_toggle", "u_ring.answer_toggle"]
-reason = "toggle of a held word (ADC sample, ring request, ring answer), taken by a synchronizer in the receiving clock, of three flops for the sample and the request, one more than the reset copies that must arrive first"
+reason = "toggle of a held word (ADC sample, ring request, ring answer), taken by a synchronizer in the receiving clock, of four flops for the sample and the request, two more than the reset copies that must arrive first"
 
 [[crossing]]
 scheme = "reset"

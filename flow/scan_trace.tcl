@@ -84,6 +84,17 @@ proc first_stage {inst} {
   if {[string match sg13g2_tie* $name]} {
     return 1
   }
+
+  # A reset synchronizer's output mux passes its reset pin in test mode, so a
+  # flop behind it takes an asynchronous signal on D.
+  if {[string match sg13g2_mux2* $name]} {
+    foreach input {A0 A1} {
+      set mux_source [driver_of [$driver findITerm $input]]
+      if {[lindex $mux_source 0] eq "port" && [lindex $mux_source 1] in $async_ports} {
+        return 1
+      }
+    }
+  }
   if {[dict exists $domain_of [$driver getName]]} {
     return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$inst getName]]}]
   }

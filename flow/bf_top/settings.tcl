@@ -59,7 +59,7 @@ set tap_length 14.0
 # Scan
 set chain_parameter TOP_CHAINS
 set chain_limit 500
-set async_ports {sa_pgood}
+set async_ports {sa_pgood rst_n adc_rst_n ring_rst_n}
 # Keep each domain on the scan ports that it had before release 1.3, and give the two chains that clk gained
 # the ports that release 1.3 added, so that the chip's earlier scan connections stay valid.
 set chain_ports {

@@ -585,3 +585,92 @@ holds the runs named below.
        the rule taken off one net and on a narrower layer range. No tool
        fault was met, so no rule was dropped.
      - the trunk check of the release run
+
+Review of the stage-one and reset-crossing repair (release 1.7)
+---------------------------------------------------------------
+
+Release 1.7 mends three faults of the top's RTL: ring writes of the
+stage-one settings that split a sample, an early end counted after a
+line's last take, and other domains' resets used as data straight from
+their asynchronous copies. The repair changes the crossings, so it was
+reviewed the same way, by working pin changes edge by edge against the
+RTL, with a synchronizer's first stage resolving one edge late where
+that is worse. Release 1.7's record (``runs/release_1.7.rst``) holds the
+runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - ``rst_n`` held for 4 core cycles, less than one ring cycle: the
+       ring's synchronized copy falls only after the second ring edge,
+       so a request on the first edge after ``rst_n`` rises is sent,
+       taken and answered, where the interface said that every request
+       up to the fourth edge has no effect.
+     - medium
+     - The interface states when the ring stops sending, from the third
+       or fourth ring edge after ``rst_n`` falls to the fourth after it
+       rises, and that after a core reset shorter than four ring cycles
+       a request between the rise and that stop may take effect.
+     - the interface (Frames); the testbench's resets run on the edges
+       after a long core reset
+   * - J2
+     - A ring reset 0.9 core cycles after a write's update edge, with
+       the reset copy's first stage resolving late: the write is taken,
+       though the figures said it has no effect; one at 2.5 cycles, with
+       the toggle's first stage late, is dropped.
+     - medium
+     - The ``ring_rst_n`` row gives the bounds that the RTL shows and
+       says that a late synchronizer moves either by up to one core
+       cycle.
+     - the testbench's resets run, and its measurement over 11 seeds in
+       the release record
+   * - J3
+     - After a ring reset, the ring's copy of the core reset, reset with
+       the ring, held off requests on the third and fourth ring edges.
+     - low
+     - The copy has no reset and follows the core reset alone.
+     - no test: a whole frame after a ring reset updates on its 42nd
+       edge at the earliest, so no frame of the testbench reaches the
+       third or fourth
+   * - J4
+     - The reset copy's path slower than the cleared toggle's by part of
+       a cycle, with the copy's first stage late: with three toggle
+       stages the cleared toggle arrives first and the last request
+       runs again, or a sample is invented.
+     - low
+     - The sample and request toggles take four stages, two more than
+       the reset copies, and the ring's refill guard is 5 cycles.
+     - ``make reset-skew``, the testbench's resets run, and sign-off's
+       crossings check
+   * - J5
+     - The scan stitch and the floorplan check did not see the first
+       stages of the new reset-copy synchronizers, whose D comes through
+       ``bf_reset_sync``'s test mux, so a chain could end on one.
+     - low
+     - ``first_stage`` follows a mux's data inputs to an asynchronous
+       port, and the resets count as asynchronous ports.
+     - the floorplan check, seen to fail on a top whose chain was made
+       to end there
+   * - J6
+     - Figures of the Frames section, the integration notes' write delay
+       and the specification's Resets wording did not follow the RTL.
+     - low
+     - Each figure is restated from the RTL.
+     - the testbench's resets and reset_all runs
+   * - J7
+     - Resets applied one after another at power-up, ``rst_n`` first:
+       before ``ring_rst_n`` is asserted the ring sends unknown requests,
+       which write unknowns into ``CTRL`` once the core is out of reset.
+       Release 1.6 behaves the same.
+     - medium
+     - The interface and the integration notes say to assert all three
+       resets before ``rst_n`` is released at power-up, and the
+       four-state check asserts them together.
+     - ``make xcheck`` on the RTL and on the routed netlists

@@ -16,9 +16,9 @@ export CORE_PERIOD
 all: test
 
 # Release that this checkout builds. Releases 1.2 and 1.2.1 build from their own commit, as the README says.
-RELEASE ?= 1.6
-ifneq ($(RELEASE),1.6)
-$(error RELEASE is $(RELEASE); this checkout builds release 1.6, and the README says how to build the older ones)
+RELEASE ?= 1.7
+ifneq ($(RELEASE),1.7)
+$(error RELEASE is $(RELEASE); this checkout builds release 1.7, and the README says how to build the older ones)
 endif
 TOP_DIR := $(BUILD)/bf_top
 TOP_STAGE := 11_eco

@@ -18,6 +18,7 @@ from power_breakdown import fold, unit_of  # noqa: E402
 FLOP = re.compile(r"^sg13g2_s?df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+MUX = re.compile(r"^sg13g2_mux2_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 MEMORY = re.compile(r"^RM_IHPSG13_")
 
@@ -95,6 +96,28 @@ def input_pin(cell):
         return "CLK"
     if BUFFER.match(cell) or INVERTER.match(cell):
         return "A"
+    return None
+
+
+# The data input that a mux passes with test_mode low, or None where its select is not test_mode
+def test_mode_input(level, instance):
+    net = net_of(level, instance, "S")
+    inversions = 0
+    while net is not None and not net.startswith("const:"):
+        if net in level.inputs:
+            if level.inputs[net] != "test_mode":
+                return None
+            return "A0" if inversions % 2 == 0 else "A1"
+        found = driver_of(level, net)
+        if found is None:
+            return None
+        owner, _ = found
+        cell = level.cells[owner]
+        if INVERTER.match(cell):
+            inversions += 1
+        elif not BUFFER.match(cell):
+            return None
+        net = net_of(level, owner, "A")
     return None
 
 
@@ -302,6 +325,10 @@ class Timing:
             launch = self.arrival(owner, "CLK", "rise")
             return launch[0] + self.cell(plain(owner), "CLK", out, edge) + delay, launch[1], plain(owner)
         through = input_pin(cell)
+
+        # A reset synchronizer's bypass mux passes its flop while test_mode is low
+        if through is None and MUX.match(cell):
+            through = test_mode_input(level, owner)
         if through is None:
             fail(f"{sink} is reached through {plain(owner)} ({cell})")
         before = "fall" if INVERTER.match(cell) and edge == "rise" else (

@@ -125,3 +125,8 @@ stability_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.306,0.000,0.096,,,,"top of the
 release_1.6,2026-12-25,c1d7d8a,bf_part,signoff,0.332,0.000,0.091,,0,372299,"make signoff from a clean clone at 5.88 ns, 59 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; 21.282 mW in the window, trees 4.124 mW; latency 1.629 ns"
 release_1.6,2026-12-25,c1d7d8a,bf_top,signoff,0.325,0.000,0.102,,0,666288,"SIGNOFF PASS 30, then --release PASS 31; block 119.827 mW in the window (base 120.735), trees 23.466 mW (24.330); latency 2.536 ns (2.763); glitch +13.521 mW on 118.376; handoff-check PASS, port arcs within 6 ps"
 stability_1.6,2026-12-25,2cab19d,bf_top,signoff,0.382,0.000,0.087,,,,"top of the release against candidate C's partition (1.551 ns, adjustment dlygate4sd1_1): latency 2.529 ns (release 2.536); trunk the same but the adjustment cell and trunk_part_w_net; flat +0.272 / +0.083, edges +0.461 / +0.135"
+repair_trial_1.7,2026-12-25,cb3cb34,bf_top,11_eco,0.367,0.000,0.089,,,,"three toggle stages, offsets and weights taken into a register in each lane: 23,957 synthesized cells; crossings check PASS; superseded after review"
+repair_trial_1.7,2026-12-25,cb3cb34,bf_top,11_eco,0.398,0.000,0.085,,,,"four toggle stages with the lane registers: floorplan check FAIL, 12 clk chains of 542 flops over 500"
+repair_trial_1.7,2026-12-25,8f8d599,bf_top,11_eco,0.324,0.000,0.095,,,,"four toggle stages, setting writes held in the register file: 23,284 cells, chains 483 flops, floorplan, trunk, flat timing and netlist checks PASS"
+release_1.7,2026-12-25,e93628b,bf_part,signoff,0.332,0.000,0.091,,0,372299,"make signoff from a clean clone at 5.88 ns, 49 min, exit 0: SIGNOFF PASS 29, then --release PASS 30; layout as release 1.6 (DEF 3fd31bae); 21.282 mW in the window"
+release_1.7,2026-12-25,e93628b,bf_top,signoff,0.104,0.000,0.097,,0,668866,"SIGNOFF PASS 30, then --release PASS 31; block 120.431 mW in the window (1.6 119.827, base 120.735), trees 23.729 mW, outside the trees 96.702 (base 96.405); latency 2.563 ns; worst setup the ring answer path; handoff-check PASS, port arcs within 8 ps"

@@ -9,12 +9,64 @@ edge, and every other port on the east edge. The ports and registers are
 specified in the Brachiumo-BF interface, and the floorplan in the
 Brachiumo-BF design specification.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 is release 1.6 with three faults of the top's RTL mended, and
+the one to integrate. The core clock may run at up to 170 MHz (5.88 ns)
+as before. The outline, every pin with its shape and layer, the supplies
+and their taps, the RTL-level UPF, the scan ports and the partition are
+those of release 1.6. What changes at the ports (Brachiumo-BF interface):
+
+- A ring write of ``OFFSET``, ``APOD`` or ``S1_SHIFT`` during a line no
+  longer gives one sample two settings. A write of ``OFFSET`` or ``APOD``
+  can wait up to 4 core cycles while a sample reads the register.
+- An ADC reset just after a line's last word no longer appends a one-beat
+  line of 0 or sets ``STATUS.SHORT_LINE``.
+- The sample toggle and the ring request toggle cross in four stages, and
+  each reset of another domain reaches the logic through a synchronizer,
+  so the port timing moved. A word reaches the core one core cycle later.
+  A ring request takes effect about 7 core cycles after its update edge.
+  It is dropped if ``rst_n`` comes less than 5 core cycles after that edge
+  and answered if it comes more than 9 (release 1.6: 3 and 7). The first
+  request that takes effect after a core reset updates on the fifth
+  ``ring_clk`` edge after ``rst_n`` rises (release 1.6: the third).
+
+The figures of the new layout:
+
+- Power in the full-imaging window: the block draws 120.4 mW (release
+  1.6: 119.8 mW), each partition 21.3 mW on VDD_SA as before and the top's
+  own cells 35.3 mW on VDD (34.7 mW). With glitches the block draws
+  132.4 mW in that interval (131.9 mW).
+- The insertion delay of ``clk`` in the top's slow timing model is
+  2.56 ns (release 1.6: 2.55 ns), and the partition's 1.70 ns as before.
+  The top's port arcs moved with its new placement. In the slow model the
+  stream outputs reach 3.67 ns after ``clk``, the hold time of
+  ``m_axis_tready`` is 1.98 ns, the sample bus needs 0.77 ns of setup and
+  0.45 ns of hold at ``adc_clk``, and the ring inputs need 3.31 ns of setup
+  within their 50 ns budget.
+
+The top was placed and routed again, so every view of the top that comes
+from the layout is new: its timing models, SDC, netlist, SPEF, GDS and
+netlist-level UPF. The partition's layout is release 1.6's, with the same
+DEF digest, so its views are unchanged. Every scan chain keeps its scan
+pins and clock; the top's ``clk`` chains take the new flops (longest 483
+flops). What you must redo:
+
+- Take the whole hand-off set of release 1.7 (Hand-off set) and time the
+  top's port arcs again at your clock.
+- Generate the top's scan patterns again from its new netlist. The
+  partition's chains are those of release 1.6.
+- At power-up, assert all three resets before you release ``rst_n``
+  (Resets below).
+- Budget the block's supply for full imaging with glitches, 132.4 mW at
+  the slow corner.
+
 Changes in release 1.6
 ----------------------
 
-Release 1.6 is release 1.5 with a designed clock trunk, and the one to
-integrate. The core clock may run at up to 170 MHz (5.88 ns) as before.
-The outline, every pin with its shape and layer, the supplies and their
+Release 1.6 is release 1.5 with a designed clock trunk. The core clock
+may run at up to 170 MHz (5.88 ns) as before. The outline, every pin with its shape and layer, the supplies and their
 taps, the power sequence, the RTL-level UPF, the scan chains' ports and
 clocks and the function at every port are those of release 1.5. ``make
 abstract-check`` compares both abstracts with release 1.3's and finds them
@@ -65,8 +117,6 @@ redo:
 - Generate the scan patterns of both levels again from the new netlists.
   The chains shift as in release 1.5, but the cells around them were
   resized and buffered anew.
-- Budget the block's supply for full imaging with glitches, 131.9 mW at
-  the slow corner, not for the whole-run average of the earlier notes.
 
 Changes in release 1.5
 ----------------------
@@ -586,48 +636,48 @@ Setup and hold give how long an input must be stable before and after the
 clock edge at the port, and clock to output runs from that edge to the
 port. Each figure is the worst over the ports of its group, and the
 difference is the model's figure less the netlist's. The table was
-made by ``make handoff-check`` in the release run of release 1.6 (commit
-``c1d7d8a``).
+made by ``make handoff-check`` in the release run of release 1.7 (commit
+``e93628b``).
 
 ============== ========== ==================== ===== ======= ======= ======
 Ports          Clock      Arc                  Count   Model Netlist   Diff
 ============== ========== ==================== ===== ======= ======= ======
-sample bus     adc_clk    setup                  385   0.803   0.802      1
-sample bus     adc_clk    hold                   385   0.325   0.325      0
-stream ready   clk        setup                    1  -0.307  -0.307      0
-stream ready   clk        hold                     1   1.836   1.836      0
-stream output  clk        max clock to output     18   3.666   3.664      2
-stream output  clk        min clock to output     18   2.959   2.958      1
-ring input     ring_clk   setup                    2   4.724   4.722      2
-ring input     ring_clk   hold                     2  -0.699  -0.699      0
-ring output    ring_clk   max clock to output      1   2.499   2.497      2
-ring output    ring_clk   min clock to output      1   2.043   2.044     -1
-scan input     clk        setup                   44   0.411   0.411      0
-scan input     clk        hold                    44   1.851   1.851      0
-scan input     ring_clk   setup                    1   0.979   0.979      0
-scan input     ring_clk   hold                     1  -0.531  -0.531      0
-scan input     adc_clk    setup                    1   1.042   1.042      0
-scan input     adc_clk    hold                     1  -0.615  -0.616      1
-scan output    clk        max clock to output     44   5.103   5.097      6
-scan output    clk        min clock to output     44   3.005   3.005      0
-scan output    ring_clk   max clock to output      1   2.374   2.372      2
-scan output    ring_clk   min clock to output      1   1.954   1.954      0
-scan output    adc_clk    max clock to output      1   1.691   1.690      1
-scan output    adc_clk    min clock to output      1   1.436   1.437     -1
+sample bus     adc_clk    setup                  385   0.765   0.765      0
+sample bus     adc_clk    hold                   385   0.452   0.452      0
+stream ready   clk        setup                    1  -0.312  -0.312      0
+stream ready   clk        hold                     1   1.981   1.981      0
+stream output  clk        max clock to output     18   3.670   3.669      1
+stream output  clk        min clock to output     18   3.053   3.053      0
+ring input     ring_clk   setup                    2   3.312   3.312      0
+ring input     ring_clk   hold                     2  -0.637  -0.637      0
+ring output    ring_clk   max clock to output      1   2.290   2.288      2
+ring output    ring_clk   min clock to output      1   1.901   1.902     -1
+scan input     clk        setup                   44   0.580   0.579      1
+scan input     clk        hold                    44   1.912   1.912      0
+scan input     ring_clk   setup                    1   1.125   1.125      0
+scan input     ring_clk   hold                     1  -0.678  -0.678      0
+scan input     adc_clk    setup                    1   2.211   2.209      2
+scan input     adc_clk    hold                     1  -1.727  -1.723     -4
+scan output    clk        max clock to output     44   5.491   5.483      8
+scan output    clk        min clock to output     44   2.906   2.906      0
+scan output    ring_clk   max clock to output      1   2.289   2.287      2
+scan output    ring_clk   min clock to output      1   1.889   1.889      0
+scan output    adc_clk    max clock to output      1   1.923   1.921      2
+scan output    adc_clk    min clock to output      1   1.612   1.613     -1
 ============== ========== ==================== ===== ======= ======= ======
 
 No arc differs by more than 20 ps, which the check requires; the largest
-difference is 6 ps here and over all three modes. The ``sa_off`` and
+difference is 8 ps here and over all three modes. The ``sa_off`` and
 ``shift`` models were compared the same way in that run; their figures
-are not repeated here. Against release 1.5 the arcs moved with the
-earlier clock: the stream outputs reach 3.67 ns after ``clk`` (3.91 ns),
-the hold of ``m_axis_tready`` is 1.84 ns (1.79 ns), and the scan outputs
-reach 5.10 ns (5.44 ns).
+are not repeated here. Against release 1.6 the arcs moved with the top's
+new placement: the stream outputs reach 3.67 ns after ``clk`` as before,
+the hold of ``m_axis_tready`` is 1.98 ns (1.84 ns), and the scan outputs
+reach 5.49 ns (5.10 ns).
 
 The agreement holds only when you time the model as above:
 
 - Propagate the clocks into the macro. The model holds the insertion delay
-  of each clock tree (about 2.55 ns on ``clk``) in its clock tree arcs, which
+  of each clock tree (about 2.56 ns on ``clk``) in its clock tree arcs, which
   the timer adds only to a propagated clock. With ideal clocks the arcs
   lose that delay. In release 1.0 the stream output then came out at 1.15
   ns instead of 3.53 ns, and the hold time of ``m_axis_tready`` at -0.73
@@ -638,25 +688,25 @@ The agreement holds only when you time the model as above:
   was 167 ps early and its minimum 146 ps late, which would hide hold
   violations in the logic that you connect.
 
-The hold times of about 1.8 ns at ``m_axis_tready`` and ``scan_in`` come
+The hold times of about 1.9 ns at ``m_axis_tready`` and ``scan_in`` come
 from the same insertion delay, because the registers behind those pins see
 the clock edge about 2.5 ns after the port does.
 
 Known limits
 ------------
 
-- Both levels are signed off at 5.88 ns. ``runs/release_1.6.rst`` records
+- Both levels are signed off at 5.88 ns. ``runs/release_1.7.rst`` records
   the release run, and the README lists the weaknesses that stay.
 - Power is the slow corner's, read in one full-imaging emission interval
   of the workload run at 170 MHz, for one case and seed. Sign-off's figure
   has no glitches. The figure with glitches comes from ``make
   glitch-power`` on the release build, which plays the same emission from
   one clock edge later on the routed netlists with and without delays.
-  Glitches add 11.4 % there.
+  Glitches add 11.3 % there.
 - The IR drop figures are static, with the drops of the two levels added,
   against 21.6 mV. At 1.25 times sign-off's power in that interval they
-  are 2.38 mV on VDD and 4.99 mV on VDD_SA (``make ir-drop`` in the
-  release run), and at 1.25 times the power with glitches 2.53 mV on VDD
+  are 2.43 mV on VDD and 4.99 mV on VDD_SA (``make ir-drop`` in the
+  release run), and at 1.25 times the power with glitches 2.58 mV on VDD
   and 5.50 mV on VDD_SA (``make ir-drop-imaging`` on the release build).
   No dynamic drop was analysed.
 - Only the slow-corner port arcs of the timing models were compared with

@@ -528,17 +528,17 @@ synchronizer's first stage ends on another flop of its strip.
 Level        Clock        Flops  Chains Longest chain
 ============ ============ ====== ====== ===============
 top          ``adc_clk``  390    1      390
-top          ``clk``      5,763  12     481
-top          ``ring_clk`` 124    1      124
+top          ``clk``      5,794  12     483
+top          ``ring_clk`` 126    1      126
 partition    ``clk``      3,192  8      399
 ============ ============ ====== ====== ===============
 
 The top has ``TOP_CHAINS`` = 14 chains and each partition
 ``PART_CHAINS`` = 8, so ``scan_in`` and ``scan_out`` are
-``SCAN_W`` = 14 + 4 x 8 = 46 bits wide. The ``clk`` domain's 5,763 flops
-over 12 chains give 481 flops at most, within the figure of 500, where 10
-chains gave 577. The tester shifts all three clocks at 25 MHz, so one
-pattern takes 481 x 40 ns = 19.2 us to load, against 23.1 us with 577
+``SCAN_W`` = 14 + 4 x 8 = 46 bits wide. The ``clk`` domain's 5,794 flops
+over 12 chains give 483 flops at most, within the figure of 500, where 10
+chains would give 580. The tester shifts all three clocks at 25 MHz, so
+one pattern takes 483 x 40 ns = 19.3 us to load, against 23.2 us with 580
 flops. The two chains added in release 1.3 use new scan bits, because
 the chip's earlier connections to bits 0 to 43 must stay valid. The
 Brachiumo-BF interface gives the scan bits of each chain (Top-level
@@ -700,9 +700,9 @@ partition and 28,000 of the top's own. The partition figure was not a
 count of its logic. It was the cell budget of the outline, the 350,112 um2
 that 66 % utilization leaves beside the macros, at about 16 um2 a cell.
 With four slots a partition, which the 24 macros fix, the RTL
-synthesizes to 16,223 cells in each partition and 23,179 in the top in
-the release run of release 1.6 (sign-off's size figures,
-``runs/signoff.csv``), so the block has 4 x 16,223 + 23,179 = 88,071
+synthesizes to 16,223 cells in each partition and 23,272 in the top in
+the release run of release 1.7 (sign-off's size figures,
+``runs/signoff.csv``), so the block has 4 x 16,223 + 23,272 = 88,164
 synthesized cells. The design is not padded towards the estimate. The
 cells are larger than it assumed, because scan flops, the clock tree and
 repair buffers come after synthesis: in the same run the routed

@@ -25,7 +25,7 @@ those of release 1.6. What changes at the ports (Brachiumo-BF interface):
   line of 0 or sets ``STATUS.SHORT_LINE``.
 - The sample toggle and the ring request toggle cross in four stages, and
   each reset of another domain reaches the logic through a synchronizer,
-  so the port timing moved. A word reaches the core one core cycle later.
+  so the port timing moved. A word reaches the core two core cycles later.
   A ring request takes effect about 7 core cycles after its update edge.
   It is dropped if ``rst_n`` comes less than 5 core cycles after that edge
   and answered if it comes more than 9 (release 1.6: 3 and 7). The first

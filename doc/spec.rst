@@ -466,10 +466,12 @@ receiver ignores the toggle and keeps reloading its reference from it.
 The core's side of the ring request holds its synchronizer and reference
 at 0 while the core reset lasts, and ignores the toggle for the 5 cycles
 that the synchronizer takes to refill after that. The ring sends no
-request while its synchronized copy of the core reset is asserted. A
-request sent after ``rst_n`` falls and before that copy is asserted, on
-the first two or three ring edges, is lost in the core's reset and refill
-and has no effect.
+request while its synchronized copy of the core reset is asserted, but it
+can send one after ``rst_n`` falls and before that copy is asserted, on
+the first two or three ring edges. Such a request has no effect if it
+reaches the core during its reset or refill. After a short core reset it
+can arrive later and take effect, as the Brachiumo-BF interface states
+under Frames.
 
 The other two crossings do not reset with the core. The sample toggle's
 synchronizer, its reference and the synchronized sender reset have no

@@ -16,7 +16,7 @@ BIST_FAULT_PART_BIT = $(shell echo $$((8 + 4 * $(BIST_FAULT_PART) + $(BIST_FAULT
 
 BENCH_RUN = $(SIM) $(SIM_GATE_OPTS) -f $(1) --top bf_tb --seed $(BENCH_SEED) +period_ns=$(CORE_PERIOD)
 
-.PHONY: bench bench-grade bist-fault
+.PHONY: bench bench-grade bench-writes bist-fault
 
 # Write a file list: $(call bench_list,FILE,MEMORY MODELS)
 define bench_list
@@ -44,28 +44,41 @@ bench:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Cases sized at the design's core period, played from their own folder under the names of the bench's runs
-GRADE_CASES := tests/cases/grade/
-GRADE_RUNS := workload
-
-bench-grade:
+# Play cases from their own folder under the names of the bench's runs:
+# $(call bench_folder,TARGET,FOLDER,RUNS,LOG PREFIX)
+define bench_folder
 	$(call bench_list,$(BENCH_DIR)/files.f,$(FAULTY_MODELS))
 	@passed=0; failed=0; \
-	for run in $(GRADE_RUNS); do \
-		log=$(BENCH_DIR)/grade_$$run.log; \
-		echo "bench-grade: $$run from $(GRADE_CASES)"; \
-		$(call BENCH_RUN,$(BENCH_DIR)/files.f) +cases=$(GRADE_CASES) +test=$$run > $$log 2>&1; \
-		grep -h 'clk .* ns\|^FIGURE' $$log; \
+	for run in $(3); do \
+		log=$(BENCH_DIR)/$(4)_$$run.log; \
+		echo "$(1): $$run from $(2)"; \
+		$(call BENCH_RUN,$(BENCH_DIR)/files.f) +cases=$(2) +test=$$run > $$log 2>&1; \
+		grep -h 'clk .* ns\|^FIGURE\|^case .* matched' $$log; \
 		if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); \
-			echo "bench-grade: $$run failed, see $$log"; \
+			echo "$(1): $$run failed, see $$log"; \
 			grep -m 3 'BENCH FAIL' $$log; \
 		fi; \
 	done; \
-	echo "bench-grade: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+# Cases sized at the design's core period
+GRADE_CASES := tests/cases/grade/
+GRADE_RUNS := workload
+
+bench-grade:
+	$(call bench_folder,bench-grade,$(GRADE_CASES),$(GRADE_RUNS),grade)
+
+# Cases that write a register while a schedule runs
+WRITES_CASES := tests/cases/writes/
+WRITES_RUNS := s2_l1
+
+bench-writes:
+	$(call bench_folder,bench-writes,$(WRITES_CASES),$(WRITES_RUNS),writes)
 
 # The bist run must report the stuck bit, and must fail when it is not told to expect it.
 bist-fault:

@@ -87,7 +87,7 @@ period-check:
 PART_FINAL := $(BUILD)/bf_part/11_eco.v
 TOP_FINAL := $(TOP_DIR)/$(TOP_STAGE).v
 
-test: period-check power-window-check cases-check delay-error function bench-grade part-bench xcheck power-cycle reset-skew
+test: period-check power-window-check cases-check delay-error function bench-grade bench-writes part-bench xcheck power-cycle reset-skew
 	$(MAKE) route-part gds-part views-part route-check-bf_part early-bf_part floorplan-check-bf_part spares-bf_part equiv-part equiv-part-routed
 	$(MAKE) scan-shift SCAN_LEVEL=bf_part SCAN_NETLIST=$(PART_FINAL)
 	$(MAKE) route-top route-check-bf_top early-bf_top floorplan-check-bf_top spares-bf_top equiv-top equiv-top-routed

@@ -2,6 +2,7 @@
 # Test-vector generator
 
 import argparse
+import copy
 import json
 import math
 import os
@@ -297,6 +298,44 @@ class Case:
         self.last_schedule = None
         self.settle = True
 
+    def timed_write(self, address, data, offset, count, gap):
+        """Write a register while one stage-two emission is played around the write's update edge.
+
+        The testbench starts the emission's count words on the first ADC edge
+        at or after offset core cycles from the update edge (kind 10), then
+        plays gap idle cycles. A negative offset puts the update edge that many
+        core cycles, up to one ADC period less, after the emission's first
+        word. The emission is modelled before the write, so its schedule keeps
+        the settings from before the write and the next schedule takes the new
+        ones. Returns the schedule of the emission.
+        """
+        if not self.model.ctrl & bf.S2_EN:
+            raise ValueError(f"{self.name}: a timed write needs S2_EN set")
+        if not -400 <= offset < 0x8000 or gap < 8:
+            raise ValueError(f"{self.name}: timed write at {offset} cannot be played")
+        self.wait_output()
+        self.check_interval()
+        if self.settle:
+            self.command(WAIT, SETTLE_CYCLES)
+            self.waits += SETTLE_CYCLES
+        start = len(self.adc)
+        words = self.rng.samples(count)
+        for samples in words:
+            self.line(samples)
+        self.idle(gap)
+        self.pending_lines = 0
+        self.command(WINDOW_WRITE, data, address, (offset & 0xFFFF) << 16 | (len(self.adc) - start), write=True)
+        self.frames += 1
+        item = self.model.emission(words)
+        if not isinstance(item, bf.Schedule):
+            raise ValueError(f"{self.name}: the timed write's emission starts no schedule")
+        self.items.append(item)
+        self.required += item.required
+        self.last_schedule = (start, (3 if self.tready_mode == RANDOM else 1) * item.count)
+        self.model.write(address, data)
+        self.settle = True
+        return item
+
     def end(self):
         self.wait_output()
         self.wait(200)
@@ -548,6 +587,19 @@ def first_image_zero(case, schedule):
     case.expect(lambda: not any(beat.data for beat in schedule.beats()), "the first image after a clear is not zero")
 
 
+def tail_with_shift(schedule, shift, points):
+    """The last points of a schedule as they would be with another S2_SHIFT, without counting model coverage."""
+    twin = copy.copy(schedule)
+    twin.shift = shift
+    twin.rendered = None
+    model = schedule.model
+    model.cover = lambda *args: None
+    try:
+        return [beat.data for beat in twin.beats()[-points:]]
+    finally:
+        del model.cover
+
+
 def s2_l1():
     case = Case("s2_l1", 201, "Stage-two imaging at L = 1 from a clear through 18 emissions of 128 samples, "
                 "N = 160, focus 64, pitch 16 samples, random weights, S2_SHIFT 13 and then 10 (saturating).")
@@ -561,6 +613,42 @@ def s2_l1():
     case.end()
     first_image_zero(case, schedules[0])
     case.expect(lambda: saturated(schedules[-1]) > 0, "S2_SHIFT 10 does not saturate")
+    return case
+
+
+def shift_writes():
+    case = Case("writes/s2_l1", 205, "Stage-two imaging at L = 1 from a clear through 20 emissions of 128 samples, "
+                "N = 120, focus 64, pitch 16 samples, random weights, S2_SHIFT 12. Emissions 15 to 18 each carry "
+                "a write of S2_SHIFT (14, 11, 13 and 12) whose update edge comes 80, 130, 190 and 235 core "
+                "cycles, less up to one ADC period, after the emission's first word. Each of those schedules "
+                "keeps the S2_SHIFT from before the write to its last point, and the next schedule takes the "
+                "new one.")
+    length, lines, points = 128, 1, 120
+    imaging(case, length, lines, points, 64, bf.geometry_table(16, 64, 1.5, bf.window("random", case.rng)), 12)
+    gap = case.gap_for(length, lines, points)
+    schedules = [case.emission(length, gap) for _ in range(15)]
+
+    # A schedule's first write comes up to 60 core cycles after the emission's first word, and it takes
+    # L N + 80 = 200 core cycles from there, its last points included, so the first three update edges
+    # fall inside the schedule. The fourth is meant for the last points, after the last one is issued.
+    timed = [(14, -80), (11, -130), (13, -190), (12, -235)]
+    for shift, offset in timed:
+        schedules.append(case.timed_write(bf.S2_CFG, (points - 1) << 8 | shift << 24, offset, length, gap))
+    schedules.append(case.emission(length, gap))
+    case.read(bf.S2_CFG)
+    case.end()
+    first_image_zero(case, schedules[0])
+    shifts = [12, 12, 14, 11, 13, 12]
+    case.expect(lambda: [schedule.shift for schedule in schedules[14:]] == shifts,
+                f"the schedules from emission 14 on do not have S2_SHIFT {shifts}")
+
+    # The last points of each schedule written across must change with the new shift, or a shift taken
+    # before the schedule's last point left the pipeline would go unseen.
+    tail = 8
+    for index, (shift, _) in zip(range(15, 19), timed):
+        case.expect(lambda index=index, shift=shift:
+                    tail_with_shift(schedules[index], shift, tail) != [beat.data for beat in schedules[index].beats()[-tail:]],
+                    f"the last {tail} points of schedule {index} would not show S2_SHIFT {shift}")
     return case
 
 
@@ -971,6 +1059,7 @@ CASES = {
     "aborts": aborts,
     "abort_window": abort_window,
     "grade/workload": lambda: workload("grade/workload", design_period()),
+    "writes/s2_l1": shift_writes,
 }
 
 COVERAGE = {
